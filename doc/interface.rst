@@ -1,0 +1,504 @@
+Pauillac-ISP interface
+======================
+
+Pauillac-ISP is the programmable image-pipeline processor between the sensor
+receiver and the scaler. Raw Bayer pixels arrive on a 64-bit AXI4-Stream input,
+are held in eight line buffers, pass through a five-row window into a SIMD
+array of ``LANES`` lanes or a median network, and leave on a 64-bit
+AXI4-Stream output. An RV32I core runs the firmware and issues one pixel step
+per cycle. The host loads firmware, writes coefficients and reads results over
+AHB-Lite.
+
+This document gives what is seen at the ports and in the registers. It is the
+reference for the testbench and the reference model.
+
+Ports
+-----
+
+=================== ===== ====== ======================================================
+port                dir   clock  function
+=================== ===== ====== ======================================================
+``clk``             in           compute clock, 130 MHz
+``rst_n``           in           compute reset, active low, asynchronous assertion
+``hclk``            in           fabric clock, 75 MHz, asynchronous to ``clk``
+``hresetn``         in           fabric reset, active low, asynchronous assertion
+``s_axis_tdata``    in    clk    64 bits, four pixels, pixel 0 in bits 15:0
+``s_axis_tvalid``   in    clk
+``s_axis_tready``   out   clk
+``s_axis_tlast``    in    clk    last beat of a line
+``s_axis_tuser``    in    clk    first beat of a frame
+``m_axis_tdata``    out   clk    64 bits, four pixels, pixel 0 in bits 15:0
+``m_axis_tvalid``   out   clk
+``m_axis_tready``   in    clk
+``m_axis_tlast``    out   clk    last beat of an output line
+``m_axis_tuser``    out   clk    first beat of a frame
+``ahb_hsel``        in    hclk
+``ahb_haddr``       in    hclk   16 bits
+``ahb_hwrite``      in    hclk
+``ahb_htrans``      in    hclk   2 bits
+``ahb_hsize``       in    hclk   3 bits
+``ahb_hburst``      in    hclk   3 bits, not used
+``ahb_hprot``       in    hclk   4 bits, not used
+``ahb_hmastlock``   in    hclk   not used
+``ahb_hwdata``      in    hclk   32 bits
+``ahb_hready``      in    hclk
+``ahb_hrdata``      out   hclk   32 bits
+``ahb_hreadyout``   out   hclk
+``ahb_hresp``       out   hclk
+``irq``             out   hclk   level, active high
+``test_mode``       in           0 in operation
+``scan_en``         in           0 in operation
+``scan_in``         in           17 bits, scan chain inputs
+``scan_out``        out          17 bits, scan chain outputs, 0 in the RTL
+=================== ===== ====== ======================================================
+
+Unused inputs (``ahb_hburst``, ``ahb_hprot``, ``ahb_hmastlock``) are ignored.
+Scan chains are stitched after synthesis. In the RTL the scan inputs are read by
+nothing and the scan outputs are tied low.
+
+Pixel streams
+-------------
+
+Pixels are 16-bit containers. Raw sensor pixels are 12-bit unsigned. A line
+has ``W`` pixels, a multiple of four from 8 to 2,048, so a line is ``W/4``
+beats and no beat is partial.
+
+* The input accepts a beat when ``s_axis_tvalid`` and ``s_axis_tready`` are
+  both high. ``s_axis_tlast`` ends the line. ``s_axis_tuser`` on the first
+  beat of a line marks the first line of a frame and is recorded with the line.
+* The output holds ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser``
+  stable while ``m_axis_tvalid`` is high and ``m_axis_tready`` is low.
+  ``m_axis_tvalid`` never falls without a transfer, except in reset.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low while the compute domain is
+  in reset.
+* What the output carries (planes, ``tlast`` and ``tuser``) is set by the
+  firmware through the flags of its pixel steps. The shipped programs frame
+  their output as given under Firmware programs.
+
+Host port
+---------
+
+The AHB-Lite slave runs on ``hclk``. It accepts 32-bit transfers
+(``ahb_hsize`` = 2) at word-aligned addresses. IDLE and BUSY transfers get a
+zero-wait OKAY. A NONSEQ or SEQ transfer is served on its own; burst type is
+ignored. Every access that reaches the compute domain waits with
+``ahb_hreadyout`` low until the compute side has answered, so reads and writes
+take a variable number of cycles (about 8 to 20 ``hclk`` cycles when the
+compute side is free).
+
+An ERROR response is the two-cycle response of AHB-Lite: ``ahb_hresp`` high
+with ``ahb_hreadyout`` low, then both high. A write that gets ERROR has no
+effect. A read that gets ERROR returns zero.
+
+ERROR is returned for:
+
+* a size other than a word, or an address that is not word-aligned;
+* an address outside the map below;
+* any access to the compute domain while ``rst_n`` holds it in reset, or that
+  was in progress when either reset was asserted (see Resets).
+
+Address map
+~~~~~~~~~~~
+
+=============== ========= ============================================================
+address         space     contents
+=============== ========= ============================================================
+0x0000-0x0FFF   imem      1,024 instructions, word ``n`` at ``4n``
+0x1000-0x1FFF   dmem      4 KB of data and statistics, the core's data memory
+0x2000-0x20FC   coef      64 coefficient registers, one a word, bits 15:0
+0x3000-0x303C   ctrl      control and status registers below
+=============== ========= ============================================================
+
+Reads of a coefficient return it zero-extended. Writes keep bits 15:0.
+
+Control and status registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All are in the compute domain except ``HOST_STATUS``.
+
+========= ============== ====== ========================================================
+address   name           access fields
+========= ============== ====== ========================================================
+0x3000    CTRL           rw     bit 0 RUN: 1 lets the core run, 0 holds it (core hold).
+                                bit 1 STEP: write 1 while RUN is 0 to release the
+                                core hold for one ``clk`` cycle; reads 0.
+                                bit 2 RESTART: write 1 to set the PC to 0 and clear
+                                the halt state; reads 0.
+0x3004    STATUS         ro     bit 0 running (RUN and not halted).
+                                bit 1 halted (EBREAK, ECALL or an illegal instruction).
+                                bit 2 pixel pipeline busy.
+                                bits 7:4 stall conditions now: input empty, output
+                                full, window not ready, core hold.
+                                bits 23:16 slot full flags (slot ``n`` in bit 16+n).
+0x3008    IRQ_STATUS     rw1c   bit 0 DONE (core halted), bit 1 ERROR (any ERROR bit
+                                set), bit 2 SOFT (PIRQ executed).
+0x300C    IRQ_ENABLE     rw     one enable for each IRQ_STATUS bit.
+0x3010    PC             ro     program counter of the instruction in the execute stage.
+0x3014    ERROR          rw1c   bit 0 illegal instruction, bit 1 line-buffer port
+                                conflict, bit 2 window read of an incomplete result
+                                line, bit 3 input line longer than 2,048 pixels,
+                                bit 4 free of a slot that the input writer is filling.
+0x3018    ID             ro     0x5049_0000 + ``LANES``.
+0x301C    CYCLES         ro     free-running ``clk`` cycle count since reset, 32 bits.
+0x303C    HOST_STATUS    ro     ``hclk`` domain. bit 0: the compute domain is in reset,
+                                as the host side sees it. Never gets ERROR.
+========= ============== ====== ========================================================
+
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, seen
+through a two-flop synchronizer, so it follows a change with a latency of two
+to three ``hclk`` cycles.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+===================================== ==================================================
+case                                  outcome
+===================================== ==================================================
+host and core on ``imem`` or ``dmem`` The core has the port. The host access waits for a
+                                      cycle in which the core does not use that memory.
+                                      After 8 cycles without one the host side raises
+                                      core hold for one cycle and takes that cycle.
+                                      The host therefore always completes, and a core
+                                      access and a host access to one word are done in
+                                      the order the memory sees them. The firmware sees
+                                      a host write at an unspecified instruction.
+host and core write one coefficient   Both land, the core's first, so the host's value
+in the same cycle                     stands.
+host writes a coefficient that a      The order is free: steps issued before or after
+pixel step in flight reads            the write may use either value. Write coefficients
+                                      while the pixel pipeline is idle.
+host writes CTRL while the core runs  Takes effect in the next ``clk`` cycle.
+two ports on one line buffer in one   A programming error. The input writer wins, then
+cycle                                 the result writer, then the window load. The
+                                      losing access is dropped and ERROR bit 1 is set.
+configuration write (PCFG) that the   The write takes effect for every later step. It
+pixel side reads                      raises core hold for one cycle so that the stall
+                                      conditions are recomputed from the new value.
+PTAB or PCOEF while steps are in      The core first waits until the pixel pipeline is
+flight                                empty, so earlier steps use the old entries.
+===================================== ==================================================
+
+Core
+----
+
+The core is RV32I with two nested hardware loops and the custom-0 and custom-1
+instructions below. There are no CSRs, interrupts or exceptions: CSR
+instructions, SYSTEM instructions other than EBREAK and ECALL, and undefined
+encodings are illegal. FENCE and FENCE.I are executed as no-ops.
+
+* After ``rst_n`` the core is held (CTRL.RUN = 0) with PC 0.
+* EBREAK and ECALL wait until the pixel pipeline is empty, then halt the core:
+  STATUS.halted and IRQ_STATUS.DONE are set. An illegal instruction halts the
+  core at once and sets ERROR bit 0 and IRQ_STATUS.ERROR.
+* A halted core restarts from PC 0 with CTRL.RESTART, then CTRL.RUN.
+* Instructions are fetched from ``imem`` at byte addresses 0x000 to 0xFFF
+  (address bits above 11 are ignored). Loads and stores go to ``dmem``, and use
+  address bits 11:0 only, so the firmware's data at 0x1000 aliases to offset 0.
+* Loads and stores are aligned down to their size (bits below the size are
+  ignored). Byte and halfword stores write only their bytes.
+
+Hardware loops
+~~~~~~~~~~~~~~
+
+Two loops, 0 (inner) and 1 (outer), each with a start, an end and a count.
+``LP.SETUP`` sets a loop: its body is the ``N`` instructions after it, run
+``rs1`` times. When the instruction at the loop's end completes with a count
+above 1, the next instruction is the loop's start and the count drops by one.
+With a count of 1 the loop ends and the count becomes 0. A loop with count 0 is
+inactive. There is no cycle lost at the loop end.
+
+Rules for the firmware:
+
+* ``rs1`` must be at least 1. A count of 0 is taken as 1.
+* A nested inner loop ends before the outer loop's last instruction.
+* The last instruction of a loop body is not a branch, jump, LP.SETUP or
+  EBREAK.
+* ``LP.SETUP`` costs three cycles (the fetch is restarted after it).
+
+Custom-1 instructions (opcode 0x2B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Written in I or R form. ``imm`` is bits 31:20.
+
+======== ====== =================================================================
+funct3   name   effect
+======== ====== =================================================================
+0        LPSETUP loop ``rd[0]`` (bit 7): start = pc + 4, end = pc + 4 x imm,
+                count = ``rs1``. imm must be 1 to 4095.
+1        PCFG   pixel configuration register ``imm`` = ``rs1`` (table below).
+2        PRD    ``rd`` = pixel register ``imm`` (table below).
+3        PSYNC  waits until the pixel pipeline is empty.
+4        PTAB   R form. For every lane ``l`` with bit ``l`` of ``rs1[19:0]`` set,
+                step-table entry ``rs1[22:20]`` = ``rs2[19:0]``. Waits for an
+                empty pixel pipeline first.
+5        PCOEF  coefficient ``imm[5:0]`` = ``rs1[15:0]``. Waits for an empty pixel
+                pipeline first.
+6        PIRQ   sets IRQ_STATUS.SOFT.
+7        --     illegal.
+======== ====== =================================================================
+
+"Empty" means that no pixel step is between the execute stage and the result
+stage. Results that have been pushed into the output stream buffer count as
+done.
+
+Pixel configuration registers (PCFG and PRD)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========= =========== ======================================================================
+imm       name        fields
+========= =========== ======================================================================
+0x000     ROWMAP      window row ``r`` (0 to 4) reads slot ``ROWMAP[3r+2:3r]``
+0x001     RING        bits 2:0 first slot, bits 6:4 count (1 to 8, 0 means 8). Writing
+                      it sets the input writer to the ring's first slot. Write it only
+                      while the writer is between lines.
+0x002     RESULT      bits 2:0 result slot, bits 5:4 the address generator for result
+                      writes
+0x003     FREE        write only: each set bit ``n`` of bits 7:0 sets slot ``n`` free
+0x004-7   K0-K3       16-bit constants for operand B
+0x008     THRESH      16-bit defect threshold
+0x010+4a  AGU a BASE  9 bits (a = 0 to 3). Writing any field of an AGU zeroes its
+0x011+4a  AGU a STRIDE 9 bits            x and y counters.
+0x012+4a  AGU a WIDTH 10 bits, 1 to 512 (0 means 512)
+0x013+4a  AGU a HEIGHT 10 bits, 1 to 512 (0 means 512)
+0x020-23  STAT0-3     read only, statistics accumulators
+0x024-27  STATC0-3    read only, the same, and clears the accumulator
+0x030     SLOTS       read only, two bits a slot (slot n in bits 2n+1:2n): 0 free,
+                      1 filling, 2 full, 3 result
+0x031     SOF         read only, bit n: the line in slot n began with ``tuser``
+0x032     WRITER      read only, bits 2:0 the writer's current slot, bits 24:16 words
+                      written of the current line
+========= =========== ======================================================================
+
+Reads of write-only or unlisted addresses return 0. Writes to read-only or
+unlisted addresses are ignored.
+
+Line buffers and slots
+----------------------
+
+The eight line buffers are slots 0 to 7 (``u_line0`` to ``u_line7``), each
+512 words of four pixels, so one line of up to 2,048 pixels. A slot is free,
+filling, full or result.
+
+* **Input writer.** It writes the input stream into the ring of slots set by
+  RING, one slot a line, in ring order. It starts a line only in a free slot
+  (the slot becomes filling), writes beat ``n`` of the line to word ``n``, and
+  at ``tlast`` marks the slot full and moves to the next ring slot. While the
+  next ring slot is not free, ``s_axis_tready`` stays low. The writer runs
+  independently of the stall.
+* **Window load.** A pixel step with a load reads one word from each slot named
+  in ROWMAP, at the address of the step's address generator. All five rows
+  read the same word address. A slot that appears in two rows is read once.
+* **Result writer.** A pushed beat with the result destination is written into
+  the RESULT slot at the address of the result address generator. The first
+  such write makes the slot a result slot; a beat with EOL marks it full.
+* **FREE.** The firmware frees a slot when no later step reads it.
+
+Address generators
+~~~~~~~~~~~~~~~~~~
+
+Each of the four address generators gives ``BASE + y * STRIDE + x`` modulo 512.
+It advances once for each load that uses it (or each result write, for the
+result generator): ``x`` counts from 0 to ``WIDTH - 1``, then returns to 0 and
+``y`` advances; ``y`` counts to ``HEIGHT - 1`` and returns to 0. A load with the
+mirror-right mode reads no memory and does not advance its generator.
+
+Stall
+~~~~~
+
+The whole pixel pipeline and the core stop together while any of four
+conditions holds. They are shown in STATUS bits 7:4.
+
+==================== ===============================================================
+condition            raised when
+==================== ===============================================================
+input empty          the next load reads a slot that is filling
+output full          the step about to reach the result stage pushes to the output
+                     and the output buffer (8 beats) has no free place
+window not ready     the next load reads a free slot of the input ring, whose line
+                     the writer has not started
+core hold            CTRL.RUN is 0, a PCFG write (one cycle), or the host port's forced
+                     memory cycle
+==================== ===============================================================
+
+The input writer, the output drain and the host port keep running during a
+stall, so every condition clears by itself once the stream partners move.
+
+A load that reads a result slot is held in the core, which issues bubbles
+until every result write in flight has been done. If the slot is still not
+full then, the load goes ahead, and ERROR bit 2 is set. A load that reads a
+free slot outside the input ring goes ahead and sets ERROR bit 2.
+
+Pixel steps (custom-0, opcode 0x0B)
+-----------------------------------
+
+One pixel step a cycle. Every step flows through the same pipeline, so its load
+reaches the window before its own taps are taken.
+
+======== ======= ======================================================================
+bits     field   meaning
+======== ======= ======================================================================
+6:0      opcode  0001011
+9:7      STEP    step-table entry (PSTEP)
+11:10    LD      window load: 0 none, 1 load, 2 load-left, 3 mirror-right
+14:12    FUNC    0 PSTEP (lanes), 1 PMED (3x3 median), 2 PDPC (defect correction),
+                 3 to 7 illegal
+16:15    AGU     address generator of the load
+17       ACC     PSTEP: 1 adds the product to the accumulator, 0 starts from zero
+18       PUSH    the step ends a result: reduce, round and send it to DST
+21:19    DST     bit 19 output stream, bit 20 result slot, bit 21 statistics
+22       EOL     with PUSH: the beat ends a line (``m_axis_tlast``, result slot full)
+23       SOF     with PUSH: the beat is the first of a frame (``m_axis_tuser``)
+28:24    SHIFT   PSTEP: right shift of the pixel sum, rounding half up
+29       SAT     PSTEP: 0 saturate to 0..65535, 1 saturate to -32768..32767
+31:30    --      0
+======== ======= ======================================================================
+
+Window
+~~~~~~
+
+The window holds five rows by twelve columns of pixels. The quad of four
+output pixels sits in row 2, columns 4 to 7, so pixel ``j`` (0 to 3) of the
+quad is at column ``4 + j``. On a load every row moves four columns left and
+takes the new word into columns 8 to 11 (pixel 0 in column 8).
+
+============= =================================================================
+LD            columns after the shift
+============= =================================================================
+load          8 to 11 get the word read
+load-left     8 to 11 get the word read, column 6 gets its pixel 2 and column
+              7 its pixel 1
+mirror-right  8, 9, 10, 11 get the old columns 10, 9, 8, 7; no memory is read
+============= =================================================================
+
+A line is processed with one load-left of word 0, then one load on the first
+step of each quad (word ``x + 1`` for quad ``x``), with mirror-right in place of
+the load for the last quad. This mirrors the line without repeating the edge
+pixel (pixel -1 is pixel 1, pixel ``W`` is pixel ``W - 2``), which keeps the
+Bayer phase. Rows are mirrored the same way by the firmware through ROWMAP.
+
+Lane step
+~~~~~~~~~
+
+Lane ``l`` serves pixel ``j = l mod 4`` of the quad. Each lane has eight
+step-table entries of 20 bits:
+
+======== ====== ==============================================================
+bits     field  meaning
+======== ====== ==============================================================
+4:0      TAPA   tap ``5r + c``: row ``r``, column ``4 + j + c - 2``; 25 to 31 give 0
+9:5      TAPB   as TAPA; 25 to 28 give K0 to K3, 29 to 31 give 0
+12:10    OP     0 A+B, 1 A-B, 2 min, 3 max, 4 abs(A-B), 5 A, 6 B, 7 zero
+18:13    COEF   coefficient register
+19       CSGN   0 the coefficient is unsigned (4.12 gain), 1 signed
+======== ====== ==============================================================
+
+Taps and K are unsigned 16-bit. The ALU result is 18-bit signed, so a sum of
+two taps never wraps. The product of the ALU result and the coefficient (17-bit
+signed after zero or sign extension) is added to the lane's 40-bit
+accumulator, or starts it when ACC is 0. The accumulator holds 64 full-scale
+products without overflow; beyond that it wraps.
+
+On PUSH the pixel sum of pixel ``j`` is the sum of the accumulators of lanes
+``j, j+4, ...`` (``LANES/4`` lanes), after this step's products. It is shifted
+right by SHIFT with rounding half up (``(s + 2^(SHIFT-1)) >> SHIFT``, an
+arithmetic shift; SHIFT 0 takes ``s`` as is) and saturated as SAT says. The
+16-bit results form the beat, pixel 0 in bits 15:0.
+
+Median and defect correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+PMED gives, for each pixel ``j``, the median of the 3x3 window of rows 1 to 3
+and columns ``3 + j`` to ``5 + j``.
+
+PDPC takes, for each pixel ``j``, the median ``m`` of the nine same-colour
+pixels in rows 0, 2, 4 and columns ``2 + j``, ``4 + j``, ``6 + j`` (the centre
+included). The result is ``m`` when ``|p - m| > THRESH`` and the centre ``p``
+otherwise.
+
+Both push on PUSH like a lane step. Their STEP, ACC, SHIFT and SAT fields are
+ignored and they leave the accumulators unchanged.
+
+Statistics
+~~~~~~~~~~
+
+A pushed beat with the statistics destination adds each result pixel ``j`` to
+accumulator STAT ``j`` (32 bits, wrapping). The value added is the 16-bit
+result, zero-extended after unsigned saturation and sign-extended after signed
+saturation. PRD of STATC ``j`` reads and clears it. The firmware adds these into
+zone sums in ``dmem``.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer in its own domain. Neither reset clears ``imem``,
+``dmem`` or the line buffers.
+
+=================== =====================================================================
+reset               effect
+=================== =====================================================================
+``rst_n`` alone     The core is held at PC 0, the pixel pipeline, slots (all free),
+                    stream ports, coefficients, step tables and CTRL/STATUS/IRQ/ERROR are
+                    cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Beats in
+                    the output buffer are lost. The host side answers ERROR to every
+                    access that needs the compute domain, from the cycle it sees the reset
+                    until the bridge has re-armed after the release.
+``hresetn`` alone   The AHB slave and the host half of the bridge are cleared, and
+                    ``ahb_hreadyout`` is high. A transfer in progress ends without a
+                    response on the bus. The compute side finishes any access that it
+                    had started, so a write caught by ``hresetn`` may or may not have
+                    been done; a read has no effect. The core and pixel side run on.
+both                Both of the above.
+=================== =====================================================================
+
+Each side of the bridge, after its own reset, waits to see the other side's
+handshake line low before it acts on it, so a reset never repeats or completes
+a transfer. Each side takes the other domain as in reset until it has seen
+otherwise. The address, data and control registers of the bridge have no
+reset and are loaded only when the other side has let go of the previous
+transfer, so a reset does not change a payload that the other side may still
+read.
+
+Reset assertion is made synchronous to ``clk`` for every register that feeds a
+memory input (address, data, mask and enable) and for the stall condition
+registers. Those registers are cleared by the synchronized reset one cycle
+after it asserts, so an asynchronous ``rst_n`` cannot move a memory input inside
+its setup or hold window. Memory contents therefore survive ``rst_n`` at any
+phase.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Both resets must stay asserted for at least four ``hclk`` cycles (53.3 ns), with
+both clocks running. This covers, in ``clk`` cycles of 7.7 ns, the two-flop
+reset synchronizer and the synchronous assertion stage (three cycles, 23 ns),
+and in ``hclk`` cycles the two-flop view of the other domain's reset plus one
+cycle (three cycles, 40 ns). The first transfer may start in the first
+``hclk`` cycle after ``hresetn`` is released. A transfer that starts before the
+host side has seen the compute domain leave reset gets ERROR.
+
+Firmware programs
+-----------------
+
+The shipped programs (fw/) run from 0 and read their parameters from ``dmem``
+(word offsets in bytes from 0x1000):
+
+======= ===========================================================
+offset  parameter
+======= ===========================================================
+0x000   program select (see the program's listing)
+0x004   ``W``, pixels a line
+0x008   ``H``, lines a frame
+0x00C   black level
+0x010   white-balance gains R, G, B in bits 15:0 of words 0x010, 0x014,
+        0x018 (4.12)
+0x020   defect threshold
+0x100   statistics out: per-zone sums (see the program's listing)
+======= ===========================================================
+
+For an input frame of ``W`` x ``H``, the demosaic programs send, for each image
+line, the R, G and B planes in that order, each as ``W/4`` beats with ``tlast``
+on its last beat. ``tuser`` is set on the first beat of plane R of line 0.
+Single-plane programs (median, defect correction, black level and gain, 3x3
+kernel) send one line of ``W/4`` beats per image line. The Bayer order is
+RGGB: line 0 starts with R, line 1 with G.

@@ -1,0 +1,191 @@
+Pauillac-ISP specification
+==========================
+
+Pauillac-ISP is one flat hard block, ``pauillac_isp``, on IHP SG13G2. The
+compute clock ``clk`` runs at 130 MHz (7.692 ns) and the fabric clock ``hclk``
+at 75 MHz (13.333 ns), asynchronous to each other. What is seen at the ports
+and registers is in the interface document (Pauillac-ISP interface). This
+document gives how the block is built: the units, the pixel pipeline, the
+memories, resets, clocks, and the floorplan.
+
+Units
+-----
+
+================== ====================== ===========================================
+instance           module                 contents
+================== ====================== ===========================================
+``u_core``         ``isp_core``           RV32I, hardware loops, custom dispatch
+``u_agu0..3``      ``isp_agu``            2D address generators
+``u_linebuf``      ``isp_linebuf``        ``u_line0``..``u_line7``, slot states, input
+                                          writer, result writer, capture and hold
+``u_window``       ``isp_window``         5 x 12 window, step tables, operand selects
+``u_coef``         ``isp_coef``           64 coefficient registers
+``u_lane[l]``      ``isp_lane``           ALU, 18 x 17 multiplier, 40-bit accumulator
+``u_reduce``       ``isp_reduce``         lane sums, rounding, saturation, statistics
+``u_median``       ``isp_median``         four 3x3 medians, defect correction
+``u_stall``        ``isp_stall``          step control pipeline, stall conditions
+``u_axis_in``      ``isp_axis_in``        input skid buffer
+``u_axis_out``     ``isp_axis_out``       eight-beat output buffer, the output drain
+``u_ahb``          ``isp_ahb_slave``      AHB-Lite slave on ``hclk``
+``u_bridge``       ``isp_cdc_bridge``     four-phase bridge, both halves
+``u_ctrl``         ``isp_ctrl``           CTRL, STATUS, IRQ, ERROR, host memory port
+``u_imem``         ``isp_sram_512x64``    instruction memory
+``u_dmem``         ``isp_sram_512x64``    data memory
+================== ====================== ===========================================
+
+Wrappers: ``isp_sram_512x64`` (``RM_IHPSG13_1P_512x64_c2_bm_bist``, BIST inputs
+tied off, ``A_DLY`` tied to 1), ``isp_clock_gate`` (``sg13g2_slgcp_1``),
+``isp_sync_2ff`` and ``isp_reset_sync``. Common widths and the step format are
+in ``isp_pkg``.
+
+Pixel pipeline
+--------------
+
+A pixel step leaves the core's execute stage (EX) and passes eleven registered
+stages. All of them hold while ``stall`` is high.
+
+====== ============== ===================================================================
+stage  unit           register contents
+====== ============== ===================================================================
+A      agu, linebuf   word address, the five row slots, step fields
+M      SRAM           the SRAM samples the address (enable = load and not stall)
+C      linebuf        capture register at each line-buffer's pins, hold register behind it
+W      window         window rows shifted and loaded
+O      window, coef   per lane: tap A, tap B (or K), coefficient, OP, CSGN; median inputs
+T      lane           lane operand registers (at the lane)
+X1     lane           ALU result (18-bit signed) and coefficient (17-bit signed)
+X2     lane           product, first half of the multiplier
+X3     lane           product added into the 40-bit accumulator
+R1     reduce         pixel sums (42-bit), or the median beat
+R2     reduce         rounded and saturated result beat: the result stage
+====== ============== ===================================================================
+
+From the address register (A) to the lane operand (T) there are five cycles,
+the limit set for the neighbourhood load path. A step's result reaches R2
+eleven cycles after it leaves EX. In the cycle a step is in R2 its beat is
+pushed into the output buffer, written into the result slot, or added to the
+statistics, as its DST says.
+
+``isp_stall`` keeps the control pipeline: a valid bit and the step fields for
+every stage from A to R2. The units take their stage's control from it.
+
+Capture and hold
+~~~~~~~~~~~~~~~~
+
+Each SRAM port (window load, input writer, result writer, core, host) has its
+own capture register, loaded in the cycle after its own enabled read and never
+gated by the stall. The SRAM read data is valid 6.4 to 6.7 ns after the clock
+at the slow corner, so nothing else sits in that path. A read that was made
+just before a stall can arrive while the window is held. The word then waits
+in a hold register behind the capture register, and the window takes it from
+there when the stall ends.
+
+Stall
+~~~~~
+
+``stall`` is the OR of four registered conditions (input empty, output full,
+window not ready, core hold). Each condition is computed one cycle ahead from
+the stage before: the load conditions from the step that will be in A (the
+step in EX, or the step held in A during a stall), output full from the step
+that will be in R2, with the output buffer's count as if nothing is drained.
+The value is exact or early, never late.
+
+Four copies of the condition registers are kept, one for each floorplan
+region, and each region ORs its own copy:
+
+==== ================================================================
+copy region and loads
+==== ================================================================
+0    spine north: core (pipeline, imem and dmem enables), control
+1    west channels: ``u_line0`` to ``u_line3`` enables and capture
+2    east channels: ``u_line4`` to ``u_line7`` enables and capture
+3    south band: AGUs, window, lanes, median, reduce, output buffer
+==== ================================================================
+
+The stall reaches every pipeline enable, clock-gate enable and SRAM enable in
+the cycle it is high. A condition never waits on logic that the stall
+freezes: the input writer, the output drain and the host port run outside it.
+A load that reads a result slot is held inside the core while result writes
+are in flight, so that they drain (bubbles flow), instead of raising a
+condition.
+
+Core and pixel side
+~~~~~~~~~~~~~~~~~~~
+
+The core presents its EX-stage step combinationally from its pipeline
+registers: ``step_valid`` and the instruction bits 31:7. The step enters A at
+the next edge when ``stall`` is low. PCFG, PRD, PTAB, PCOEF and PIRQ are done
+in EX. The pixel side returns ``pix_busy`` (a step in A to R2), and
+``load_hold`` (the step in EX loads a result slot that is not full while a
+result write is in flight), which the core uses as local interlocks.
+
+Memories
+--------
+
+All ten memories are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um,
+pins on one long edge on Metal2, supplies on Metal4).
+
+====================== ================== ===================================================
+instance               use                ports
+====================== ================== ===================================================
+``u_line0..u_line7``   one line each      window load, input writer, result writer
+``u_imem``             instruction pairs  core fetch, host
+``u_dmem``             data, statistics   core load and store (byte masks), host
+====================== ================== ===================================================
+
+* Registers that drive an SRAM's address, data, mask or enable have no
+  asynchronous reset.
+* The core has priority on ``u_imem`` and ``u_dmem``. ``isp_ctrl`` gives the
+  host a cycle the core leaves free, or forces one through core hold after
+  8 cycles of waiting.
+* Line-buffer port conflicts are programming errors. The priority is input
+  writer, result writer, window load.
+
+Resets
+------
+
+``isp_reset_sync`` in each domain gives a reset that asserts asynchronously and
+releases after two flops (``rst_clk_n``, ``rst_hclk_n``). In the compute domain
+it also gives ``rst_mem_n``, the same reset passed through one more flop, so it
+asserts and releases on a ``clk`` edge. ``rst_mem_n`` is a synchronous reset for
+every register that feeds a memory input and for the stall condition
+registers. ``rst_clk_n`` clears the rest of the compute domain and gates
+``s_axis_tready`` and ``m_axis_tvalid`` low at once. In test mode both
+synchronizers are bypassed, so the tester drives the resets.
+
+The bridge's payload registers (address, write data, write flag, read data)
+have no reset. Each side loads them only when the other side's handshake line
+is seen low.
+
+Clocks
+------
+
+Everything except the AHB slave and the host half of the bridge runs on
+``clk``. Clock gates (``isp_clock_gate``) sit in front of large register groups
+whose enables are known a cycle ahead: each lane's pipeline, each window row,
+the step tables and the coefficient registers. Their enables include
+``~stall``. The gate's test enable is ``scan_en``.
+
+Crossings, all through ``isp_sync_2ff`` or qualified by one:
+
+============================== ================= =======================================
+signal                         direction         scheme
+============================== ================= =======================================
+request                        hclk to clk       two-flop synchronizer
+address, write data, write     hclk to clk       held while request is high (qualified)
+acknowledge                    clk to hclk       two-flop synchronizer
+read data, error               clk to hclk       held while acknowledge is high
+compute reset state            clk to hclk       two-flop synchronizer, starts asserted
+host reset state               hclk to clk       two-flop synchronizer, starts asserted
+interrupt                      clk to hclk       two-flop synchronizer
+============================== ================= =======================================
+
+Modes
+-----
+
+* ``func``: ``test_mode`` = 0 and ``scan_en`` = 0.
+* ``shift``: ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns.
+* 16 scan chains on ``clk`` and one on ``hclk``, balanced, through
+  ``scan_in[16:0]`` and ``scan_out[16:0]``. Flops are replaced and stitched
+  after placement. No chain ends on a synchronizer's first stage.
+* Every SRAM enable is forced low while ``test_mode`` is 1.

@@ -1,0 +1,9 @@
+// Latch-based clock gate around the kit's scan-enabled gate cell.
+module isp_clock_gate (
+  input  logic clk,
+  input  logic en,
+  input  logic test_en,
+  output logic gclk
+);
+
+endmodule
