@@ -189,3 +189,64 @@ Modes
   ``scan_in[16:0]`` and ``scan_out[16:0]``. Flops are replaced and stitched
   after placement. No chain ends on a synchronizer's first stage.
 * Every SRAM enable is forced low while ``test_mode`` is 1.
+
+Floorplan
+---------
+
+The die is 2500 x 2000 um (5.0 mm2, 1.25:1) with the core 20 um inside it,
+so the core is 2460 x 1960 um. The outline is fixed at RTL freeze from the
+scan-inserted cell area at 62% utilization (standard-cell area over the core
+area less macros and halos).
+
+The ten SRAMs stand in two stacks of five against the north edge of the core,
+flush with its west and east edges. From the north each stack holds S1 (pins
+south), channel A, S2 (pins north) back to back with S3 (pins south), channel
+B, S4 (pins north) back to back with S5 (pins south). Channels A and B are
+120 um tall and hold only SRAM interface logic.
+
+============ ================ ================
+place        west stack       east stack
+============ ================ ================
+S1           ``u_imem``       ``u_dmem``
+S2 to S5     ``u_line0..3``   ``u_line4..7``
+============ ================ ================
+
+The main sizes follow from the macro (784.48 x 191.34 um):
+
+* stack height: 5 x 191.34 + 2 x 120 = 1196.7 um, so the stacks end at
+  y = 1980 - 1196.7 = 783.3 um;
+* spine width: 2460 - 2 x 784.48 = 891.0 um;
+* macro area: 10 x 0.150 mm2 = 1.50 mm2, about 1.60 mm2 with 10 um halos;
+* area left for cells: 4.82 - 1.60 = 3.22 mm2, so 62% is about 2.0 mm2 of
+  cells, against an estimate of 1.9 mm2 for about 105,000 placed cells.
+
+The sensor pins are on the west edge of the south band, the output pins on
+its east edge, the host pins on the north edge of the spine, and the clock,
+reset and test pins at the centre of the south edge. The window with its
+operand selects sits at the top centre of the south band, nearest to all
+eight line buffers, and the lanes fill the south band on both sides. Capture
+and write registers of each SRAM lie within 50 um of its pins.
+
+Power grid
+----------
+
+TopMetal2 belongs to the chip, so the block uses Metal1 to TopMetal1 for
+signals and supplies. Metal1 followpins carry the rails. Horizontal Metal5
+straps cross the SRAMs' Metal4 supply pins and the rows. Vertical TopMetal1
+straps are the block's supply pins, fed by the chip's TopMetal2 grid where its
+straps cross ours. The static drop limit is 3% of the supply on each rail,
+with no other level to share it. The SRAM layouts use Metal1 to Metal4 only,
+so the block draws nothing on TopMetal2.
+
+Clock tree
+----------
+
+The ``clk`` pin is at the centre of the south edge. A trunk runs up the spine
+on the upper metals with branches into the south band and each channel. The
+caps are 3.0 ns of insertion delay and 0.6 ns of skew at both corners over
+every sink of ``clk`` (flip-flops and SRAM clock pins). Fanout is at most 8
+everywhere, clock nets included. ``sg13g2_slgcp_1`` has a weak output, so a
+clock gate drives a buffer of the tree rather than more than six flops.
+Clock-pin slew stays within 150 ps at the typical corner. SRAM clock pins may
+be clocked slightly early, which helps their read capture and their input
+hold.
