@@ -14,4 +14,56 @@ module isp_axis_in (
   output logic        out_user
 );
 
+  // ENTRIES
+  logic        ready_q;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        skid_last;
+  logic        skid_user;
+  logic        accept;
+  logic        take;
+  logic        skid_next;
+
+  // The reset gates tready directly so that it falls with rst_n and not a
+  // clock-to-output later.
+  assign s_axis_tready = ready_q && rst_n;
+  assign accept = s_axis_tvalid && s_axis_tready;
+  assign take = out_valid && out_ready;
+  assign skid_next = skid_valid ? !take : accept && out_valid && !take;
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (!out_valid || take) begin
+        out_valid <= skid_valid || accept;
+      end
+      skid_valid <= skid_next;
+      ready_q <= !skid_next;
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (!out_valid || take) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+        out_last <= skid_last;
+        out_user <= skid_user;
+      end else if (accept) begin
+        out_data <= s_axis_tdata;
+        out_last <= s_axis_tlast;
+        out_user <= s_axis_tuser;
+      end
+    end
+    if (!skid_valid && skid_next) begin
+      skid_data <= s_axis_tdata;
+      skid_last <= s_axis_tlast;
+      skid_user <= s_axis_tuser;
+    end
+  end
+
 endmodule

@@ -14,4 +14,74 @@ module isp_axis_out (
   output logic        m_axis_tuser
 );
 
+  import isp_pkg::*;
+
+  // The output registers hold the oldest beat, so the queue behind them has
+  // one entry less than the buffer.
+  localparam int QUEUE = OUT_DEPTH - 1;
+
+  typedef struct packed {
+    logic        last;
+    logic        user;
+    logic [63:0] data;
+  } beat_t;
+
+  // QUEUE
+  beat_t      queue [QUEUE];
+  logic [2:0] head;
+  logic [2:0] tail;
+  logic [2:0] queued;                           // entries in the queue
+  logic       take;
+  logic       load_out;
+  logic       from_queue;
+  logic       to_queue;
+  beat_t      incoming;
+  beat_t      oldest;
+
+  assign take = m_axis_tvalid && m_axis_tready;
+  assign load_out = !m_axis_tvalid || take;
+  assign from_queue = load_out && queued != '0;
+  assign to_queue = push && !(load_out && queued == '0);
+  assign incoming = '{last: push_last, user: push_user, data: push_data};
+  assign oldest = queue[head];
+
+  function automatic logic [2:0] next_index(input logic [2:0] index);
+    return (index == 3'(QUEUE - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tvalid <= 1'b0;
+      head <= '0;
+      tail <= '0;
+      queued <= '0;
+      count <= '0;
+    end else begin
+      if (load_out) begin
+        m_axis_tvalid <= push || queued != '0;
+      end
+      if (from_queue) begin
+        head <= next_index(head);
+      end
+      if (to_queue) begin
+        tail <= next_index(tail);
+      end
+      queued <= queued + 3'(to_queue) - 3'(from_queue);
+      count <= count + 4'(push) - 4'(take);
+    end
+  end
+
+  // DATA
+  always_ff @(posedge clk) begin
+    if (to_queue) begin
+      queue[tail] <= incoming;
+    end
+    if (from_queue) begin
+      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= oldest;
+    end else if (load_out && push) begin
+      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= incoming;
+    end
+  end
+
 endmodule

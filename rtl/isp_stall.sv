@@ -28,4 +28,137 @@ module isp_stall (
   output isp_pkg::step_t      stage_step [11]
 );
 
+  import isp_pkg::*;
+
+  localparam int STAGES = 11;
+  localparam int R1 = 9;
+  localparam int R2 = 10;
+
+  // The control pipeline sits in the south band, so it runs on copy 3.
+  logic stall_local;
+
+  assign stall_local = stall[3];
+
+  // CONTROL PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      for (int i = 0; i < STAGES; i++) begin
+        stage_step[i] <= '0;
+      end
+    end else if (!stall_local) begin
+      stage_valid <= {stage_valid[STAGES-2:0], step_valid};
+      stage_step[0] <= step_valid ? step_bits : '0;
+      for (int i = 1; i < STAGES; i++) begin
+        stage_step[i] <= stage_step[i-1];
+      end
+    end
+  end
+
+  assign pix_busy = |stage_valid;
+
+  // SLOTS NAMED BY THE ROW MAP
+  logic [SLOTS-1:0] rows_read;
+  logic [SLOTS-1:0] filling;
+  logic [SLOTS-1:0] unstarted;                  // free and in the input ring
+  logic [SLOTS-1:0] foreign;                    // result-owned, or free outside the ring
+
+  always_comb begin
+    rows_read = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      rows_read[rowmap[3*r +: 3]] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      filling[s] = slot_state[2*s +: 2] == SLOT_FILL;
+      unstarted[s] = slot_state[2*s +: 2] == SLOT_FREE && ring_mask[s];
+      foreign[s] = slot_state[2*s +: 2] == SLOT_RESULT || (slot_state[2*s +: 2] == SLOT_FREE && !ring_mask[s]);
+    end
+  end
+
+  // NEXT STEP IN A
+  // During a stall the step held in A stays there, otherwise the EX step moves
+  // in. The row map cannot change under a held step because PCFG waits in EX.
+  logic [1:0] next_ld;
+  logic       next_loads;
+  logic       ex_loads;
+
+  assign ex_loads = step_bits.ld == LD_LOAD || step_bits.ld == LD_LEFT;
+  assign next_ld = stall_local ? (stage_valid[0] ? stage_step[0].ld : LD_NONE) : (step_valid ? step_bits.ld : LD_NONE);
+  assign next_loads = next_ld == LD_LOAD || next_ld == LD_LEFT;
+
+  // NEXT STEP IN R2
+  logic       r2_pushes_out;
+  logic       r1_pushes_out;
+  logic       next_pushes_out;
+  logic [4:0] count_undrained;                  // occupancy next cycle if nothing drains
+
+  assign r2_pushes_out = stage_valid[R2] && stage_step[R2].push && stage_step[R2].dst[DST_OUT];
+  assign r1_pushes_out = stage_valid[R1] && stage_step[R1].push && stage_step[R1].dst[DST_OUT];
+  assign next_pushes_out = stall_local ? r2_pushes_out : r1_pushes_out;
+  assign count_undrained = {1'b0, out_count} + {4'd0, r2_pushes_out && !stall_local};
+
+  // CONDITIONS FOR THE NEXT CYCLE
+  logic [3:0] cond_next;
+
+  assign cond_next[3] = next_loads && |(rows_read & filling);
+  assign cond_next[2] = next_pushes_out && count_undrained >= 5'(OUT_DEPTH);
+  assign cond_next[1] = next_loads && |(rows_read & unstarted);
+  assign cond_next[0] = core_hold_next || cfg_we;
+
+  // CONDITION REGISTERS, ONE COPY A REGION
+  // Every copy must survive synthesis as its own register, so each has its own
+  // name and a keep attribute. Core hold starts set, because the core is held
+  // after reset.
+  (* keep *) logic [3:0] cond_spine;            // copy 0: core and control
+  (* keep *) logic [3:0] cond_west;             // copy 1: u_line0 to u_line3
+  (* keep *) logic [3:0] cond_east;             // copy 2: u_line4 to u_line7
+  (* keep *) logic [3:0] cond_south;            // copy 3: south band
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cond_spine <= 4'b0001;
+      cond_west <= 4'b0001;
+      cond_east <= 4'b0001;
+      cond_south <= 4'b0001;
+    end else begin
+      cond_spine <= cond_next;
+      cond_west <= cond_next;
+      cond_east <= cond_next;
+      cond_south <= cond_next;
+    end
+  end
+
+  assign stall[0] = |cond_spine;
+  assign stall[1] = |cond_west;
+  assign stall[2] = |cond_east;
+  assign stall[3] = |cond_south;
+  assign conds = cond_spine;
+
+  // LOAD ISSUE ERROR
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      err_row <= 1'b0;
+    end else begin
+      err_row <= step_valid && !stall_local && ex_loads && |(rows_read & foreign);
+    end
+  end
+
+  // RESULT WRITES IN FLIGHT
+  // The core uses this in EX before it qualifies the step, so it must not
+  // depend on step_valid.
+  logic [STAGES-1:0] res_flight;
+  logic              res_read;
+
+  always_comb begin
+    for (int i = 0; i < STAGES; i++) begin
+      res_flight[i] = stage_valid[i] && stage_step[i].push && stage_step[i].dst[DST_RES];
+    end
+  end
+
+  assign res_read = rows_read[res_slot] && slot_state[2*res_slot +: 2] != SLOT_FULL;
+  assign load_hold = ex_loads && res_read && |res_flight;
+
 endmodule
