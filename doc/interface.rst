@@ -87,8 +87,9 @@ take a variable number of cycles (about 8 to 20 ``hclk`` cycles when the
 compute side is free).
 
 An ERROR response is the two-cycle response of AHB-Lite: ``ahb_hresp`` high
-with ``ahb_hreadyout`` low, then both high. A write that gets ERROR has no
-effect. A read that gets ERROR returns zero.
+with ``ahb_hreadyout`` low, then both high. A read that gets ERROR returns
+zero. A write that gets ERROR has no effect, except a write caught by a reset
+(see Resets), which may or may not have been done.
 
 ERROR is returned for:
 
@@ -127,8 +128,9 @@ address   name           access fields
 0x3004    STATUS         ro     bit 0 running (RUN and not halted).
                                 bit 1 halted (EBREAK, ECALL or an illegal instruction).
                                 bit 2 pixel pipeline busy.
-                                bits 7:4 stall conditions now: input empty, output
-                                full, window not ready, core hold.
+                                bits 7:4 stall conditions now: bit 7 input empty,
+                                bit 6 output full, bit 5 window not ready, bit 4
+                                core hold.
                                 bits 23:16 slot full flags (slot ``n`` in bit 16+n).
 0x3008    IRQ_STATUS     rw1c   bit 0 DONE (core halted), bit 1 ERROR (any ERROR bit
                                 set), bit 2 SOFT (PIRQ executed).
@@ -437,7 +439,8 @@ two-flop synchronizer in its own domain. Neither reset clears ``imem``,
 =================== =====================================================================
 reset               effect
 =================== =====================================================================
-``rst_n`` alone     The core is held at PC 0, the pixel pipeline, slots (all free),
+``rst_n`` alone     A write caught by the reset may or may not have been done; a read
+                    has no effect. The core is held at PC 0, the pixel pipeline, slots (all free),
                     stream ports, coefficients, step tables and CTRL/STATUS/IRQ/ERROR are
                     cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Beats in
                     the output buffer are lost. The host side answers ERROR to every
@@ -473,9 +476,12 @@ Both resets must stay asserted for at least four ``hclk`` cycles (53.3 ns), with
 both clocks running. This covers, in ``clk`` cycles of 7.7 ns, the two-flop
 reset synchronizer and the synchronous assertion stage (three cycles, 23 ns),
 and in ``hclk`` cycles the two-flop view of the other domain's reset plus one
-cycle (three cycles, 40 ns). The first transfer may start in the first
-``hclk`` cycle after ``hresetn`` is released. A transfer that starts before the
-host side has seen the compute domain leave reset gets ERROR.
+cycle (three cycles, 40 ns). The host side leaves reset two ``hclk`` edges
+after ``hresetn`` rises, so the first transfer may start in the third ``hclk``
+cycle after that. An address phase in the two cycles before is not seen by
+the block (OKAY, no effect), so the fabric must release ``hresetn`` at least
+two cycles before its first transfer to the block. A transfer that starts
+before the host side has seen the compute domain leave reset gets ERROR.
 
 Firmware programs
 -----------------

@@ -6,4 +6,11 @@ module isp_clock_gate (
   output logic gclk
 );
 
+  sg13g2_slgcp_1 u_gate (
+    .CLK (clk),
+    .GATE(en),
+    .SCE (test_en),
+    .GCLK(gclk)
+  );
+
 endmodule
