@@ -14,4 +14,47 @@ module isp_coef #(parameter int LANES = 16) (
   output logic [15:0] lane_val [LANES]
 );
 
+  import isp_pkg::*;
+
+  logic [15:0] coef [NCOEF];
+
+  // REGISTERS
+  for (genvar i = 0; i < NCOEF; i++) begin : g_reg
+    logic        host_hit;
+    logic        core_hit;
+    logic        reg_clk;
+    logic [15:0] value;
+
+    assign host_hit = host_we && host_idx == 6'(i);
+    assign core_hit = core_we && core_idx == 6'(i);
+
+    isp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (host_hit || core_hit),
+      .test_en (scan_en),
+      .gclk    (reg_clk)
+    );
+
+    // Both ports may hit one register in a cycle. The host's word is taken,
+    // which is the order "core first, then host".
+    always_ff @(posedge reg_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else if (host_hit) begin
+        value <= host_wdata;
+      end else begin
+        value <= core_wdata;
+      end
+    end
+
+    assign coef[i] = value;
+  end
+
+  // READS
+  assign host_rdata = coef[host_idx];
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign lane_val[l] = coef[lane_idx[l]];
+  end
+
 endmodule
