@@ -1,0 +1,99 @@
+  .include "macros.inc"
+
+  .text
+  .globl _start
+_start:
+
+# PCFG AND PRD
+  li a0, 0x1234ABCD
+  PCFG a0, 0x010
+  PRD a1, 0x010
+  CHECK a1, 0x1234ABCD
+  PRD a1, 0x010
+  addi a2, a1, 1
+  CHECK a2, 0x1234ABCE
+  li a0, 0x55
+  PCFG a0, 0x7FF
+  addi a0, a0, 1
+  PCFG a0, 0x7FF
+  PRD a1, 0x7FF
+  CHECK a1, 0x56
+
+# READ AND CLEAR
+  li a0, 77
+  PCFG a0, 0x024
+  PRD a1, 0x024
+  PRD a2, 0x024
+  CHECK a1, 77
+  CHECK a2, 0
+
+# STEPS, THEN THE COUNTS OF ISSUED AND COMPLETED STEPS
+  STEP 0x010
+  STEP 0x020
+  STEP 0x030
+  PRD a0, 0xFFE
+  CHECK a0, 3
+  PSYNC
+  PRD a0, 0xFFF
+  CHECK a0, 3
+  STEP 0x1000
+  STEP 0x2000
+  PSYNC
+  PRD a0, 0xFFF
+  CHECK a0, 5
+
+# PTAB AND PCOEF WAIT FOR AN EMPTY PIXEL PIPELINE
+  li a0, (3 << 20) | 0xF0F0F
+  li a1, 0x54321
+  li a2, 0xBEEF
+  STEP 0x001
+  PTAB a0, a1
+  STEP 0x002
+  PCOEF a2, 17
+  PCOEF a2, 63
+  PTAB a1, a0
+
+# OPERANDS OF A WAITING INSTRUCTION, FORWARDED AND LOADED
+  li a3, 0x1100
+  li a4, 0x12345
+  sw a4, 4(a3)
+  STEP 0x001
+  addi a5, zero, 0x321
+  PTAB a5, a4
+  lw a6, 4(a3)
+  STEP 0x002
+  PTAB a0, a6
+  STEP 0x003
+  addi a7, zero, 0x777
+  PCOEF a7, 5
+
+# PIRQ
+  PIRQ
+  STEP 0x003
+  PIRQ
+  PIRQ
+
+# A STEP RIGHT AFTER A LOAD, AND A LOAD RIGHT AFTER A STEP
+  li a3, 0x1100
+  sw a0, 0(a3)
+  lw a4, 0(a3)
+  STEP 0x3F05F
+  lw a5, 0(a3)
+  STEP 0x400
+  CHECK a5, (3 << 20) | 0xF0F0F
+
+  EXPECT RES_STEPS, 14
+  EXPECT RES_STEP_SUM, 0x10 + 0x20 + 0x30 + 0x1000 + 0x2000 + 1 + 2 + 3 + 0x3F05F + 0x400 + 1 + 2 + 3
+  EXPECT RES_TABS, 4
+  EXPECT RES_TAB_SUM, 2 * (0xF0F0F + 0x54321) + 3 + 0x321 + 0x12345 + 0xF0F0F + 3 + 0x12345
+  EXPECT RES_COEFS, 3
+  EXPECT RES_COEF_SUM, ((17 << 16) | 0xBEEF) + ((63 << 16) | 0xBEEF) + ((5 << 16) | 0x777)
+  EXPECT RES_IRQS, 3
+  EXPECT RES_CFG_WRITES, 4
+  EXPECT RES_CFG_READS, 8
+
+# EBREAK RIGHT BEHIND A STEP WAITS FOR THE PIXEL PIPELINE
+  STEP 0x000
+  PASS
+
+  FAIL_HANDLER
