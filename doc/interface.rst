@@ -193,6 +193,12 @@ encodings are illegal. FENCE and FENCE.I are executed as no-ops.
   STATUS.halted and IRQ_STATUS.DONE are set. An illegal instruction halts the
   core at once and sets ERROR bit 0 and IRQ_STATUS.ERROR.
 * A halted core restarts from PC 0 with CTRL.RESTART, then CTRL.RUN.
+  RESTART also clears both loop counts.
+* The program counter is 12 bits wide. PC reads it zero-extended, and AUIPC
+  and the link of JAL and JALR use it.
+* A load result reaches the second instruction after the load without a
+  wait. The next instruction, if it uses the result, waits two cycles.
+* A taken branch or jump costs three cycles.
 * Instructions are fetched from ``imem`` at byte addresses 0x000 to 0xFFF
   (address bits above 11 are ignored). Loads and stores go to ``dmem``, and use
   address bits 11:0 only, so the firmware's data at 0x1000 aliases to offset 0.
@@ -222,22 +228,23 @@ Custom-1 instructions (opcode 0x2B)
 
 Written in I or R form. ``imm`` is bits 31:20.
 
-======== ====== =================================================================
-funct3   name   effect
-======== ====== =================================================================
+======== ======= =================================================================
+funct3   name    effect
+======== ======= =================================================================
 0        LPSETUP loop ``rd[0]`` (bit 7): start = pc + 4, end = pc + 4 x imm,
-                count = ``rs1``. imm must be 1 to 4095.
-1        PCFG   pixel configuration register ``imm`` = ``rs1`` (table below).
-2        PRD    ``rd`` = pixel register ``imm`` (table below).
-3        PSYNC  waits until the pixel pipeline is empty.
-4        PTAB   R form. For every lane ``l`` with bit ``l`` of ``rs1[19:0]`` set,
-                step-table entry ``rs1[22:20]`` = ``rs2[19:0]``. Waits for an
-                empty pixel pipeline first.
-5        PCOEF  coefficient ``imm[5:0]`` = ``rs1[15:0]``. Waits for an empty pixel
-                pipeline first.
-6        PIRQ   sets IRQ_STATUS.SOFT.
-7        --     illegal.
-======== ====== =================================================================
+                 count = ``rs1``. imm must be 1 to 4095; imm 0 is illegal. No
+                 register is written.
+1        PCFG    pixel configuration register ``imm`` = ``rs1`` (table below).
+2        PRD     ``rd`` = pixel register ``imm`` (table below).
+3        PSYNC   waits until the pixel pipeline is empty.
+4        PTAB    R form. For every lane ``l`` with bit ``l`` of ``rs1[19:0]`` set,
+                 step-table entry ``rs1[22:20]`` = ``rs2[19:0]``. Waits for an
+                 empty pixel pipeline first.
+5        PCOEF   coefficient ``imm[5:0]`` = ``rs1[15:0]``. Waits for an empty
+                 pixel pipeline first.
+6        PIRQ    sets IRQ_STATUS.SOFT.
+7        --      illegal.
+======== ======= =================================================================
 
 "Empty" means that no pixel step is between the execute stage and the result
 stage. Results that have been pushed into the output stream buffer count as
@@ -250,18 +257,20 @@ Pixel configuration registers (PCFG and PRD)
 imm       name        fields
 ========= =========== ======================================================================
 0x000     ROWMAP      window row ``r`` (0 to 4) reads slot ``ROWMAP[3r+2:3r]``
-0x001     RING        bits 2:0 first slot, bits 6:4 count (1 to 8, 0 means 8). Writing
-                      it sets the input writer to the ring's first slot. Write it only
-                      while the writer is between lines.
+0x001     RING        bits 2:0 first slot, bits 6:4 count (1 to 8, 0 means 8); 0 after
+                      reset. Writing it sets the input writer to the ring's first
+                      slot. Write it only while the writer is between lines, before
+                      the sensor starts.
 0x002     RESULT      bits 2:0 result slot, bits 5:4 the address generator for result
                       writes
 0x003     FREE        write only: each set bit ``n`` of bits 7:0 sets slot ``n`` free
 0x004-7   K0-K3       16-bit constants for operand B
 0x008     THRESH      16-bit defect threshold
-0x010+4a  AGU a BASE  9 bits (a = 0 to 3). Writing any field of an AGU zeroes its
-0x011+4a  AGU a STRIDE 9 bits            x and y counters.
-0x012+4a  AGU a WIDTH 10 bits, 1 to 512 (0 means 512)
-0x013+4a  AGU a HEIGHT 10 bits, 1 to 512 (0 means 512)
+0x010+4a  BASE a      9 bits (a = 0 to 3 for the four address generators). Writing
+                      any field of a generator zeroes its x and y counters.
+0x011+4a  STRIDE a    9 bits
+0x012+4a  WIDTH a     10 bits, 1 to 512 (0 means 512)
+0x013+4a  HEIGHT a    10 bits, 1 to 512 (0 means 512)
 0x020-23  STAT0-3     read only, statistics accumulators
 0x024-27  STATC0-3    read only, the same, and clears the accumulator
 0x030     SLOTS       read only, two bits a slot (slot n in bits 2n+1:2n): 0 free,
@@ -347,7 +356,8 @@ bits     field   meaning
 16:15    AGU     address generator of the load
 17       ACC     PSTEP: 1 adds the product to the accumulator, 0 starts from zero
 18       PUSH    the step ends a result: reduce, round and send it to DST
-21:19    DST     bit 19 output stream, bit 20 result slot, bit 21 statistics
+21:19    DST     bit 19 output stream, bit 20 result slot, bit 21 statistics;
+                 bits may be combined
 22       EOL     with PUSH: the beat ends a line (``m_axis_tlast``, result slot full)
 23       SOF     with PUSH: the beat is the first of a frame (``m_axis_tuser``)
 28:24    SHIFT   PSTEP: right shift of the pixel sum, rounding half up
@@ -486,25 +496,133 @@ before the host side has seen the compute domain leave reset gets ERROR.
 Firmware programs
 -----------------
 
-The shipped programs (fw/) run from 0 and read their parameters from ``dmem``
-(word offsets in bytes from 0x1000):
+The shipped firmware (fw/) is one image of at most 1,024 instructions that
+holds every program. The host writes the image into ``imem``, the parameters
+into ``dmem``, and for the 3x3 kernel coefficients 0 to 8, then sets
+CTRL.RUN. The program selected by ``dmem`` word 0x000 processes one frame and
+ends with EBREAK, which sets IRQ_STATUS.DONE. Results that are not pixels are
+left in ``dmem`` from offset 0x100. For the next frame the host sets
+CTRL.RESTART and CTRL.RUN again.
 
-======= ===========================================================
+Each program writes RING before anything else, within 32 ``clk`` cycles of
+CTRL.RUN. The first input beat of the frame must not arrive before that,
+because a RING write restarts the input writer at the ring's first slot. A
+sensor that starts later, or stops after the frame's last line, is waited for
+and never deadlocks the programs: mirrored rows at the top and bottom of the
+frame are taken from lines already stored.
+
+Parameters
+~~~~~~~~~~
+
+Offsets are in bytes from ``dmem`` offset 0 (0x1000 on the host port and in
+the core's address space).
+
+======= =================================================================
 offset  parameter
-======= ===========================================================
-0x000   program select (see the program's listing)
+======= =================================================================
+0x000   program select, 0 to 7 (a larger value halts at once)
 0x004   ``W``, pixels a line
-0x008   ``H``, lines a frame
-0x00C   black level
-0x010   white-balance gains R, G, B in bits 15:0 of words 0x010, 0x014,
-        0x018 (4.12)
-0x020   defect threshold
-0x100   statistics out: per-zone sums (see the program's listing)
-======= ===========================================================
+0x008   ``H``, lines a frame, at least 3
+0x00C   black level (program 4)
+0x010   gain R, 4.12 unsigned, bits 15:0 (program 4)
+0x014   gain G (program 4)
+0x018   gain B (program 4)
+0x01C   kernel SHIFT, 0 to 15, bits 3:0 used (program 2)
+0x020   defect threshold (program 3)
+0x100   results, per program below
+======= =================================================================
 
-For an input frame of ``W`` x ``H``, the demosaic programs send, for each image
-line, the R, G and B planes in that order, each as ``W/4`` beats with ``tlast``
-on its last beat. ``tuser`` is set on the first beat of plane R of line 0.
-Single-plane programs (median, defect correction, black level and gain, 3x3
-kernel) send one line of ``W/4`` beats per image line. The Bayer order is
-RGGB: line 0 starts with R, line 1 with G.
+Programs
+~~~~~~~~
+
+======= ============================ ====== ===== ================================== ========
+select  function                     window ring  output for each image line         results
+======= ============================ ====== ===== ================================== ========
+0       bilinear demosaic            3x3    0-7   R, G, B planes                     none
+1       3x3 median                   3x3    0-7   one plane                          none
+2       3x3 kernel, 9 MACs           3x3    0-7   one plane                          none
+3       defect correction            5x5    0-7   one plane                          none
+4       black level, white balance   1x1    0-7   one plane                          6 words
+5       constant-hue demosaic        3x3    0-3   R, G, B planes                     none
+6       exposure zones and focus     5x5    0-7   the raw line                       17 words
+7       core self-test               none   none  none                               22 words
+======= ============================ ====== ===== ================================== ========
+
+Every plane line is ``W/4`` beats with ``m_axis_tlast`` on its last beat.
+``m_axis_tuser`` is set on the first beat of the frame only (plane R of line 0
+for the demosaic programs). The programs need ``W`` from 12 to 2,048 in steps
+of four. Program 6 needs ``W`` to be a multiple of 16 and ``H`` a multiple of
+four. The step tables assume ``LANES`` = 16.
+
+Every window line is taken from the ring by ROWMAP. Lines above the frame and
+below it are mirrored without repeating the edge line (line -1 is line 1,
+line ``H`` is line ``H - 2``), as columns are by the load modes. A slot is
+freed as soon as no later output line reads it, so frames taller than the ring
+run without limit.
+
+Within a plane line the demosaic, median, defect-correction, gain and
+statistics steps issue one step a quad, four output pixels a cycle. The
+kernel takes three steps a quad. Per line the programs add about 20 to 40
+cycles of set-up, and programs 4 and 6 wait for the pixel pipeline to empty
+before they read the statistics accumulators.
+
+Arithmetic
+~~~~~~~~~~
+
+The Bayer order is RGGB: line 0 starts with R, line 1 with G. Every step
+rounds half up and saturates to 0 to 65535.
+
+* Bilinear (program 0): a sample of the plane's own colour is passed (times
+  four, SHIFT 2). A missing colour is the mean of its two or four nearest
+  samples of that colour, each sum formed by the two-tap pre-adder.
+* Median (1): the median of the 3x3 neighbourhood (PMED).
+* Kernel (2): the sum of the nine taps times signed coefficients 0 to 8 in
+  row-major order (coefficient 4 at the centre), shifted by SHIFT.
+* Defect correction (3): PDPC with THRESH from offset 0x020.
+* Black level and gains (4): ``(p - black) x gain`` with the black level in K0
+  (operand B), shifted by 12. The accumulators collect the output of each
+  line, so the results are the sums of R, of G (both green sites) and of B,
+  then the gains for the next frame. With ``g`` half the green sum, the new R
+  gain is ``min(65535, (gain_R x q + 2048) >> 12)`` with
+  ``q = floor(g x 4096 / sum_R)``, and ``q`` = 65535 when ``sum_R`` is 0 or
+  ``g >> 4`` is at least ``sum_R``. B is done the same way, and the G gain is
+  kept. The division is shift and subtract. The host copies the new gains to
+  offsets 0x010 to 0x018 for the next frame.
+* Constant hue (5): pass 1 writes, for each line, a plane into slots 4 to 7,
+  and pass 2 reads that plane's 3x3 neighbourhood and sends R, G and B. The
+  plane is offset binary, so that the unsigned taps read it: 32768 + G at green
+  sites and 32768 + (interpolated green - raw) at red and blue sites, where the
+  interpolated green is the rounded mean of the four green neighbours. The
+  difference is stored with its sign reversed, so that pass 2 forms each
+  output from differences of taps within the four lanes of a pixel. Saturation
+  to 0 to 65535 of the offset value equals signed saturation of the value.
+  PSYNC separates the passes.
+* Zones and focus (6): the frame is cut into a 4 x 4 grid of zones of
+  ``W/4`` x ``H/4`` pixels. Each zone word is the sum of the zone's raw pixels.
+  The focus word is the sum over the frame of ``|p(x, y) - p(x + 2, y)| +
+  |p(x, y) - p(x, y + 2)|``, mirrored at the edges. All sums are 32 bits,
+  wrapping.
+
+The firmware loads coefficient registers 48 to 50 (gains) and 56 to 61
+(1, 2, 4, -1, -2, -4) itself, and overwrites what the host put there. The
+kernel uses only registers 0 to 8.
+
+Results
+~~~~~~~
+
+======= ============ =============================================================
+program offset       contents
+======= ============ =============================================================
+4       0x100-0x108  sums of R, G and B after the gains
+4       0x10C-0x114  gains R, G and B for the next frame, 4.12
+6       0x100-0x13C  zone sums, zone row 0 first, four zones a row from the left
+6       0x140        focus sum
+7       0x100-0x150  21 result words of the tests in the order of fw/firmware.S
+7       0x154        the sum of the 21 result words
+======= ============ =============================================================
+
+The self-test covers load-use (ALU, store data and branch after a load),
+forwarding from three stages, every branch, a backward loop, JAL and JALR
+(link values and the JALR bit 0 rule), byte and halfword loads and stores
+with sign and zero extension, and hardware loops with one-instruction bodies,
+counts 0, 1 and 5, nesting, and a load-use across the loop end.
