@@ -1,0 +1,63 @@
+#!/bin/bash
+set -uo pipefail
+
+passed=0
+failed=0
+failures=()
+pending=signoff/pending
+
+# A project's own open item is a row of signoff/pending whose key is the step's name.
+listed() {
+  [ -f $pending ] && grep -Eq "^$1([[:space:]]|$)" $pending
+}
+
+step() {
+  local name=$1
+  shift
+  echo
+  echo "== $name"
+  if "$@"; then
+    echo "ci: $name passed"
+    passed=$((passed + 1))
+  elif listed "$name"; then
+    echo "ci: $name failed, and is listed in $pending"
+    passed=$((passed + 1))
+  else
+    echo "ci: $name FAILED"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# FUNCTION
+step signoff-function make --no-print-directory signoff-function
+
+# LAYOUT FLOW, AS FAR AS IT GOES
+step synth make --no-print-directory synth
+for entry in $(make --no-print-directory -s print-flow-stages); do
+  stage=${entry%%:*}
+  if [ ! -f flow/$stage.tcl ]; then
+    echo
+    echo "ci: flow/$stage.tcl is not written, so the flow ends before $stage"
+    step flow/$stage false
+    break
+  fi
+  step flow/$stage make --no-print-directory $stage
+  if [ ! -f build/flow/${entry#*:}.odb ]; then break; fi
+done
+
+# EQUIVALENCE OF THE LAST NETLIST
+if ls build/flow/*.odb > /dev/null 2>&1; then
+  step eq-flow make --no-print-directory eq-flow
+else
+  step eq make --no-print-directory eq
+fi
+
+# EARLY SIGN-OFF AND FLOORPLAN TARGETS
+step early make --no-print-directory early
+step check_floorplan make --no-print-directory check-floorplan
+
+echo
+if [ $failed -gt 0 ]; then echo "ci: failed steps: ${failures[*]}"; fi
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,66 @@
+# ARGUMENTS: VIEW=def|netlist|abstract|timing VIEW_DB=DB VIEW_DIR=DIR [VIEW_CORNER=slow|fast VIEW_SDC=SDC]
+set view $::env(VIEW)
+set database $::env(VIEW_DB)
+set out_dir $::env(VIEW_DIR)
+set name [file rootname [file tail $database]]
+set top pauillac_isp
+file mkdir $out_dir
+
+# LIBRARIES
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set corner slow
+if {[info exists ::env(VIEW_CORNER)]} { set corner $::env(VIEW_CORNER) }
+# The SRAM has no view at -40 C, so its fast view at -55 C stands for the fast corner.
+set corner_libs {
+  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+}
+lassign [dict get $corner_libs $corner] stdcell_lib sram_lib
+read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
+read_liberty $kit/sg13g2_sram/lib/$sram_lib.lib
+read_db $database
+
+# Fill and decap cells carry no logic, so netlists leave them out.
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+
+# VIEWS
+switch $view {
+  def {
+    write_def $out_dir/$name.def
+  }
+  netlist {
+    write_verilog -remove_cells $physical_cells $out_dir/$name.v
+  }
+  abstract {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
+    write_verilog -remove_cells $physical_cells $out_dir/$top.v
+  }
+  timing {
+    # The view is written from constraints without the port drivers, which the integrating level supplies itself.
+    set constraints [open $::env(VIEW_SDC)]
+    set lines [split [read $constraints] \n]
+    close $constraints
+    set own_sdc $out_dir/${top}_${corner}_view.sdc
+    set filtered [open $own_sdc w]
+    puts $filtered [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
+    close $filtered
+
+    set ::clock_tree_built 1
+    read_sdc $own_sdc
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $out_dir/${top}_${corner}.spef
+    read_spef $out_dir/${top}_${corner}.spef
+    write_timing_model -library_name ${top}_${corner} -cell_name $top $out_dir/${top}_${corner}.lib
+  }
+  default {
+    error "views: unknown VIEW $view"
+  }
+}
