@@ -43,7 +43,16 @@ module isp_axis_out (
   assign from_queue = load_out && queued != '0;
   assign to_queue = push && !(load_out && queued == '0);
   assign incoming = '{last: push_last, user: push_user, data: push_data};
-  assign oldest = queue[head];
+
+  // Head never reaches QUEUE, so the select covers only real entries.
+  always_comb begin
+    oldest = queue[0];
+    for (int i = 1; i < QUEUE; i++) begin
+      if (head == 3'(i)) begin
+        oldest = queue[i];
+      end
+    end
+  end
 
   function automatic logic [2:0] next_index(input logic [2:0] index);
     return (index == 3'(QUEUE - 1)) ? 3'd0 : index + 3'd1;
