@@ -17,6 +17,7 @@
     "rtl/isp_linebuf.sv",
     "rtl/isp_window.sv",
     "rtl/isp_coef.sv",
+    "rtl/isp_lane_addsub.sv",
     "rtl/isp_lane.sv",
     "rtl/isp_reduce.sv",
     "rtl/isp_median_sort3.sv",

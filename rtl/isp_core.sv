@@ -3,6 +3,7 @@ module isp_core (
   input  logic        clk,
   input  logic        rst_n,                    // rst_mem_n, used as a synchronous reset
   input  logic        stall,                    // global stall, copy 0
+  input  logic        scan_en,                  // test enable of the capture clock gates
   input  logic        restart,                  // one-cycle pulse: PC to 0, leave the halted state
 
   // INSTRUCTION MEMORY, read data straight from the SRAM pins
@@ -97,6 +98,7 @@ module isp_core (
   logic [11:0] if2_pc;
   logic [1:0]  if2_tag;
   logic [63:0] imem_capture;
+  logic        imem_capture_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
@@ -126,10 +128,17 @@ module isp_core (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (imem_useful_q) begin
-      imem_capture <= imem_rdata;
-    end
+  // The read data arrives about 0.9 ns before the edge, so the capture register
+  // takes the SRAM pins directly and its enable goes to a clock gate.
+  isp_clock_gate u_imem_capture_gate (
+    .clk     (clk),
+    .en      (imem_useful_q),
+    .test_en (scan_en),
+    .gclk    (imem_capture_clk)
+  );
+
+  always_ff @(posedge imem_capture_clk) begin
+    imem_capture <= imem_rdata;
   end
 
   // ID: DECODE AND REGISTER READ
@@ -620,6 +629,7 @@ module isp_core (
   logic        mem2_unsigned;
   logic        dmem_read_q;
   logic [63:0] dmem_capture;
+  logic        dmem_capture_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -648,10 +658,16 @@ module isp_core (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dmem_read_q) begin
-      dmem_capture <= dmem_rdata;
-    end
+  // Clock gate in front of the capture register, as for the instruction memory
+  isp_clock_gate u_dmem_capture_gate (
+    .clk     (clk),
+    .en      (dmem_read_q),
+    .test_en (scan_en),
+    .gclk    (dmem_capture_clk)
+  );
+
+  always_ff @(posedge dmem_capture_clk) begin
+    dmem_capture <= dmem_rdata;
   end
 
   // WB: LOAD ALIGN AND REGISTER WRITE

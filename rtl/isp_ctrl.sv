@@ -88,6 +88,14 @@ module isp_ctrl #(parameter int LANES = 16) (
   // Every address that reaches this side was decoded by the AHB slave.
   assign c_err = 1'b0;
 
+  // Bits 15:14 and 1:0 are not read here, because the AHB slave decodes them
+  // and answers ERROR itself for an unmapped or unaligned address.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] decoded_addr_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign decoded_addr_bits = {c_addr[15:14], c_addr[1:0]};
+
   // ================================================================
   // HOST MEMORY PORT
   // ================================================================

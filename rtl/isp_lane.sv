@@ -69,24 +69,32 @@ module isp_lane (
   // ALU
   logic signed [ALU_W-1:0] tap_a;
   logic signed [ALU_W-1:0] tap_b;
-  logic signed [ALU_W-1:0] a_minus_b;
-  logic signed [ALU_W-1:0] b_minus_a;
-  logic signed [ALU_W-1:0] alu_result;
+  logic [PIX_W:0]          a_plus_b;
+  logic [PIX_W-1:0]        a_minus_b;
+  logic [PIX_W-1:0]        b_minus_a;
   logic                    a_below_b;
+  logic signed [ALU_W-1:0] alu_result;
 
   assign tap_a = {2'b00, t_opnd.tapa};
   assign tap_b = {2'b00, t_opnd.tapb};
-  assign a_minus_b = tap_a - tap_b;
-  assign b_minus_a = tap_b - tap_a;
-  assign a_below_b = a_minus_b[ALU_W-1];
 
+  isp_lane_addsub u_addsub (
+    .a         (t_opnd.tapa),
+    .b         (t_opnd.tapb),
+    .sum       (a_plus_b),
+    .a_minus_b (a_minus_b),
+    .b_minus_a (b_minus_a),
+    .a_below_b (a_below_b)
+  );
+
+  // The 16-bit differences are sign-extended by the borrow.
   always_comb begin
     case (t_opnd.op)
-      OP_ADD:     alu_result = tap_a + tap_b;
-      OP_SUB:     alu_result = a_minus_b;
+      OP_ADD:     alu_result = {1'b0, a_plus_b};
+      OP_SUB:     alu_result = {{2{a_below_b}}, a_minus_b};
       OP_MIN:     alu_result = a_below_b ? tap_a : tap_b;
       OP_MAX:     alu_result = a_below_b ? tap_b : tap_a;
-      OP_ABSDIFF: alu_result = a_below_b ? b_minus_a : a_minus_b;
+      OP_ABSDIFF: alu_result = {2'b00, a_below_b ? b_minus_a : a_minus_b};
       OP_PASSA:   alu_result = tap_a;
       OP_PASSB:   alu_result = tap_b;
       default:    alu_result = '0;

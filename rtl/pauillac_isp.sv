@@ -1,5 +1,5 @@
 // Pauillac-ISP top level: core, line buffers, window, SIMD lanes, median network and host port.
-module pauillac_isp #(parameter int LANES = 16) (
+module pauillac_isp #(parameter int LANES = 12) (
   // COMPUTE CLOCK, RESET, TEST
   input  logic        clk,
   input  logic        rst_n,
@@ -132,6 +132,7 @@ module pauillac_isp #(parameter int LANES = 16) (
     .clk       (clk),
     .rst_n     (rst_mem_n),
     .stall     (stall[0]),
+    .scan_en   (scan_en),
     .restart   (restart),
     .imem_en   (core_imem_en),
     .imem_addr (core_imem_addr),

@@ -10,7 +10,7 @@ GATE := sg13g2_slgcp_1.sv $(RTL)/isp_clock_gate.sv
 
 BENCHES := tb_lane tb_reduce tb_median tb_window tb_coef
 
-tb_lane_SRC := $(RTL)/isp_lane.sv
+tb_lane_SRC := $(RTL)/isp_lane_addsub.sv $(RTL)/isp_lane.sv
 tb_reduce_SRC := $(RTL)/isp_reduce.sv
 tb_median_SRC := $(RTL)/isp_median_sort3.sv $(RTL)/isp_median.sv
 tb_window_SRC := $(RTL)/isp_window.sv $(RTL)/isp_coef.sv
@@ -32,15 +32,15 @@ UNITS := isp_coef isp_lane isp_reduce isp_median isp_window
 
 lint:
 	@for unit in $(UNITS); do \
-	  for lanes in 4 16 20; do \
+	  for lanes in 4 12 16 20; do \
 	    param="-GLANES=$$lanes"; \
 	    if [ $$unit = isp_lane ] || [ $$unit = isp_median ]; then param=""; fi; \
 	    verilator --lint-only -Wall lint.vlt $(RTL)/isp_pkg.sv $(GATE) \
-	      $(RTL)/isp_median_sort3.sv $(RTL)/$$unit.sv --top-module $$unit $$param \
+	      $(RTL)/isp_median_sort3.sv $(RTL)/isp_lane_addsub.sv $(RTL)/$$unit.sv --top-module $$unit $$param \
 	      || exit 1; \
 	  done; \
 	done
-	@echo "lint: 15 passed, 0 failed"
+	@echo "lint: 20 passed, 0 failed"
 
 # BENCHES
 $(BENCHES):

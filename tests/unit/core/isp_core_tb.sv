@@ -72,6 +72,7 @@ module isp_core_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .stall      (stall),
+    .scan_en    (1'b0),
     .restart    (restart),
     .imem_en    (imem_en),
     .imem_addr  (imem_addr),

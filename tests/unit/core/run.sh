@@ -34,13 +34,13 @@ for program in $programs; do
 done
 
 # TESTBENCH
-rtl="isp_pkg isp_core_adder isp_core_alu isp_core_regfile isp_core_decode isp_core_hwloop isp_core"
+rtl="isp_pkg isp_clock_gate isp_core_adder isp_core_alu isp_core_regfile isp_core_decode isp_core_hwloop isp_core"
 sources=()
 for module in $rtl; do
   sources+=("$root/rtl/$module.sv")
 done
 verilator --binary --timing -j "$jobs" --top-module isp_core_tb -Wno-fatal \
-  --Mdir "$build/obj" "${sources[@]}" "$here/isp_core_tb.sv" > "$build/verilator.log" 2>&1 \
+  --Mdir "$build/obj" "${sources[@]}" "$root/tests/unit/compute/sg13g2_slgcp_1.sv" "$here/isp_core_tb.sv" > "$build/verilator.log" 2>&1 \
   || { cat "$build/verilator.log"; echo "0 passed, 1 failed"; exit 1; }
 
 # CASES
