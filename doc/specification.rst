@@ -190,6 +190,35 @@ Modes
   after placement. No chain ends on a synchronizer's first stage.
 * Every SRAM enable is forced low while ``test_mode`` is 1.
 
+Size
+----
+
+Trial synthesis at the slow corner, with every register kept, gave these
+counts (the synthesis log excerpt in tools/ holds the run). Placed cells add
+15 to 20% for scan, the clock tree and repair.
+
+====== =============== ================ ================ ==================
+LANES  cells           of them buffers  cell area mm2    placed (estimate)
+====== =============== ================ ================ ==================
+4      72,634          6,608            1.08             84,000 to 87,000
+8      95,973          8,967            1.36             110,000 to 115,000
+12     115,357         10,843           1.62             133,000 to 138,000
+16     136,493         17,205           1.91             157,000 to 164,000
+20     157,665         20,791           2.20             181,000 to 189,000
+====== =============== ================ ================ ==================
+
+Each lane costs about 5,300 cells: 2,200 in the lane itself, 1,800 in its two
+tap selects and its step table beside the window, and 1,300 in its
+coefficient read port. The window unit (29,800 cells at 16 lanes) and the
+coefficient unit (21,600) are far above the plan's estimates for that reason.
+
+``LANES`` is 12. Eight lanes would come nearest 105,000 placed cells, but a
+nine-MAC kernel then takes ceil(36 / 8) = 5 cycles a quad, above the
+specification's three. Twelve is the smallest count that keeps three cycles a
+quad (ceil(36 / 12) = 3) and every other throughput target, and it fits the
+sign-off machine's limit of about 150,000 cells at this node. Sixteen lanes
+would match the planned cell area (1.9 mm2) but not the planned count.
+
 Floorplan
 ---------
 
@@ -218,7 +247,9 @@ The main sizes follow from the macro (784.48 x 191.34 um):
 * spine width: 2460 - 2 x 784.48 = 891.0 um;
 * macro area: 10 x 0.150 mm2 = 1.50 mm2, about 1.60 mm2 with 10 um halos;
 * area left for cells: 4.82 - 1.60 = 3.22 mm2, so 62% is about 2.0 mm2 of
-  cells, against an estimate of 1.9 mm2 for about 105,000 placed cells.
+  cells. At 12 lanes synthesis gives 1.62 mm2, and scan adds about 0.2 mm2
+  (13,600 flops), so the block starts near 57% and the outline can shrink at
+  RTL freeze.
 
 The sensor pins are on the west edge of the south band, the output pins on
 its east edge, the host pins on the north edge of the spine, and the clock,
