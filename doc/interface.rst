@@ -552,7 +552,7 @@ Every plane line is ``W/4`` beats with ``m_axis_tlast`` on its last beat.
 ``m_axis_tuser`` is set on the first beat of the frame only (plane R of line 0
 for the demosaic programs). The programs need ``W`` from 12 to 2,048 in steps
 of four. Program 6 needs ``W`` to be a multiple of 16 and ``H`` a multiple of
-four. The step tables assume ``LANES`` = 16.
+four.
 
 Every window line is taken from the ring by ROWMAP. Lines above the frame and
 below it are mirrored without repeating the edge line (line -1 is line 1,
@@ -560,11 +560,55 @@ line ``H`` is line ``H - 2``), as columns are by the load modes. A slot is
 freed as soon as no later output line reads it, so frames taller than the ring
 run without limit.
 
-Within a plane line the demosaic, median, defect-correction, gain and
-statistics steps issue one step a quad, four output pixels a cycle. The
-kernel takes three steps a quad. Per line the programs add about 20 to 40
-cycles of set-up, and programs 4 and 6 wait for the pixel pipeline to empty
-before they read the statistics accumulators.
+Lane use and rates
+~~~~~~~~~~~~~~~~~~
+
+The step tables are written for ``LANES`` = 12, so each pixel ``j`` of the
+quad has three lanes, ``j``, ``j + 4`` and ``j + 8`` (lane groups 0 to 2).
+The programs first set every entry of every lane to the zero operation, with
+all 20 mask bits of PTAB set, and then fill lane groups 0 to 2 only. The same
+image therefore runs unchanged with more lanes, where the extra lanes add
+nothing.
+
+A step issues in one cycle, so a program's steps a quad are its cycles a
+quad within a plane line.
+
+======= ================================ ============ ============ ============
+program steps                            MACs a pixel lane groups  steps a quad
+======= ================================ ============ ============ ============
+0       each plane                       1 or 2       0, 1         1
+1       PMED                             none         none         1
+2       kernel, one kernel row a step    9            0 to 2       3
+3       PDPC                             none         none         1
+4       black level and gain             1            0            1
+5       pass 1                           1 or 3       0 to 2       1
+5       pass 2, own and green planes     1 to 3       0 to 2       1
+5       pass 2, plane of the other       2 or 4       0 to 2       2
+        colour
+6       raw line                         1            0            1
+6       focus                            2            0, 1         1
+======= ================================ ============ ============ ============
+
+Within a plane line the bilinear demosaic and the median therefore give four
+output pixels a cycle, as do defect correction and the gains. The kernel
+takes three cycles a quad. In step ``s`` of a quad, lane group ``k`` takes
+the tap of kernel row ``s`` and column ``k``.
+
+Constant hue spends five steps a quad on an image line: one in pass 1, one
+each for the plane of the line's own colour (R on red lines, B on blue lines)
+and for green, and two for the plane of the other colour. That plane needs
+four MACs at the red or blue sites, which is more than three lanes give in
+one step. Because the eight entries are all taken, its second step reuses
+the pass 1 entry of the same line parity, and its first step cancels the
+terms in ``C`` and 32768 that this entry adds.
+
+Between the plane lines of one image line the programs spend about 22 idle
+cycles (the load-left step and the loop set-up), and between image lines
+about 190 (ROWMAP, FREE and the line loop), or about 400 for constant hue,
+which runs pass 1 of the next line there. Programs 4 and 6 wait for the
+pixel pipeline to empty before they read the statistics accumulators.
+Program 6 does so after each quarter of the raw line (a zone width) and
+after the focus pass, so its raw output line leaves in four bursts.
 
 Arithmetic
 ~~~~~~~~~~
@@ -594,9 +638,24 @@ rounds half up and saturates to 0 to 65535.
   sites and 32768 + (interpolated green - raw) at red and blue sites, where the
   interpolated green is the rounded mean of the four green neighbours. The
   difference is stored with its sign reversed, so that pass 2 forms each
-  output from differences of taps within the four lanes of a pixel. Saturation
-  to 0 to 65535 of the offset value equals signed saturation of the value.
-  PSYNC separates the passes.
+  output from sums and differences of taps taken by the lanes' pre-adders.
+  Saturation to 0 to 65535 of the offset value equals signed saturation of
+  the value. PSYNC separates the passes. Pass 2 forms each output from the
+  plane's centre ``C``, the sum ``X`` of its four cross neighbours (``Xh`` of
+  the two beside it, ``Xv`` of the two above and below) and the sum ``Q`` of
+  its four diagonal neighbours, and shifts the sum below right by 2 with
+  rounding.
+
+  ============================ ================================================
+  output                       sum
+  ============================ ================================================
+  G at green sites             ``4 C - 4 x 32768``
+  G at red and blue sites      ``X - 4 x 32768``
+  R at red, B at blue sites    ``X - 4 C``
+  R or B at green sites        ``4 C - 2 Xh`` where the colour lies beside,
+                               ``4 C - 2 Xv`` where it lies above and below
+  R at blue, B at red sites    ``X - Q``
+  ============================ ================================================
 * Zones and focus (6): the frame is cut into a 4 x 4 grid of zones of
   ``W/4`` x ``H/4`` pixels. Each zone word is the sum of the zone's raw pixels.
   The focus word is the sum over the frame of ``|p(x, y) - p(x + 2, y)| +

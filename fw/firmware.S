@@ -278,15 +278,16 @@ prog_kernel:
     li a0, 0
     jal t6, setup
 
+    # one kernel row a step, one tap a lane group
     lane 0, J_ALL, K_0, OP_PASSA, T_UL, T_NONE, 0
     lane 0, J_ALL, K_1, OP_PASSA, T_U, T_NONE, 1
     lane 0, J_ALL, K_2, OP_PASSA, T_UR, T_NONE, 2
-    lane 0, J_ALL, K_3, OP_PASSA, T_L, T_NONE, 3
-    lane 1, J_ALL, K_0, OP_PASSA, T_C, T_NONE, 4
-    lane 1, J_ALL, K_1, OP_PASSA, T_R, T_NONE, 5
-    lane 1, J_ALL, K_2, OP_PASSA, T_DL, T_NONE, 6
-    lane 1, J_ALL, K_3, OP_PASSA, T_D, T_NONE, 7
-    lane 2, J_ALL, K_0, OP_PASSA, T_DR, T_NONE, 8
+    lane 1, J_ALL, K_0, OP_PASSA, T_L, T_NONE, 3
+    lane 1, J_ALL, K_1, OP_PASSA, T_C, T_NONE, 4
+    lane 1, J_ALL, K_2, OP_PASSA, T_R, T_NONE, 5
+    lane 2, J_ALL, K_0, OP_PASSA, T_DL, T_NONE, 6
+    lane 2, J_ALL, K_1, OP_PASSA, T_D, T_NONE, 7
+    lane 2, J_ALL, K_2, OP_PASSA, T_DR, T_NONE, 8
 
     # block of the shift, 36 bytes each
     lw t0, 0x1C(gp)
@@ -456,6 +457,8 @@ wb_gain:
 # Pass 1 writes a plane into slots 4 to 7 in offset binary: 32768 + green at
 # green sites, 32768 + interpolated green - raw elsewhere. Pass 2 reads its
 # 3x3 neighbourhood and sends R, G and B. The input ring is slots 0 to 3.
+# The plane of the colour that a line lacks (B on red lines, R on blue lines)
+# needs four MACs at red and blue sites, so it takes two steps a quad.
 prog_chue:
     li a0, 4 << 4
     jal t6, setup
@@ -468,19 +471,23 @@ prog_chue:
     lane 0 | 8, J_EVEN, K_2, OP_SUB, T_C, T_K1, C_M4
     lane 0 | 8, J_ODD, K_0, OP_ADD, T_C, T_K1, C_P4
 
-    # pass 2 red on red lines (1) and blue lines (2), green on red lines (3);
-    # twins: blue on blue lines (5), blue on red lines (6), green on blue lines (7)
+    # pass 2 red on red lines (1), first step of red on blue lines (2), green on
+    # red lines (3); twins: blue on blue lines (5), first step of blue on red
+    # lines (6), green on blue lines (7)
     lane 1 | 8, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
     lane 1 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
     lane 1 | 8, J_EVEN, K_2, OP_PASSA, T_C, T_NONE, C_M4
     lane 1 | 8, J_ODD, K_0, OP_PASSA, T_C, T_NONE, C_P4
     lane 1 | 8, J_ODD, K_1, OP_ADD, T_L, T_R, C_M2
-    lane 2 | 8, J_EVEN, K_0, OP_PASSA, T_C, T_NONE, C_P4
-    lane 2 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_M2
-    lane 2 | 8, J_ODD, K_0, OP_SUB, T_L, T_UL, C_P1
-    lane 2 | 8, J_ODD, K_1, OP_SUB, T_R, T_UR, C_P1
-    lane 2 | 8, J_ODD, K_2, OP_SUB, T_U, T_DL, C_P1
-    lane 2 | 8, J_ODD, K_3, OP_SUB, T_D, T_DR, C_P1
+
+    # The second step of red on blue lines reuses pass 1's entry 4 (entry 0 for
+    # blue on red lines), so the first step takes back the 4 x K1 that it adds
+    # at green sites and the 4 x (K1 - C) that it adds at red and blue sites.
+    lane 2 | 8, J_EVEN, K_0, OP_ADD, T_U, T_D, C_M2
+    lane 2 | 8, J_EVEN, K_1, OP_PASSB, T_NONE, T_K1, C_M4
+    lane 2 | 8, J_ODD, K_0, OP_ADD, T_UL, T_UR, C_M1
+    lane 2 | 8, J_ODD, K_1, OP_ADD, T_DL, T_DR, C_M1
+    lane 2 | 8, J_ODD, K_2, OP_SUB, T_C, T_K1, C_P4
     lane 3 | 8, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
     lane 3 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
     lane 3 | 8, J_EVEN, K_2, OP_PASSB, T_NONE, T_K1, C_M4
@@ -525,23 +532,26 @@ chue_line:
     jal t5, rowmap
     pcfg ROWMAP, a0
     andi t0, s8, 1
-    neg t0, t0
-    andi t0, t0, 20
-    la s9, chue2_blocks + 4
-    add s9, s9, t0
+    bnez t0, 5f
+    la a1, chue2_red_r + 4
     li a2, 4
-    mv a1, s9
     mv a3, s7
     li s7, 0
     jal t5, emit
-    addi s9, s9, 40
-    mv a1, s9
+    la a1, chue2_red_g + 4
     li a3, 0
     jal t5, emit
-    addi s9, s9, 40
-    mv a1, s9
+    la a1, chue2_red_b
     jal t5, emit
-    addi a0, s8, -1
+    j 6f
+5:  la a1, chue2_blue_r
+    li a3, 0
+    jal t5, emit
+    la a1, chue2_blue_g + 4
+    jal t5, emit
+    la a1, chue2_blue_b + 4
+    jal t5, emit
+6:  addi a0, s8, -1
     mv a1, a0
     addi t0, s1, -1
     bne s8, t0, 4f
@@ -858,10 +868,28 @@ chue1_blocks:
     block1 0, FN_PSTEP, TO_RESULT, 2
     block1 4, FN_PSTEP, TO_RESULT, 2
 
-chue2_blocks:
-    .irp entry, 1, 2, 3, 7, 6, 5
-    block1 \entry, FN_PSTEP, TO_OUT, 2
-    .endr
+# two steps a quad, entered at the label and never at a frame start
+.macro block2 first, second, shift
+    lp_setup 0, a0, 2
+    pstep step=\first, ld=LD_LOAD
+    pstep step=\second, acc=1, push=1, dst=TO_OUT, shift=\shift
+    pstep step=\first, ld=LD_RIGHT
+    pstep step=\second, acc=1, push=1, dst=TO_OUT, eol=1, shift=\shift
+    jr t4
+.endm
+
+chue2_red_r:
+    block1 1, FN_PSTEP, TO_OUT, 2
+chue2_red_g:
+    block1 3, FN_PSTEP, TO_OUT, 2
+chue2_red_b:
+    block2 6, 0, 2
+chue2_blue_r:
+    block2 2, 4, 2
+chue2_blue_g:
+    block1 7, FN_PSTEP, TO_OUT, 2
+chue2_blue_b:
+    block1 5, FN_PSTEP, TO_OUT, 2
 
 focus_block:
     block1 1, FN_PSTEP, TO_STAT, 0, 0

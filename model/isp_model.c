@@ -198,17 +198,18 @@ void isp_kernel3(const isp_image *raw, const uint16_t coef[9], int shift,
 {
     for (int y = 0; y < raw->height; y++) {
         for (int x = 0; x < raw->width; x++) {
-            int64_t lane[4] = { 0, 0, 0, 0 };
+            int64_t lane[3] = { 0, 0, 0 };
             int64_t sum = 0;
 
-            /* tap i goes to lane i mod 4, three steps a quad */
+            /* tap i goes to lane group i mod 3 in step i / 3 */
             for (int i = 0; i < 9; i++) {
                 int64_t product = mac(ISP_OP_PASSA, P(i % 3 - 1, i / 3 - 1), 0,
                                       isp_coef(coef[i], 1));
-                lane[i % 4] = isp_acc40(lane[i % 4] + product);
+
+                lane[i % 3] = isp_acc40(lane[i % 3] + product);
             }
-            for (int l = 0; l < 4; l++)
-                sum += lane[l];
+            for (int k = 0; k < 3; k++)
+                sum += lane[k];
             put(out, x, y, isp_finish(sum, shift, 0));
         }
     }
@@ -302,7 +303,8 @@ void isp_grayworld(const uint32_t sum[3], const uint16_t gain[3],
  * Pass 1 plane, offset binary: 32768 + green at green sites and 32768 +
  * interpolated green - raw at red and blue sites. The difference is stored
  * with its sign reversed so that pass 2 forms every output from differences
- * of taps, because taps are unsigned and a pixel has only four lanes.
+ * of taps, because taps are unsigned and a lane can take the difference of
+ * two taps.
  */
 void isp_chue_plane(const isp_image *raw, isp_image *plane)
 {

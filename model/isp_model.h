@@ -3,6 +3,14 @@
 
 #include <stdint.h>
 
+/* LANES, PIXEL J OF THE QUAD ON LANES J + 4K */
+#ifndef ISP_LANES
+#define ISP_LANES 12
+#endif
+#if ISP_LANES < 12 || ISP_LANES % 4
+#error "the step tables of the firmware need lane groups 0 to 2"
+#endif
+
 /* LANE ARITHMETIC */
 enum {
     ISP_OP_ADD, ISP_OP_SUB, ISP_OP_MIN, ISP_OP_MAX,

@@ -7,7 +7,6 @@
 
 #define IMEM_WORDS 1024
 #define DMEM_BYTES 4096
-#define LANES 16
 #define RESULT_LATENCY 11
 #define CYCLE_LIMIT 20000000ULL
 
@@ -44,14 +43,14 @@ typedef struct {
 
     /* pixel side */
     uint16_t coef[64];
-    uint32_t table[LANES][8];
+    uint32_t table[ISP_LANES][8];
     uint32_t rowmap, ring, result;
     uint16_t k[4];
     uint16_t thresh;
     address_generator agu[4];
     uint32_t stat[4];
     uint16_t window[5][12];
-    int64_t acc[LANES];
+    int64_t acc[ISP_LANES];
     pending_push queue[64];
     int queued;
     uint64_t last_done;
@@ -303,7 +302,7 @@ static void pixel_step(machine *m, uint32_t insn)
         return;
 
     if (func == 0) {
-        for (int l = 0; l < LANES; l++) {
+        for (int l = 0; l < ISP_LANES; l++) {
             uint32_t e = m->table[l][step];
             int j = l & 3;
             uint16_t a = tap(m, (int)(e & 31), j, 0);
@@ -318,7 +317,7 @@ static void pixel_step(machine *m, uint32_t insn)
             for (int j = 0; j < 4; j++) {
                 int64_t sum = 0;
 
-                for (int l = j; l < LANES; l += 4)
+                for (int l = j; l < ISP_LANES; l += 4)
                     sum += m->acc[l];
                 beat |= (uint64_t)isp_finish(sum, shift, sat) << (16 * j);
             }
@@ -609,7 +608,7 @@ static void execute(machine *m)
         case 3: wait_pipeline(m); break;
         case 4:
             wait_pipeline(m);
-            for (int l = 0; l < LANES; l++)
+            for (int l = 0; l < ISP_LANES; l++)
                 if (a & (1u << l))
                     m->table[l][(a >> 20) & 7] = b & 0xFFFFF;
             break;
@@ -769,17 +768,29 @@ int main(int argc, char **argv)
         }
     }
 
-    /* rates of the first full line, in output pixels or cycles a quad */
+    /*
+     * Rates of the first full line, in output pixels or cycles a quad, and of
+     * the slowest line after the first. The first output line of a frame has
+     * the loop set-up between its first two beats.
+     */
     printf("%s: program %d, %d beats, %d statistics words, %llu cycles, %llu input stall cycles",
            argv[2], program, m.nout, nstat, (unsigned long long)m.cycle,
            (unsigned long long)m.stalls);
     if (m.nout >= 2 * beats_per_line && beats_per_line > 1) {
         int first = m.nout > 3 * beats_per_line ? beats_per_line : 0;
         uint64_t span = m.out_time[first + beats_per_line - 1] - m.out_time[first];
+        uint64_t slowest = 0;
 
         printf(", line rate %.2f pixels a cycle, %.2f cycles a quad",
                (double)width / (double)(span + 1),
                (double)span / (double)(beats_per_line - 1));
+        for (int line = beats_per_line; line + beats_per_line <= m.nout; line += beats_per_line) {
+            span = m.out_time[line + beats_per_line - 1] - m.out_time[line];
+            if (span > slowest)
+                slowest = span;
+        }
+        printf(", slowest line %.2f cycles a quad",
+               (double)slowest / (double)(beats_per_line - 1));
     }
     printf(", %s\n", failures ? "FAIL" : "PASS");
     return failures ? 1 : 0;
