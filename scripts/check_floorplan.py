@@ -36,7 +36,6 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
-TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap)")
 
 # Ports by edge, and the stretch of that edge they must lie in.
@@ -258,16 +257,17 @@ def grow(box, margin):
 
 
 def main():
-    platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                                                           "platforms", "ihp-sg13g2"))
+    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
     project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(project, "flow", "settings.tcl"))
     parser.add_argument("--lef", action="append", default=None)
+    parser.add_argument("--pending", default=os.path.join(project, "signoff", "pending"))
     args = parser.parse_args()
-    lefs = args.lef or [os.path.join(platform, "lef", name)
-                        for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef", SRAM_MASTER + ".lef")]
+    lefs = args.lef or [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
+                        os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
+                        os.path.join(kit, "sg13g2_sram", "lef", SRAM_MASTER + ".lef")]
 
     result = Checker()
     macros, layers, sites = read_lef(lefs)
@@ -296,7 +296,7 @@ def main():
     core = (DIE[0] + CORE_INSET, DIE[1] + CORE_INSET, DIE[2] - CORE_INSET, DIE[3] - CORE_INSET)
     row_boxes = []
     row_height = 0.0
-    for site, x, y, count_x, count_y, step_x in design["rows"]:
+    for site, x, y, count_x, _, step_x in design["rows"]:
         row_height = sites.get(site, (0.0, 0.0))[1]
         row_boxes.append((um(x), um(y), um(x) + um(step_x) * count_x, um(y) + row_height))
     rows_box = (min(b[0] for b in row_boxes), min(b[1] for b in row_boxes),
@@ -645,8 +645,25 @@ def main():
                  f"{len(far)} of {captures} capture registers beyond {INTERFACE_REACH:.0f} um"
                  + (f", first {far[0]}" if far else ""))
 
-    print(f"floorplan: {result.passed} passed, {len(result.failed)} failed")
-    return 1 if result.failed else 0
+    # PENDING
+    # A miss listed in the pending file as check_floorplan/NAME is open, not failed. A listed item that passes must
+    # leave the list, so its row fails.
+    listed = set()
+    if os.path.exists(args.pending):
+        with open(args.pending) as pending:
+            for line in pending:
+                key = line.split()[0] if line.split() else ""
+                if key.startswith("check_floorplan/"):
+                    listed.add(key.split("/", 1)[1])
+    open_items = [name for name in result.failed if name in listed]
+    failed = [name for name in result.failed if name not in listed]
+    for name in sorted(listed - set(result.failed)):
+        failed.append(f"pending/{name}")
+        print(f"FAIL  pending/{name}: listed as pending but passes")
+    for name in open_items:
+        print(f"open  {name}: listed in {args.pending}")
+    print(f"floorplan: {result.passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -1,0 +1,147 @@
+# DESIGN
+set design_name pauillac_isp
+set flow_dir [file dirname [file normalize [info script]]]
+set project_dir [file dirname $flow_dir]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set results_dir [setting RESULTS_DIR $project_dir/build/flow]
+set reports_dir [setting REPORTS_DIR $results_dir/reports]
+set netlist [setting SYNTH_NETLIST_FILES $project_dir/build/synth/pauillac_isp.v]
+set sdc_file [setting SDC_FILE $project_dir/constraints/pauillac_isp_func.sdc]
+file mkdir $results_dir $reports_dir
+
+# KIT
+# The kit's own views are the ones that sign-off reads, so the flow reads the same files. The platform folder gives
+# only the wire estimates.
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set site CoreSite
+
+# Clock gates stay as instantiated, and dfrbp_2 stays barred as in the kit's own flow.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn* sg13g2_einvn* sg13g2_dfrbp_2}
+
+# THREADS
+set place_threads 8
+set other_threads 2
+
+# FLOORPLAN
+set die_area {0 0 2500 2000}
+set core_inset 20
+set channel_height 120                    ;# channels A and B
+set macro_halo 10
+set interface_reach 50                    ;# SRAM capture and write registers from the pin edge
+
+# Each stack from the north edge down, and the side on which each slot has its pins.
+set stack_sequence {S1 channel S2 S3 channel S4 S5}
+set pins_facing {S1 south S2 north S3 south S4 north S5 south}
+set west_stack {S1 u_imem S2 u_line0 S3 u_line1 S4 u_line2 S5 u_line3}
+set east_stack {S1 u_dmem S2 u_line4 S3 u_line5 S4 u_line6 S5 u_line7}
+
+# TRACKS
+# Metal1 to Metal5 get the cells' grid, 0.48 um across and 0.42 um along the rows, in both directions.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set lower_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_span_side 300                     ;# west and east groups, centred on the south band
+set pin_span_host 600                     ;# north group, centred on the spine
+set pin_span_test 300                     ;# south group, centred on the die
+
+# POWER GRID
+set rail_width 0.44
+set row_strap_layer Metal5
+set row_strap_width 1.8
+set row_strap_pitch 60.48                 ;# 16 rows, straps between rails
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0                 ;# every VDD! group below 38.8 um gets a VDD strap
+set pin_strap_layer TopMetal1
+set pin_strap_width 2.2
+set pin_strap_pitch 100.8
+
+# SCAN
+set scan_enable_port scan_en
+set scan_chains_clk 16
+set scan_chains_hclk 1
+set scan_map {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set scan_band_width 30
+
+# PLACEMENT
+set place_density 0.68
+set scan_place_density 0.68
+
+# ROUTING
+set signal_layers Metal1-TopMetal1
+set routing_adjustments {
+  Metal1    0.90
+  Metal2    0.65
+  Metal3    0.50
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+
+# STAGE I/O
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_abstracts {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+}
+
+proc read_timing_setup {} {
+  read_sdc $::sdc_file
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+  foreach {layer adjustment} $::routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# FLOW_IN and FLOW_OUT, where given, take the place of a stage's own database names.
+proc load_stage {stage} {
+  read_libraries
+  read_db [setting FLOW_IN $::results_dir/$stage.odb]
+  read_timing_setup
+  set_routing_layers -signal $::signal_layers
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+proc save_stage {stage} {
+  set database [setting FLOW_OUT $::results_dir/$stage.odb]
+  write_db $database
+  write_def [file rootname $database].def
+}

@@ -1,0 +1,38 @@
+Layout runs
+===========
+
+Each run starts from a synthesized netlist and the functional constraints and stops after detailed placement. Netlist
+A (sha256 ``ac024cf3c5bd``) has 140,956 cells and 16,123 flops, netlist B (``8b1d9350d3c7``) 136,493 cells and 15,245
+flops, both at ``LANES`` = 16. Netlist C (``277482e22e0b``) is the trial synthesis at ``LANES`` = 12, 115,367 cells
+and 13,569 flops, from an earlier state of the RTL. Timing is at the slow corner (``slow_1p08V_125C``) with the 5%
+derates, the 0.231 ns setup uncertainty and ideal clocks. Hold is read with ideal clocks and is repaired only behind
+the clock tree. No run has been routed, so no DRC count exists yet. Overflow is that of a trial global route on the
+placement, in tracks over the adjusted capacity, summed over gcell edges. Area counts every cell, the ten SRAMs
+included.
+
+===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
+run   netlist stage reached WNS (ns)  TNS (ns)  hold (ns) overflow  DRC       area mm2 change
+===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
+P1    A       detailed      -1.147    -88.571   -0.344    not run   no route  3.811    first floorplan
+P2    A       detailed      -0.748    -89.778   -0.344    not run   no route  3.812    second repair after legalizing
+P3    A       detailed      -0.118    -0.805    -0.680    not run   no route  not read SRAM interface regions
+P4    A       detailed      -0.466    -3.476    -0.587    not run   no route  not read platform views
+P5    A       detailed      -0.491    -2.563    -0.631    23,351    no route  3.793    SRAM load limit mended in a copy
+P6    A       detailed      -0.252    -2.283    -0.656    30,246    no route  3.793    soft blockages at channel mouths
+P7    A       detailed      +0.140    0.000     -0.631    20,625    no route  3.785    setup repair after placement
+P8    B       detailed      -2.768    -343.639  not read  421,552   no route  not read partial blockage over spine north
+P9    B       detailed      +0.173    0.000     -0.530    9,614     no route  3.698    P7 on netlist B
+P10   B       detailed      -0.141    -1.258    -0.530    9,412     no route  3.714    P9 without setup repair
+P11   B       detailed      +0.016    0.000     -0.638    9,287     no route  3.694    kit views again
+P12   B       detailed      -0.067    -0.084    -0.646    not read  no route  3.715    window registers in a region
+P13   C       detailed      +0.152    0.000     -0.589    5,119     no route  3.396    P11's flow at 12 lanes
+===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
+
+P6, P8 and P12 were not kept. P11 is the flow as committed, and the early sign-off run (SIGNOFF PARTIAL, with lock,
+sdc, constrained and exceptions passed) and the floorplan check read its placement. P13 previews the lane count that
+the specification now gives: the floorplan check passes on it in full. The records below give the cause and fix of
+each step.
+
+* `SRAM interface registers and views <place_sram_interface.rst>`_ (P1 to P5, P11)
+* `Blockages and regions <place_blockages.rst>`_ (P6, P8, P12)
+* `Setup repair after placement <place_setup_repair.rst>`_ (P7, P9 to P11, P13)
