@@ -15,7 +15,7 @@ module isp_window #(parameter int LANES = 16) (
   input  logic [19:0]         tab_mask,
   input  logic [2:0]          tab_step,
   input  logic [19:0]         tab_entry,
-  output logic [5:0]          coef_idx [LANES], // entry of the step in W
+  output logic [5:0]          coef_idx [LANES], // entry of the step in C
   input  logic [15:0]         coef_val [LANES],
   output logic [15:0]         win [5][12],      // window registers, for the median network
   output isp_pkg::operand_t   opnd [LANES]      // stage O registers
@@ -121,14 +121,23 @@ module isp_window #(parameter int LANES = 16) (
   end
 
   // STEP TABLES AND OPERAND SELECT
+  // The entry and its coefficient are read while the step is in C and held
+  // for W, so that stage W holds only the tap selects.
+  logic entry_load;
   logic opnd_load;
 
+  assign entry_load = !stall && stage_valid[2] && stage_step[2].func == FN_PSTEP;
   assign opnd_load = !stall && stage_valid[3] && stage_step[3].func == FN_PSTEP;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    entry_t   table_reg [STEPS];
-    entry_t   entry;
-    operand_t select;
+    entry_t      table_reg [STEPS];
+    entry_t      entry_c;
+    logic [4:0]  tapa_w;                       // entry fields of the step in W
+    logic [4:0]  tapb_w;
+    logic [2:0]  op_w;
+    logic        csgn_w;
+    logic [15:0] coef_w;
+    operand_t    select;
     logic     table_clk;
 
     isp_clock_gate u_gate (
@@ -146,15 +155,25 @@ module isp_window #(parameter int LANES = 16) (
       end
     end
 
-    assign entry = table_reg[stage_step[3].step];
-    assign coef_idx[l] = entry.coef;
+    assign entry_c = table_reg[stage_step[2].step];
+    assign coef_idx[l] = entry_c.coef;
+
+    always_ff @(posedge clk) begin
+      if (entry_load) begin
+        tapa_w <= entry_c.tapa;
+        tapb_w <= entry_c.tapb;
+        op_w <= entry_c.op;
+        csgn_w <= entry_c.csgn;
+        coef_w <= coef_val[l];
+      end
+    end
 
     always_comb begin
-      select.tapa = source_a[l % 4][entry.tapa];
-      select.tapb = source_b[l % 4][entry.tapb];
-      select.coef = coef_val[l];
-      select.op = entry.op;
-      select.csgn = entry.csgn;
+      select.tapa = source_a[l % 4][tapa_w];
+      select.tapb = source_b[l % 4][tapb_w];
+      select.coef = coef_w;
+      select.op = op_w;
+      select.csgn = csgn_w;
     end
 
     always_ff @(posedge clk) begin
