@@ -19,7 +19,7 @@ STAMP := scripts/stamp
 LANES ?=
 LANES_WORD := $(if $(LANES),LANES=$(LANES))
 
-.PHONY: all rtl lint synth eq eq-flow flow print-flow-stages views signoff signoff-function early check-floorplan ci clean FORCE
+.PHONY: all rtl lint synth eq eq-flow views signoff signoff-function early ci clean FORCE
 all: synth
 
 # RTL CHECKS
@@ -66,41 +66,12 @@ eq-flow:
 	$(EQUIV_CMD) $(EQ_DIR)/flow $(FLOW_DIR)/$$last.v - SCAN=1 $(LANES_WORD) $(RTL)
 
 # LAYOUT
-# Each stage is flow/STAGE.tcl, run from the project root. It loads the previous stage's database from RESULTS_DIR and
-# saves its own there as N_STAGE.odb and .def. Its stamp holds the script, the flow files that it names, the
-# constraints and the previous stage's database.
+# The stage rules, pictures, trial routes and the floorplan check are in the flow's own make include.
 FLOW_DIR := $(BUILD)/flow
-FLOW_STAGES := floorplan pdn scan place cts route
-FLOW_ENV = RESULTS_DIR=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT)
-flow_named = $(wildcard $(addprefix flow/,$(sort $(shell grep -o '[A-Za-z0-9_]*\.tcl' flow/$(1).tcl 2>/dev/null))))
-
-flow: $(lastword $(FLOW_STAGES))
-
-print-flow-stages:
-	@echo $(join $(addsuffix :,$(FLOW_STAGES)),$(FLOW_FILES))
-
-define flow_stage
-FLOW_FILES += $(2)
-$(1): $(FLOW_DIR)/$(2).odb
-
-$(FLOW_DIR)/$(2).sum: FORCE | $(if $(3),$(FLOW_DIR)/$(3).odb,$(SYNTH_NETLIST))
-	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is not written"; exit 1; }
-	@$(STAMP) $$@ $$(sort flow/$(1).tcl flow/settings.tcl $$(call flow_named,$(1))) $(SDC_FUNC) $(SDC_SHIFT) \
-	  $(if $(3),$(FLOW_DIR)/$(3).odb,$(SYNTH_NETLIST)) "=$(LAYOUT_VERSION)"
-
-$(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).sum
-	$(FLOW_ENV) $(LAYOUT_CMD) -log $(FLOW_DIR)/$(2).log flow/$(1).tcl > /dev/null || { tail -n 40 $(FLOW_DIR)/$(2).log; exit 1; }
-	@test -f $$@ || { echo "$(1): flow/$(1).tcl wrote no $$@"; exit 1; }
-endef
-$(eval $(call flow_stage,floorplan,1_floorplan,))
-$(eval $(call flow_stage,pdn,2_pdn,1_floorplan))
-$(eval $(call flow_stage,scan,3_scan,2_pdn))
-$(eval $(call flow_stage,place,4_place,3_scan))
-$(eval $(call flow_stage,cts,5_cts,4_place))
-$(eval $(call flow_stage,route,6_route,5_cts))
-.PHONY: $(FLOW_STAGES)
-PLACED_DEF := $(FLOW_DIR)/4_place.def
-FINAL_DB := $(FLOW_DIR)/$(lastword $(FLOW_FILES)).odb
+FLOW_NETLIST := $(SYNTH_NETLIST)
+FLOW_SDC := $(SDC_FUNC)
+FLOW_SDC_SHIFT := $(SDC_SHIFT)
+include flow/stages.mk
 
 # HAND-OFF VIEWS
 VIEWS_DIR := $(BUILD)/views
@@ -130,19 +101,12 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/function
 
-# Constraints and taps on the placed design, or on the synthesized netlist before placement.
-early: $(SYNTH_NETLIST)
-	@target=$(SYNTH_NETLIST); if [ -f $(PLACED_DEF) ]; then target=$(PLACED_DEF); fi; \
-	echo "early: $$target"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $$target --out $(SIGNOFF_DIR)/early
+# Constraints and taps on the placed design.
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
 signoff: flow views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
-
-# The placed design and the flow's settings against the floorplan and scan targets.
-check-floorplan:
-	@test -f $(PLACED_DEF) || { echo "check-floorplan: the design has not been placed"; exit 1; }
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -150,3 +114,6 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/eq $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff
+
+# OWN CHECKS
+include scripts/checks.mk

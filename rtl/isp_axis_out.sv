@@ -87,9 +87,25 @@ module isp_axis_out (
       queue[tail] <= incoming;
     end
     if (from_queue) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= oldest;
+      m_axis_tdata <= oldest.data;
     end else if (load_out && push) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= incoming;
+      m_axis_tdata <= incoming.data;
+    end
+  end
+
+  // FRAMING
+  // Reset clears the framing bits, so no control output is unknown while the
+  // stream is idle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= 1'b0;
+    end else if (from_queue) begin
+      m_axis_tlast <= oldest.last;
+      m_axis_tuser <= oldest.user;
+    end else if (load_out && push) begin
+      m_axis_tlast <= incoming.last;
+      m_axis_tuser <= incoming.user;
     end
   end
 
