@@ -33,5 +33,6 @@ check_placement -verbose
 estimate_parasitics -placement
 source $flow_dir/report.tcl
 report_stage 4_place
+slack_figures 0
 
 save_stage 4_place

@@ -28,6 +28,10 @@ set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
 set slow_libs [list \
   $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+# The SRAM has no view at -40 C. Its -55 C view is taken for the fast corner, by role.
+set fast_libs [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 
 # Clock gates stay as instantiated, and dfrbp_2 stays barred as in the kit's own flow.
@@ -91,6 +95,18 @@ set scan_band_width 30
 set place_density 0.68
 set scan_place_density 0.68
 
+# CLOCK TREE
+set clock_insertion_cap 3.0               ;# ns, at the slow and the fast corner
+set clock_skew_cap 0.6
+set tree_skew_aim 0.35                    ;# the rest of the cap is left to routing and repair
+set tree_leaf_size 8                      ;# the kit's fanout limit binds the tree too
+set tree_buffer_distance 300              ;# um between buffers on the way up from the pin
+set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set clock_gate_flops_max 6                ;# sg13g2_slgcp_1 is weak
+set clock_buffer sg13g2_buf_8
+set hold_margin 0.1                       ;# hold into the SRAMs needs it at sign-off
+
 # ROUTING
 set signal_layers Metal1-TopMetal1
 set routing_adjustments {
@@ -102,10 +118,60 @@ set routing_adjustments {
   TopMetal1 0.15
 }
 
+set route_repair_margin 10                ;# percent of the slew and load limits, for the step to extracted wires
+set antenna_cell sg13g2_antennanp
+set antenna_margin 20                     ;# percent below the kit's ratios
+set route_time_limit 4800                 ;# s, a detailed route that has not closed by then stops with its violations
+
+# FINISH
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # STAGE I/O
-proc read_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# Each stage leaves NAME VALUE lines in reports/STAGE.figures, with a bound where the stage must meet it.
+set ::figures {}
+
+proc record_figure {name value {bound ""}} {
+  lappend ::figures [string trim "$name $value $bound"]
+}
+
+proc write_figures {stage} {
+  set channel [open $::reports_dir/$stage.figures w]
+  foreach line $::figures {
+    puts $channel $line
+  }
+  close $channel
+}
+
+proc design_figures {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+  record_figure cells $cells
+  record_figure cell_area_mm2 [format %.4f [expr {$area / 1e6}]]
+}
+
+# One corner reads the slow views alone. Stages from the clock tree on read both corners and repair them together.
+proc read_libraries {{corners slow}} {
+  if {[llength $corners] == 1} {
+    foreach lib [set ::${corners}_libs] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [set ::${corner}_libs] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -125,8 +191,8 @@ proc read_timing_setup {} {
 }
 
 # FLOW_IN and FLOW_OUT, where given, take the place of a stage's own database names.
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db [setting FLOW_IN $::results_dir/$stage.odb]
   read_timing_setup
   set_routing_layers -signal $::signal_layers
@@ -144,4 +210,6 @@ proc save_stage {stage} {
   set database [setting FLOW_OUT $::results_dir/$stage.odb]
   write_db $database
   write_def [file rootname $database].def
+  design_figures
+  write_figures [file rootname [file tail $database]]
 }

@@ -1,14 +1,17 @@
 Layout runs
 ===========
 
-Each run starts from a synthesized netlist and the functional constraints and stops after detailed placement. Netlist
-A (sha256 ``ac024cf3c5bd``) has 140,956 cells and 16,123 flops, netlist B (``8b1d9350d3c7``) 136,493 cells and 15,245
-flops, both at ``LANES`` = 16. Netlist C (``277482e22e0b``) is the trial synthesis at ``LANES`` = 12, 115,367 cells
-and 13,569 flops, from an earlier state of the RTL. Timing is at the slow corner (``slow_1p08V_125C``) with the 5%
-derates, the 0.231 ns setup uncertainty and ideal clocks. Hold is read with ideal clocks and is repaired only behind
-the clock tree. No run has been routed, so no DRC count exists yet. Overflow is that of a trial global route on the
-placement, in tracks over the adjusted capacity, summed over gcell edges. Area counts every cell, the ten SRAMs
-included.
+Each run starts from a synthesized netlist and the functional constraints. Runs P1 to P13 stop after detailed
+placement, runs R1 to R4 go on to the routed layout, R2 and R3 to fill and GDS. Netlist A (sha256 ``ac024cf3c5bd``)
+has 140,956 cells and 16,123 flops, netlist B (``8b1d9350d3c7``) 136,493 cells and 15,245 flops, both at ``LANES`` =
+16. Netlist C (``277482e22e0b``) is the trial synthesis at ``LANES`` = 12, 115,367 cells and 13,569 flops, from an
+earlier state of the RTL. Netlist D (``e72abd9da7c7``) is the RTL at 12 lanes with the output framing registers reset,
+116,982 cells and 13,926 flops. Timing of the placed runs is at the slow corner (``slow_1p08V_125C``) with the 5%
+derates, the 0.231 ns setup uncertainty and ideal clocks, and hold is read with ideal clocks. The routed runs give
+setup at the slow corner and hold at the fast corner (``fast_1p32V_m40C``, SRAM at -55 C), with propagated clocks on
+the flow's extraction. Overflow is that of a global route (for R1 to R4 the one left after repair on the global
+routes), in tracks over the adjusted capacity, summed over gcell edges. DRC is the router's count of violations. Area
+counts every cell but fill, the ten SRAMs included.
 
 ===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
 run   netlist stage reached WNS (ns)  TNS (ns)  hold (ns) overflow  DRC       area mm2 change
@@ -26,13 +29,20 @@ P10   B       detailed      -0.141    -1.258    -0.530    9,412     no route  3.
 P11   B       detailed      +0.016    0.000     -0.638    9,287     no route  3.694    kit views again
 P12   B       detailed      -0.067    -0.084    -0.646    not read  no route  3.715    window registers in a region
 P13   C       detailed      +0.152    0.000     -0.589    5,119     no route  3.396    P11's flow at 12 lanes
+R1    D       routed        +0.183    0.000     +0.070    5,111     0         3.566    clock tree, route, fill
+R2    D       filled        +0.193    0.000     +0.069    5,839     0         3.549    tree buffers 300 um apart
+R3    D       filled        +0.197    0.000     +0.070    5,839     0         3.550    slew and load margin in repair
+R4    D       routed        +0.209    0.000     +0.059    100       0         3.533    lower global-route adjustments
 ===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
 
-P6, P8 and P12 were not kept. P11 is the flow as committed, and the early sign-off run (SIGNOFF PARTIAL, with lock,
-sdc, constrained and exceptions passed) and the floorplan check read its placement. P13 previews the lane count that
+P6, P8, P12 and R4 were not kept. R3 is the flow as committed, through fill and GDS, and the floorplan check passes on
+its placement in full (41 checks). An earlier early sign-off run (SIGNOFF PARTIAL, with lock, sdc, constrained and
+exceptions passed) read the placement of P11. P13 previews the lane count that
 the specification now gives: the floorplan check passes on it in full. The records below give the cause and fix of
 each step.
 
 * `SRAM interface registers and views <place_sram_interface.rst>`_ (P1 to P5, P11)
 * `Blockages and regions <place_blockages.rst>`_ (P6, P8, P12)
 * `Setup repair after placement <place_setup_repair.rst>`_ (P7, P9 to P11, P13)
+* `Clock tree and routing <clock_tree_route.rst>`_ (R1, R2, R4)
+* `Sign-off timing of the routed layout <signoff_timing.rst>`_ (R2, R3)

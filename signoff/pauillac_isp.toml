@@ -69,3 +69,9 @@ reason = "the layout flow swaps in scan flops and stitches the chains; the RTL r
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# DECKS
+# The extra rules are left to a release run, as the sign-off does for a block of this size.
+
+[decks]
+extra_rules = false
