@@ -68,39 +68,45 @@ First review
      - serious
      - Stacks against the north edge, 120 um channels, a full-width south
        band for the lanes.
-     - trial placement, region utilization (runs)
+     - placement runs P1 to P13 (runs): region utilization measured by the
+       floorplan check; channels near 28%, the spine north 64 to 77%
    * - R8
      - Lanes in the channels need all taps and coefficients, about 2,430
        wires through a channel mouth of about 2,440 tracks.
      - serious
      - Operand selects beside the window, stages O and T, about 50 bits a
        lane.
-     - global-route congestion map (open: the design has not been routed)
+     - global routes of R1 to R4 (runs): the worst crowding is under the
+       inner corner of the east stack and in the operand selects, not at
+       the channel mouths
    * - R9
      - A registered core hold that includes load-use misses timing by about
        1.1 ns.
      - serious
      - Load-use and branch interlocks stay inside the core.
-     - bench run ``test=selftest``; placed timing of the stall paths (runs)
+     - bench run ``test=selftest``; the own stall-slack check (+1.675 ns at
+       the slow corner on R3)
    * - R10
      - The outline was sized before scan and without halos, so the design
        would start near 69%.
      - serious
      - First outline 2500 x 2000 um; the outline at RTL freeze comes from the
        scan-inserted area with halos.
-     - utilization of the scan-swapped placement (runs)
+     - utilization of the scan-swapped placement: 59.1% at 12 lanes (P13)
    * - R11
      - ``sg13g2_slgcp_1`` reaches 150 ps of clock slew at about 35 fF; eight
        scan flops pass that.
      - serious
      - A clock gate drives a tree buffer, not more than six flops.
-     - clock-slew figures after the clock tree (open: no tree built yet)
+     - clock tree of R3: no gate drives a flop directly, clock-pin slew
+       65 ps at the typical corner
    * - R12
      - The SRAM has no view at ``fast_1p32V_m40C``; a path built from the
        corner name finds nothing.
      - minor
      - The SRAM's fast view is taken by role.
-     - fast-corner hold reports (open: no fast-corner run yet)
+     - sign-off timing of R3: fast-corner hold +0.052 ns, worst end an SRAM
+       data input
    * - R13
      - ``rst_n`` near a clock edge during a store moves an SRAM enable inside
        its setup and hold window.

@@ -183,9 +183,12 @@ module isp_lane (
   logic [ACC_W-1:0] x2_sum;
   logic [ACC_W-1:0] x2_carry;
 
+  logic             x2_acc;                     // ACC of the step in X2, kept at the lane
+
   always_ff @(posedge lane_clk) begin
     x2_sum <= tree_sum;
     x2_carry <= tree_carry;
+    x2_acc <= stage_step[6].acc;
   end
 
   // ACCUMULATE
@@ -193,7 +196,7 @@ module isp_lane (
   logic [ACC_W-1:0] final_sum;
   logic [ACC_W-1:0] final_carry;
 
-  assign acc_base = stage_step[7].acc ? acc : '0;
+  assign acc_base = x2_acc ? acc : '0;
   assign final_sum = csa_sum(x2_sum, x2_carry, acc_base);
   assign final_carry = csa_carry(x2_sum, x2_carry, acc_base);
 
