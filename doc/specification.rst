@@ -50,8 +50,8 @@ stage  unit           register contents
 A      agu, linebuf   word address, the five row slots, step fields
 M      SRAM           the SRAM samples the address (enable = load and not stall)
 C      linebuf        capture register at each line-buffer's pins, hold register behind it
-W      window         window rows shifted and loaded; per lane the step-table entry and
-                      its coefficient, read while the step was in C
+W      window         window rows shifted and loaded; per lane the step-table entry,
+                      read while the step was in C
 O      window, coef   per lane: tap A, tap B (or K), coefficient, OP, CSGN; median inputs
 T      lane           lane operand registers (at the lane)
 X1     lane           ALU result (18-bit signed) and coefficient (17-bit signed)

@@ -15,7 +15,7 @@ module isp_window #(parameter int LANES = 16) (
   input  logic [19:0]         tab_mask,
   input  logic [2:0]          tab_step,
   input  logic [19:0]         tab_entry,
-  output logic [5:0]          coef_idx [LANES], // entry of the step in C
+  output logic [5:0]          coef_idx [LANES], // entry of the step in W
   input  logic [15:0]         coef_val [LANES],
   output logic [15:0]         win [5][12],      // window registers, for the median network
   output isp_pkg::operand_t   opnd [LANES]      // stage O registers
@@ -121,8 +121,8 @@ module isp_window #(parameter int LANES = 16) (
   end
 
   // STEP TABLES AND OPERAND SELECT
-  // The entry and its coefficient are read while the step is in C and held
-  // for W, so that stage W holds only the tap selects.
+  // The entry is read while the step is in C and held for W, so that stage W
+  // holds only the tap and coefficient selects.
   logic entry_load;
   logic opnd_load;
 
@@ -136,7 +136,7 @@ module isp_window #(parameter int LANES = 16) (
     logic [4:0]  tapb_w;
     logic [2:0]  op_w;
     logic        csgn_w;
-    logic [15:0] coef_w;
+    logic [5:0]  coef_w;
     operand_t    select;
     logic     table_clk;
 
@@ -156,7 +156,7 @@ module isp_window #(parameter int LANES = 16) (
     end
 
     assign entry_c = table_reg[stage_step[2].step];
-    assign coef_idx[l] = entry_c.coef;
+    assign coef_idx[l] = coef_w;
 
     always_ff @(posedge clk) begin
       if (entry_load) begin
@@ -164,14 +164,14 @@ module isp_window #(parameter int LANES = 16) (
         tapb_w <= entry_c.tapb;
         op_w <= entry_c.op;
         csgn_w <= entry_c.csgn;
-        coef_w <= coef_val[l];
+        coef_w <= entry_c.coef;
       end
     end
 
     always_comb begin
       select.tapa = source_a[l % 4][tapa_w];
       select.tapb = source_b[l % 4][tapb_w];
-      select.coef = coef_w;
+      select.coef = coef_val[l];
       select.op = op_w;
       select.csgn = csgn_w;
     end

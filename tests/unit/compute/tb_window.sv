@@ -22,7 +22,6 @@ module tb_window #(parameter int LANES = 16);
   rows_t       stage_rows [11];
   operands_t   stage_expect [11];
   int          stage_quad [11];
-  logic [15:0] stage_coef [11][LANES];          // coefficients as read while the step was in C
   entry_t      stage_entry [11][LANES];         // step-table entries as read while the step was in C
 
   logic        cfg_we = 1'b0;
@@ -112,7 +111,7 @@ module tb_window #(parameter int LANES = 16);
       end else begin
         result[l].tapb = 16'h0000;
       end
-      result[l].coef = stage_coef[3][l];
+      result[l].coef = model_coef[e.coef];
       result[l].op = e.op;
       result[l].csgn = e.csgn;
     end
@@ -204,11 +203,9 @@ module tb_window #(parameter int LANES = 16);
           stage_rows[k] <= stage_rows[k-1];
           stage_expect[k] <= stage_expect[k-1];
           stage_quad[k] <= stage_quad[k-1];
-          stage_coef[k] <= stage_coef[k-1];
           stage_entry[k] <= stage_entry[k-1];
         end
         for (int l = 0; l < LANES; l++) begin
-          stage_coef[3][l] <= model_coef[model_table[l][stage_step[2].step].coef];
           stage_entry[3][l] <= model_table[l][stage_step[2].step];
         end
         stage_expect[4] <= ref_operands(model_win, stage_step[3].step);
@@ -284,9 +281,11 @@ module tb_window #(parameter int LANES = 16);
     if (rst_n) begin
       logic [31:0] want;
       check(win == model_win, "window registers");
-      for (int l = 0; l < LANES; l++) begin
-        check(coef_idx[l] == model_table[l][stage_step[2].step].coef,
-              $sformatf("coef_idx of lane %0d", l));
+      if (stage_valid[3] && stage_step[3].func == FN_PSTEP) begin
+        for (int l = 0; l < LANES; l++) begin
+          check(coef_idx[l] == stage_entry[3][l].coef,
+                $sformatf("coef_idx of lane %0d", l));
+        end
       end
       if (stage_valid[4] && stage_step[4].func == FN_PSTEP) begin
         for (int l = 0; l < LANES; l++) begin
