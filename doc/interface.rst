@@ -198,7 +198,7 @@ encodings are illegal. FENCE and FENCE.I are executed as no-ops.
   and the link of JAL and JALR use it.
 * A load result reaches the second instruction after the load without a
   wait. The next instruction, if it uses the result, waits two cycles.
-* A taken branch or jump costs three cycles.
+* A taken branch or jump takes four cycles (three bubbles).
 * Instructions are fetched from ``imem`` at byte addresses 0x000 to 0xFFF
   (address bits above 11 are ignored). Loads and stores go to ``dmem``, and use
   address bits 11:0 only, so the firmware's data at 0x1000 aliases to offset 0.
@@ -221,7 +221,7 @@ Rules for the firmware:
 * A nested inner loop ends before the outer loop's last instruction.
 * The last instruction of a loop body is not a branch, jump, LP.SETUP or
   EBREAK.
-* ``LP.SETUP`` costs three cycles (the fetch is restarted after it).
+* ``LP.SETUP`` takes four cycles (the fetch is restarted after it).
 
 Custom-1 instructions (opcode 0x2B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -359,7 +359,10 @@ bits     field   meaning
 21:19    DST     bit 19 output stream, bit 20 result slot, bit 21 statistics;
                  bits may be combined
 22       EOL     with PUSH: the beat ends a line (``m_axis_tlast``, result slot full)
-23       SOF     with PUSH: the beat is the first of a frame (``m_axis_tuser``)
+23       SOF     on a step that pushes to the output stream, the beat is the first
+                 of a frame (``m_axis_tuser``); on any other step it marks the
+                 next beat pushed to the output instead, until that push or
+                 ``rst_n`` clears the mark
 28:24    SHIFT   PSTEP: right shift of the pixel sum, rounding half up
 29       SAT     PSTEP: 0 saturate to 0..65535, 1 saturate to -32768..32767
 31:30    --      0
@@ -550,7 +553,9 @@ select  function                     window ring  output for each image line    
 
 Every plane line is ``W/4`` beats with ``m_axis_tlast`` on its last beat.
 ``m_axis_tuser`` is set on the first beat of the frame only (plane R of line 0
-for the demosaic programs). The programs need ``W`` from 12 to 2,048 in steps
+for the demosaic programs). The programs set SOF on the load-left step of the
+frame's first line, so no loop set-up sits between the frame's first two
+beats. The programs need ``W`` from 12 to 2,048 in steps
 of four. Program 6 needs ``W`` to be a multiple of 16 and ``H`` a multiple of
 four.
 

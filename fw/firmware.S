@@ -164,14 +164,24 @@ freelines:
 3:  pcfg FREE, a5
     jr t5
 
-# one line pass: a1 = block entry, a2 = bytes of its first-quad prefix, a3 = frame start
+# single-block line: s8 = block entry, falls through into emit
+line_one:
+    mv a1, s8
+    mv a3, s7
+    li s7, 0
+    mv t5, ra
+
+# one line pass: a1 = block entry, a3 = frame start
+# The frame's SOF goes on the load-left step, ahead of the block's LP.SETUP, so
+# that the set-up never falls between the first two beats of the frame.
 emit:
-    pstep ld=LD_LEFT
     mv a0, s3
-    beqz a3, 1f
-    addi a0, a0, -1
-    sub a1, a1, a2
-1:  jalr t4, 0(a1)
+    bnez a3, 1f
+    pstep ld=LD_LEFT
+    jalr t4, 0(a1)
+    jr t5
+1:  pstep ld=LD_LEFT, sof=1
+    jalr t4, 0(a1)
     jr t5
 
 # line loop over the frame for handler s4
@@ -196,15 +206,6 @@ frame:
     blt s2, s1, 1b
     psync
     jr s11
-
-# single-block line: s8 = block entry, s9 = prefix bytes
-line_one:
-    mv a1, s8
-    mv a2, s9
-    mv a3, s7
-    li s7, 0
-    mv t5, ra
-    j emit
 
 # STATC0 + STATC2 to a0, STATC1 + STATC3 to a1
 statpair:
@@ -242,19 +243,18 @@ prog_bilinear:
 line_bilinear:
     andi t0, s2, 1
     neg t0, t0
-    andi t0, t0, 20
-    la s8, bil_blocks + 4
+    andi t0, t0, 16
+    la s8, bil_blocks
     add s8, s8, t0
-    li a2, 4
     mv a1, s8
     mv a3, s7
     li s7, 0
     jal t5, emit
-    addi s8, s8, 40
+    addi s8, s8, 32
     mv a1, s8
     li a3, 0
     jal t5, emit
-    addi s8, s8, 40
+    addi s8, s8, 32
     mv a1, s8
     jal t5, emit
     ret
@@ -264,8 +264,7 @@ line_bilinear:
 prog_median:
     li a0, 0
     jal t6, setup
-    la s8, med_block + 4
-    li s9, 4
+    la s8, med_block
     li s5, 1
     li s6, 7
     la s4, line_one
@@ -289,32 +288,17 @@ prog_kernel:
     lane 2, J_ALL, K_1, OP_PASSA, T_D, T_NONE, 7
     lane 2, J_ALL, K_2, OP_PASSA, T_DR, T_NONE, 8
 
-    # block of the shift, 36 bytes each
+    # block of the shift, 32 bytes each
     lw t0, 0x1C(gp)
     andi t0, t0, KERNEL_SHIFTS - 1
     slli t1, t0, 5
-    slli t2, t0, 2
-    add t1, t1, t2
-    la s8, kern_blocks + 4
+    la s8, kern_blocks
     add s8, s8, t1
     li s5, 1
     li s6, 7
-    la s4, line_kernel
+    la s4, line_one
     jal s11, frame
     ebreak
-
-line_kernel:
-    pstep ld=LD_LEFT
-    mv a0, s3
-    mv t0, s8
-    beqz s7, 1f
-    li s7, 0
-    addi a0, a0, -1
-    pstep step=0, ld=LD_LOAD
-    pstep step=1, acc=1
-    addi t0, t0, -4
-1:  jalr t4, 0(t0)
-    ret
 
 # ---------------------------------------------------------------------------
 # PROGRAM 3, DEFECT CORRECTION, THRESHOLD AT 0x020
@@ -323,8 +307,7 @@ prog_dpc:
     jal t6, setup
     lw t0, 0x20(gp)
     pcfg THRESH, t0
-    la s8, dpc_block + 4
-    li s9, 4
+    la s8, dpc_block
     li s5, 2
     li s6, 7
     la s4, line_one
@@ -377,10 +360,9 @@ prog_blcwb:
 line_blcwb:
     andi t0, s2, 1
     neg t0, t0
-    andi t0, t0, 20
-    la a1, blc_blocks + 4
+    andi t0, t0, 16
+    la a1, blc_blocks
     add a1, a1, t0
-    li a2, 4
     mv a3, s7
     li s7, 0
     jal t5, emit
@@ -509,10 +491,9 @@ chue_line:
     pcfg ROWMAP, a0
     andi t0, s2, 1
     neg t0, t0
-    andi t0, t0, 20
-    la a1, chue1_blocks + 4
+    andi t0, t0, 16
+    la a1, chue1_blocks
     add a1, a1, t0
-    li a2, 4
     li a3, 0
     jal t5, emit
     psync
@@ -533,12 +514,11 @@ chue_line:
     pcfg ROWMAP, a0
     andi t0, s8, 1
     bnez t0, 5f
-    la a1, chue2_red_r + 4
-    li a2, 4
+    la a1, chue2_red_r
     mv a3, s7
     li s7, 0
     jal t5, emit
-    la a1, chue2_red_g + 4
+    la a1, chue2_red_g
     li a3, 0
     jal t5, emit
     la a1, chue2_red_b
@@ -547,9 +527,9 @@ chue_line:
 5:  la a1, chue2_blue_r
     li a3, 0
     jal t5, emit
-    la a1, chue2_blue_g + 4
+    la a1, chue2_blue_g
     jal t5, emit
-    la a1, chue2_blue_b + 4
+    la a1, chue2_blue_b
     jal t5, emit
 6:  addi a0, s8, -1
     mv a1, a0
@@ -592,13 +572,13 @@ prog_stats:
     ebreak
 
 line_stats:
-    pstep ld=LD_LEFT
     mv a0, s8
     beqz s7, 1f
     li s7, 0
-    addi a0, a0, -1
-    pstep ld=LD_LOAD, push=1, dst=TO_OUT | TO_STAT, sof=1
-1:  lp_setup 0, a0, 1
+    pstep ld=LD_LEFT, sof=1
+    j 2f
+1:  pstep ld=LD_LEFT
+2:  lp_setup 0, a0, 1
     pstep ld=LD_LOAD, push=1, dst=TO_OUT | TO_STAT
     li a2, 0
     jal t5, zone_add
@@ -623,8 +603,7 @@ line_stats:
     jal t5, zone_add
 
     # focus pass over the same line
-    la a1, focus_block + 4
-    li a2, 4
+    la a1, focus_block
     li a3, 0
     jal t5, emit
     psync
@@ -838,11 +817,9 @@ add_seven:
     ret
 
 # ---------------------------------------------------------------------------
-# STEP BLOCKS, entered at the label + 4 with a0 = quads - 1, or at the label
-# with a0 = quads - 2 for the first line of a frame, and left through t4
+# STEP BLOCKS, entered at the label with a0 = quads - 1 and left through t4
 
 .macro block1 step, func, dst, shift, eol=1
-    pstep step=\step, ld=LD_LOAD, func=\func, push=1, dst=\dst, sof=1, shift=\shift
     lp_setup 0, a0, 1
     pstep step=\step, ld=LD_LOAD, func=\func, push=1, dst=\dst, shift=\shift
     pstep step=\step, ld=LD_RIGHT, func=\func, push=1, dst=\dst, eol=\eol, shift=\shift
@@ -868,7 +845,7 @@ chue1_blocks:
     block1 0, FN_PSTEP, TO_RESULT, 2
     block1 4, FN_PSTEP, TO_RESULT, 2
 
-# two steps a quad, entered at the label and never at a frame start
+# two steps a quad
 .macro block2 first, second, shift
     lp_setup 0, a0, 2
     pstep step=\first, ld=LD_LOAD
@@ -894,10 +871,8 @@ chue2_blue_b:
 focus_block:
     block1 1, FN_PSTEP, TO_STAT, 0, 0
 
-# nine MACs a pixel in three steps a quad, one block for each shift, entered
-# at the label + 4, or at the label after the first two steps of a frame
+# nine MACs a pixel in three steps a quad, one block for each shift
 .macro block3 shift
-    pstep step=2, acc=1, push=1, dst=TO_OUT, sof=1, shift=\shift
     lp_setup 0, a0, 3
     pstep step=0, ld=LD_LOAD
     pstep step=1, acc=1

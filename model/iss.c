@@ -54,6 +54,7 @@ typedef struct {
     pending_push queue[64];
     int queued;
     uint64_t last_done;
+    int sof_pending;                             /* SOF seen on a step that did not push out */
 
     /* line buffers and the input writer */
     uint64_t slot[8][512];
@@ -347,6 +348,15 @@ static void pixel_step(machine *m, uint32_t insn)
             }
             beat |= (uint64_t)value << (16 * j);
         }
+    }
+
+    /* SOF on a step without an output push marks the next output beat */
+    if (push && (insn >> 19) & 1) {
+        if (m->sof_pending)
+            insn |= 1u << 23;
+        m->sof_pending = 0;
+    } else if ((insn >> 23) & 1) {
+        m->sof_pending = 1;
     }
 
     if (push) {
@@ -769,9 +779,9 @@ int main(int argc, char **argv)
     }
 
     /*
-     * Rates of the first full line, in output pixels or cycles a quad, and of
-     * the slowest line after the first. The first output line of a frame has
-     * the loop set-up between its first two beats.
+     * Rates of one full line (the second, where there are more than three),
+     * in output pixels or cycles a quad, and of the slowest line of the
+     * frame, the first included.
      */
     printf("%s: program %d, %d beats, %d statistics words, %llu cycles, %llu input stall cycles",
            argv[2], program, m.nout, nstat, (unsigned long long)m.cycle,
@@ -784,7 +794,7 @@ int main(int argc, char **argv)
         printf(", line rate %.2f pixels a cycle, %.2f cycles a quad",
                (double)width / (double)(span + 1),
                (double)span / (double)(beats_per_line - 1));
-        for (int line = beats_per_line; line + beats_per_line <= m.nout; line += beats_per_line) {
+        for (int line = 0; line + beats_per_line <= m.nout; line += beats_per_line) {
             span = m.out_time[line + beats_per_line - 1] - m.out_time[line];
             if (span > slowest)
                 slowest = span;

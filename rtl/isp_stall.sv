@@ -39,6 +39,31 @@ module isp_stall (
 
   assign stall_local = stall[3];
 
+  // FRAME START
+  // SOF on a step that does not push to the output marks the next output beat.
+  // The firmware puts it on the load-left step ahead of the line's loop, so the
+  // loop set-up never sits between the first two beats of a frame.
+  logic   sof_pending;
+  logic   issue;
+  logic   issue_pushes_out;
+  step_t  issue_step;
+
+  assign issue = step_valid && !stall_local;
+  assign issue_pushes_out = step_bits.push && step_bits.dst[DST_OUT];
+
+  always_comb begin
+    issue_step = step_bits;
+    issue_step.sof = step_bits.sof || (sof_pending && issue_pushes_out);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sof_pending <= 1'b0;
+    end else if (issue) begin
+      sof_pending <= issue_pushes_out ? 1'b0 : sof_pending || step_bits.sof;
+    end
+  end
+
   // CONTROL PIPELINE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -48,7 +73,7 @@ module isp_stall (
       end
     end else if (!stall_local) begin
       stage_valid <= {stage_valid[STAGES-2:0], step_valid};
-      stage_step[0] <= step_valid ? step_bits : '0;
+      stage_step[0] <= step_valid ? issue_step : '0;
       for (int i = 1; i < STAGES; i++) begin
         stage_step[i] <= stage_step[i-1];
       end
