@@ -18,6 +18,34 @@ module isp_coef #(parameter int LANES = 16) (
 
   logic [15:0] coef [NCOEF];
 
+  // WRITE PORTS
+  // Writes land one cycle after the request, so that the 64 clock-gate enables
+  // start from local registers rather than from the core's strobes. The core
+  // writes only with an empty pixel pipeline, so no step can read early.
+  logic        core_we_q;
+  logic [5:0]  core_idx_q;
+  logic [15:0] core_wdata_q;
+  logic        host_we_q;
+  logic [5:0]  host_idx_q;
+  logic [15:0] host_wdata_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_we_q <= 1'b0;
+      host_we_q <= 1'b0;
+    end else begin
+      core_we_q <= core_we;
+      host_we_q <= host_we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_idx_q <= core_idx;
+    core_wdata_q <= core_wdata;
+    host_idx_q <= host_idx;
+    host_wdata_q <= host_wdata;
+  end
+
   // REGISTERS
   for (genvar i = 0; i < NCOEF; i++) begin : g_reg
     logic        host_hit;
@@ -25,8 +53,8 @@ module isp_coef #(parameter int LANES = 16) (
     logic        reg_clk;
     logic [15:0] value;
 
-    assign host_hit = host_we && host_idx == 6'(i);
-    assign core_hit = core_we && core_idx == 6'(i);
+    assign host_hit = host_we_q && host_idx_q == 6'(i);
+    assign core_hit = core_we_q && core_idx_q == 6'(i);
 
     isp_clock_gate u_gate (
       .clk     (clk),
@@ -41,9 +69,9 @@ module isp_coef #(parameter int LANES = 16) (
       if (!rst_n) begin
         value <= '0;
       end else if (host_hit) begin
-        value <= host_wdata;
+        value <= host_wdata_q;
       end else begin
-        value <= core_wdata;
+        value <= core_wdata_q;
       end
     end
 

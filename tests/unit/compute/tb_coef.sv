@@ -38,18 +38,35 @@ module tb_coef #(parameter int LANES = 16);
   int          write_percent = 30;
   int          collide_percent = 30;
 
+  // Writes land one cycle after their request.
+  logic        core_we_q = 1'b0;
+  logic [5:0]  core_idx_q;
+  logic [15:0] core_wdata_q;
+  logic        host_we_q = 1'b0;
+  logic [5:0]  host_idx_q;
+  logic [15:0] host_wdata_q;
+
   always @(posedge clk) begin
     if (rst_n) begin
-      if (core_we) begin
-        model[core_idx] <= core_wdata;
+      if (core_we_q) begin
+        model[core_idx_q] <= core_wdata_q;
       end
       // Host second, so it stands when both write one register.
-      if (host_we) begin
-        model[host_idx] <= host_wdata;
+      if (host_we_q) begin
+        model[host_idx_q] <= host_wdata_q;
       end
       if (core_we && host_we && core_idx == host_idx) begin
         collisions++;
       end
+      core_we_q <= core_we;
+      core_idx_q <= core_idx;
+      core_wdata_q <= core_wdata;
+      host_we_q <= host_we;
+      host_idx_q <= host_idx;
+      host_wdata_q <= host_wdata;
+    end else begin
+      core_we_q <= 1'b0;
+      host_we_q <= 1'b0;
     end
 
     begin

@@ -23,6 +23,12 @@ module tb_window #(parameter int LANES = 16);
   operands_t   stage_expect [11];
   int          stage_quad [11];
   entry_t      stage_entry [11][LANES];         // step-table entries as read while the step was in C
+  logic        core_we_q = 1'b0;
+  logic [5:0]  core_idx_q;
+  logic [15:0] core_wdata_q;
+  logic        host_we_q = 1'b0;
+  logic [5:0]  host_idx_q;
+  logic [15:0] host_wdata_q;
 
   logic        cfg_we = 1'b0;
   logic [11:0] cfg_addr = '0;
@@ -240,12 +246,19 @@ module tb_window #(parameter int LANES = 16);
           model_k[i] <= cfg_wdata[15:0];
         end
       end
-      if (core_we) begin
-        model_coef[core_idx] <= core_wdata;
+      // Coefficient writes land one cycle after their request.
+      if (core_we_q) begin
+        model_coef[core_idx_q] <= core_wdata_q;
       end
-      if (host_we) begin
-        model_coef[host_idx] <= host_wdata;
+      if (host_we_q) begin
+        model_coef[host_idx_q] <= host_wdata_q;
       end
+      core_we_q <= core_we;
+      core_idx_q <= core_idx;
+      core_wdata_q <= core_wdata;
+      host_we_q <= host_we;
+      host_idx_q <= host_idx;
+      host_wdata_q <= host_wdata;
     end
 
     stall <= $urandom_range(0, 99) < stall_percent;
