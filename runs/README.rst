@@ -33,9 +33,19 @@ R1    D       routed        +0.183    0.000     +0.070    5,111     0         3.
 R2    D       filled        +0.193    0.000     +0.069    5,839     0         3.549    tree buffers 300 um apart
 R3    D       filled        +0.197    0.000     +0.070    5,839     0         3.550    slew and load margin in repair
 R4    D       routed        +0.209    0.000     +0.059    100       0         3.533    lower global-route adjustments
+R5    E       filled        -0.064    not read  +0.053    53        0         not read R4's adjustments on netlist E
+R6    F       filled        -0.565    not read  +0.038    44        0         not read accumulate flag kept at the lane
+R7    G       filled        -0.058    not read  +0.043    33        0         not read coefficient selected at W again
+R8    H       filled        +0.126    0.000     +0.058    38        0         not read coefficient writes registered
+R9    H       filled        +0.190    0.000     -0.007    24        0         not read Metal1 0.6 and Metal3 0.1
 ===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
 
-P6, P8, P12 and R4 were not kept. R3 is the flow as committed, through fill and GDS, and the floorplan check passes on
+Netlists E to H follow the RTL commits of the same day: E adds the lane's prefix subtractor and gated core capture
+registers, F keeps the accumulate flag at the lane, G selects the coefficient at W again and H registers coefficient
+writes. For R5 to R9 the columns give the flow's own figures after routing (setup at the slow corner, hold at the fast
+one) and the cell count is in the record.
+
+P6, P8, P12, R4 and R9 were not kept. R8 is the flow as committed. R3 was the first flow through fill and GDS, and the floorplan check passes on
 its placement in full (41 checks). An earlier early sign-off run (SIGNOFF PARTIAL, with lock, sdc, constrained and
 exceptions passed) read the placement of P11. P13 previews the lane count that
 the specification now gives: the floorplan check passes on it in full. The records below give the cause and fix of
@@ -46,3 +56,4 @@ each step.
 * `Setup repair after placement <place_setup_repair.rst>`_ (P7, P9 to P11, P13)
 * `Clock tree and routing <clock_tree_route.rst>`_ (R1, R2, R4)
 * `Sign-off timing of the routed layout <signoff_timing.rst>`_ (R2, R3)
+* `Closing the routed timing <route_closing.rst>`_ (R5 to R9)
