@@ -107,6 +107,7 @@ early: $(FLOW_DIR)/4_place.odb
 
 signoff: flow views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
+	$(MAKE) --no-print-directory checks
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -269,6 +269,11 @@ proc release_port {bterm} {
   odb::dbNet_destroy $net
 }
 
+# In operation a scan output would show its last flop, which may have no reset. An AND with test_mode holds it low
+# there, as the RTL does, and passes the chain in test mode.
+set scan_out_gate [[ord::get_db] findMaster sg13g2_and2_1]
+set test_mode_net [port_net test_mode]
+
 set report [open $reports_dir/3_scan_chains.txt w]
 puts $report [format "%-6s %-6s %7s  %s" chain clock flops "first ... last"]
 foreach chain [lsort -integer [dict keys $chain_flops]] {
@@ -283,9 +288,14 @@ foreach chain [lsort -integer [dict keys $chain_flops]] {
       $q connect $net
     }
   }
+  set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
   set out [$block findBTerm "scan_out\[$chain\]"]
   release_port $out
-  $out connect $net
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  [$gate findITerm X] connect $out_net
+  $out connect $out_net
   set clock [expr {$chain == $hclk_chain ? "hclk" : "clk"}]
   puts $report [format "%-6d %-6s %7d  %s ... %s" $chain $clock [llength $order] \
     [[lindex $order 0] getName] [[lindex $order end] getName]]

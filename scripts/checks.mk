@@ -14,6 +14,10 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_RUN := python3 scripts/run_check.py
 # The last layout stage that was built, unless given (make check-stall-slack CHECK_DB=...).
 CHECK_DB ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(FLOW_FILES)))))
+# The routed stage's own extraction, read by the sign-off's timing too within a few percent; a fresh extraction in
+# the check's session read the clock tree about 0.5 ns short at the slow corner.
+CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/6_route.spef)
+export CHECK_SPEF
 CHECK_CHAINS ?= $(FLOW_DIR)/reports/3_scan_chains.txt
 CHECK_NETLIST ?= $(wildcard $(FLOW_DIR)/final.v)
 CHECK_TIMING_CORNERS := slow fast
