@@ -494,7 +494,10 @@ after ``hresetn`` rises, so the first transfer may start in the third ``hclk``
 cycle after that. An address phase in the two cycles before is not seen by
 the block (OKAY, no effect), so the fabric must release ``hresetn`` at least
 two cycles before its first transfer to the block. A transfer that starts
-before the host side has seen the compute domain leave reset gets ERROR.
+before the host side has seen the compute domain leave reset gets ERROR. An
+access in the third cycle after ``hresetn`` rises waits until the host side's
+view of the compute reset has settled, then gets OKAY unless the compute
+domain is in reset.
 
 Firmware programs
 -----------------

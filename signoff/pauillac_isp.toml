@@ -50,6 +50,13 @@ scheme = "qualified"
 from = ["u_bridge.comp_rdata", "u_bridge.comp_err"]
 reason = "answer payload, loaded before the acknowledge rises and held while it is high; hclk reads it on the synchronized acknowledge"
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "AHB-Lite burst type, protection and lock carry nothing that the slave needs: every beat is served on its own, as the interface specifies"
+
 # MACROS
 
 [[macro]]

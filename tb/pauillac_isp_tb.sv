@@ -1,0 +1,1521 @@
+// Self-checking top-level testbench of Pauillac-ISP.
+module pauillac_isp_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import isp_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real    clk_period = 7.692;
+  real    hclk_period = 13.333;
+  real    hclk_phase = 3.217;                  // keeps hclk edges off the clk grid
+  logic   clk = 0;
+  logic   hclk = 0;
+  logic   rst_n = 1;
+  logic   hresetn = 1;
+  longint cycle = 0;
+  real    rst_n_fell_at = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.692;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(hclk_phase);
+    forever #(hclk_period / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DESIGN
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic        s_axis_tlast;
+  logic        s_axis_tuser;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic        m_axis_tlast;
+  logic        m_axis_tuser;
+  logic        ahb_hsel;
+  logic [15:0] ahb_haddr;
+  logic        ahb_hwrite;
+  logic [1:0]  ahb_htrans;
+  logic [2:0]  ahb_hsize;
+  logic [2:0]  ahb_hburst;
+  logic [3:0]  ahb_hprot;
+  logic        ahb_hmastlock;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        irq;
+  logic [16:0] scan_out;
+
+  pauillac_isp dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (17'd0),
+    .scan_out      (scan_out),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hmastlock (ahb_hmastlock),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hreadyout),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .irq           (irq)
+  );
+
+  // BENCH PARTNERS
+  isp_tb_ahb_master u_host (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .hwrite    (ahb_hwrite),
+    .htrans    (ahb_htrans),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hmastlock (ahb_hmastlock),
+    .hwdata    (ahb_hwdata),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  isp_tb_axis_source u_sensor (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .cycle  (cycle),
+    .tdata  (s_axis_tdata),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready),
+    .tlast  (s_axis_tlast),
+    .tuser  (s_axis_tuser)
+  );
+
+  isp_tb_axis_sink u_scaler (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .cycle  (cycle),
+    .tdata  (m_axis_tdata),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready),
+    .tlast  (m_axis_tlast),
+    .tuser  (m_axis_tuser)
+  );
+
+  // RESULTS
+  string test_name = "";
+  int    errors = 0;
+  int    lanes = 16;
+
+  task automatic fail(string text);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL t=%0.3f ns %s: %s", $realtime, test_name, text);
+  endtask
+
+  task automatic note(string text);
+    $display("t=%0.3f ns %s: %s", $realtime, test_name, text);
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_host.errors + u_sensor.errors + u_scaler.errors;
+    if (total == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, total);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  // Every run ends here at the latest; a run that needs longer has hung.
+  real watchdog_us = 4000.0;
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: no verdict after %0.0f us", watchdog_us));
+    finish_run();
+  end
+
+  // CASE DATA
+  localparam int MAX_BEATS = 4096;
+  localparam logic [63:0] NO_BEAT = 64'hBAD0_BAD0_BAD0_BAD0;
+  localparam logic [15:0] SCRATCH = 16'h1E00;  // dmem words used by the host tests alone
+  localparam int SENSOR_DELAY = 100;          // clk cycles from RUN to the first beat
+
+  logic [31:0] case_meta [8];
+  logic [31:0] case_param [64];
+  logic [31:0] case_coef [64];
+  logic [63:0] case_in [MAX_BEATS];
+  logic [63:0] case_out [MAX_BEATS];
+  logic [31:0] case_stat [256];
+  logic [31:0] firmware [1024];
+  int          firmware_words = 0;
+  logic [31:0] imem_image [1024];              // what the bench last wrote to imem
+  string       case_name = "";
+  int          case_width = 0;
+  int          case_height = 0;
+  int          case_in_beats = 0;
+  int          case_out_beats = 0;
+  int          case_stat_words = 0;
+  int          case_cycles = 0;
+
+  task automatic read_firmware();
+    for (int i = 0; i < 1024; i++) firmware[i] = 0;
+    $readmemh("tests/cases/fw.hex", firmware);
+    firmware_words = 0;
+    for (int i = 0; i < 1024; i++) begin
+      if (firmware[i] != 0) firmware_words = i + 1;
+    end
+    if (firmware_words == 0) fail("tests/cases/fw.hex is missing or empty");
+  endtask
+
+  task automatic read_case(string name);
+    string folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 8; i++) case_meta[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < 64; i++) case_param[i] = 0;
+    for (int i = 0; i < 64; i++) case_coef[i] = 0;
+    for (int i = 0; i < MAX_BEATS; i++) case_in[i] = NO_BEAT;
+    for (int i = 0; i < MAX_BEATS; i++) case_out[i] = NO_BEAT;
+    for (int i = 0; i < 256; i++) case_stat[i] = 32'hFFFF_FFFF;
+    $readmemh({folder, "meta.hex"}, case_meta);
+    $readmemh({folder, "param.hex"}, case_param);
+    $readmemh({folder, "coef.hex"}, case_coef);
+    $readmemh({folder, "in.hex"}, case_in);
+    $readmemh({folder, "out.hex"}, case_out);
+    if (case_meta[0] == 32'hFFFF_FFFF || case_meta[4] == 32'hFFFF_FFFF) begin
+      fail($sformatf("case %s: meta.hex is missing or short", name));
+      case_width = 0;
+      case_height = 0;
+      case_in_beats = 0;
+      case_out_beats = 0;
+      case_stat_words = 0;
+      return;
+    end
+    case_width = case_meta[0];
+    case_height = case_meta[1];
+    case_out_beats = case_meta[2];
+    case_stat_words = case_meta[3];
+    case_in_beats = case_width / 4 * case_height;
+    if (case_stat_words > 0) $readmemh({folder, "stat.hex"}, case_stat);
+    if (case_in_beats > MAX_BEATS || case_out_beats > MAX_BEATS || case_stat_words > 256) begin
+      fail($sformatf("case %s: larger than the bench holds", name));
+      case_in_beats = 0;
+      case_out_beats = 0;
+      case_stat_words = 0;
+      return;
+    end
+
+    // the files must hold exactly what meta.hex says
+    if (case_in_beats > 0 && (case_in[case_in_beats - 1] == NO_BEAT || case_in[case_in_beats] != NO_BEAT))
+      fail($sformatf("case %s: in.hex does not hold %0d beats", name, case_in_beats));
+    if (case_out_beats > 0 && (case_out[case_out_beats - 1] == NO_BEAT || case_out[case_out_beats] != NO_BEAT))
+      fail($sformatf("case %s: out.hex does not hold %0d beats", name, case_out_beats));
+    if (case_stat_words > 0 && case_stat[case_stat_words - 1] == 32'hFFFF_FFFF)
+      fail($sformatf("case %s: stat.hex does not hold %0d words", name, case_stat_words));
+    note($sformatf("case %s: W %0d H %0d, %0d beats in, %0d out, %0d statistics words, program %0d", name,
+                   case_width, case_height, case_in_beats, case_out_beats, case_stat_words, case_meta[4]));
+  endtask
+
+  // HOST ACCESS
+  task automatic host_try(logic [15:0] addr, bit write, logic [31:0] wdata, output logic [31:0] rdata,
+                          output int outcome);
+    u_host.access(addr, write, wdata, rdata, outcome);
+  endtask
+
+  task automatic host_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    int outcome;
+    u_host.access(addr, 1, data, rdata, outcome);
+    if (outcome != OKAY) fail($sformatf("write 0x%04h = %08h: %s", addr, data, outcome_name(outcome)));
+    if (outcome == OKAY && addr < DMEM_BASE) imem_image[addr[11:2]] = data;
+  endtask
+
+  task automatic host_read(logic [15:0] addr, output logic [31:0] data);
+    int outcome;
+    u_host.access(addr, 0, 0, data, outcome);
+    if (outcome != OKAY) fail($sformatf("read 0x%04h: %s", addr, outcome_name(outcome)));
+  endtask
+
+  task automatic host_expect(logic [15:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    host_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: 0x%04h reads %08h, expected %08h (mask %08h)", what, addr, data, value, mask));
+  endtask
+
+  // Runs list entries 0 to count-1 of the host as one pipelined sequence; each must get OKAY.
+  task automatic host_burst(int count, string what);
+    int bad = 0;
+    u_host.call(count, 1);
+    for (int i = 0; i < count; i++) begin
+      if (u_host.list_outcome[i] != OKAY) begin
+        bad++;
+        if (bad <= 3) fail($sformatf("%s: 0x%04h %s", what, u_host.list_addr[i], outcome_name(u_host.list_outcome[i])));
+      end else if (u_host.list_write[i] && u_host.list_addr[i] < DMEM_BASE) begin
+        imem_image[u_host.list_addr[i][11:2]] = u_host.list_wdata[i];
+      end
+    end
+  endtask
+
+  task automatic load_firmware();
+    for (int i = 0; i < firmware_words; i++) u_host.set(i, 16'(4 * i), 1, firmware[i]);
+    host_burst(firmware_words, "firmware load");
+  endtask
+
+  // Reads back the first words of imem, which must hold what the bench last wrote there.
+  task automatic check_imem(int words, string what);
+    int bad = 0;
+    if (words > firmware_words) words = firmware_words;
+    for (int i = 0; i < words; i++) u_host.set(i, 16'(4 * i), 0, 0);
+    host_burst(words, what);
+    for (int i = 0; i < words; i++) begin
+      if (u_host.list_outcome[i] == OKAY && u_host.list_rdata[i] !== imem_image[i]) begin
+        bad++;
+        if (bad <= 3)
+          fail($sformatf("%s: imem word %0d reads %08h, expected %08h", what, i, u_host.list_rdata[i], imem_image[i]));
+      end
+    end
+  endtask
+
+  task automatic show_state(string what);
+    logic [31:0] status;
+    logic [31:0] pc;
+    logic [31:0] error;
+    logic [31:0] irq_status;
+    host_read(STATUS, status);
+    host_read(PC, pc);
+    host_read(ERROR, error);
+    host_read(IRQ_STATUS, irq_status);
+    note($sformatf("%s: STATUS %08h PC %08h ERROR %08h IRQ_STATUS %08h", what, status, pc, error, irq_status));
+  endtask
+
+  task automatic wait_irq(int limit, output bit seen);
+    seen = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge hclk);
+      if (irq) begin
+        seen = 1;
+        break;
+      end
+    end
+  endtask
+
+  // HOST SIDE OUT OF RESET
+  // The block leaves its host-side reset two hclk edges after hresetn rises and ignores address
+  // phases before that, so ordinary accesses start no earlier. The margin covers the rounding of
+  // the hclk half period to the time precision.
+  real hresetn_rose_at = 0.0;
+
+  always @(posedge hresetn) hresetn_rose_at = $realtime;
+
+  function automatic bit host_side_up();
+    return hresetn && $realtime - hresetn_rose_at >= 2.0 * hclk_period + 0.5;
+  endfunction
+
+  task automatic wait_host_side();
+    while (!host_side_up()) @(posedge hclk);
+  endtask
+
+  // Releases hresetn at least 1 ns from an hclk edge, so that the block and the bench count the
+  // same cycles after the release.
+  task automatic release_hresetn();
+    @(posedge hclk);
+    #(1.0 + $urandom_range(11000) / 1000.0);
+    hresetn = 1;
+  endtask
+
+  // Waits until the host side sees the compute domain out of reset.
+  task automatic wait_compute_ready();
+    logic [31:0] data;
+    int outcome;
+    for (int i = 0; i < 200; i++) begin
+      wait_host_side();
+      u_host.access(HOST_STATUS, 0, 0, data, outcome);
+      if (outcome == FAILED) fail("HOST_STATUS got ERROR");
+      if (outcome == OKAY && data[0] == 0) return;
+    end
+    fail("the host never saw the compute domain leave reset");
+  endtask
+
+  // RESETS
+  task automatic assert_rst_n();
+    rst_n = 0;
+    rst_n_fell_at = $realtime;
+    u_sensor.stop();
+  endtask
+
+  task automatic pulse_rst_n(real length);
+    assert_rst_n();
+    #(length);
+    rst_n = 1;
+  endtask
+
+  // Both resets fall after time zero, so that their edges clear the asynchronous flops. While
+  // rst_n is still low the host side must report the compute domain in reset and refuse access.
+  task automatic power_up();
+    logic [31:0] data;
+    int outcome;
+    #0.5;
+    rst_n = 0;
+    hresetn = 0;
+    u_sensor.stop();
+    #(10.0 * hclk_period);
+    hresetn = 1;
+    repeat (8) @(posedge hclk);
+    u_host.access(HOST_STATUS, 0, 0, data, outcome);
+    if (outcome != OKAY || data[0] != 1)
+      fail($sformatf("HOST_STATUS %s %08h with rst_n low", outcome_name(outcome), data));
+    u_host.access(DMEM_BASE, 1, 32'h1, data, outcome);
+    if (outcome != FAILED) fail($sformatf("dmem write with rst_n low: %s", outcome_name(outcome)));
+    #(2.3 * clk_period);
+    rst_n = 1;
+    repeat (8) @(posedge hclk);
+    wait_compute_ready();
+  endtask
+
+  // CASE RUNS
+  task automatic case_setup();
+    for (int i = 0; i < 64; i++) u_host.set(i, DMEM_BASE + 16'(4 * i), 1, case_param[i]);
+    host_burst(64, "parameter write");
+    for (int i = 0; i < 64; i++) u_host.set(i, COEF_BASE + 16'(4 * i), 1, case_coef[i]);
+    host_burst(64, "coefficient write");
+    host_write(ERROR, 32'h1F);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+  endtask
+
+  task automatic case_go(int ready_percent, int gap_percent, int sensor_delay, bit check);
+    for (int i = 0; i < case_out_beats; i++) u_scaler.expected[i] = case_out[i];
+    for (int i = 0; i < case_in_beats; i++) u_sensor.beats[i] = case_in[i];
+    u_scaler.start(case_out_beats, case_width > 0 ? case_width / 4 : 1, case_out_beats > 0 ? case_out_beats : 1,
+                   ready_percent, check);
+    host_write(CTRL, CTRL_RESTART);
+    host_write(CTRL, CTRL_RUN);
+    if (case_in_beats > 0)
+      u_sensor.start(case_in_beats, case_width / 4, case_in_beats, gap_percent, sensor_delay);
+    case_cycles = int'(cycle);
+  endtask
+
+  task automatic check_stats();
+    int bad = 0;
+    if (case_stat_words == 0) return;
+    for (int i = 0; i < case_stat_words; i++) u_host.set(i, DMEM_BASE + 16'h100 + 16'(4 * i), 0, 0);
+    host_burst(case_stat_words, "statistics read");
+    for (int i = 0; i < case_stat_words; i++) begin
+      if (u_host.list_rdata[i] !== case_stat[i]) begin
+        bad++;
+        if (bad <= 4)
+          fail($sformatf("case %s: dmem 0x%03h reads %08h, expected %08h", case_name, 16'h100 + 4 * i,
+                         u_host.list_rdata[i], case_stat[i]));
+      end
+    end
+    if (bad > 4) fail($sformatf("case %s: %0d statistics words wrong", case_name, bad));
+  endtask
+
+  task automatic case_finish(int limit_hclk);
+    bit seen;
+    logic [31:0] data;
+    wait_irq(limit_hclk, seen);
+    if (!seen) begin
+      fail($sformatf("case %s: no irq after %0d hclk cycles (%0d of %0d beats in, %0d of %0d out)", case_name,
+                     limit_hclk, u_sensor.sent, case_in_beats, u_scaler.received, case_out_beats));
+      show_state(case_name);
+      return;
+    end
+    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, {"case ", case_name, " IRQ_STATUS"});
+    host_expect(ERROR, 0, 32'h1F, {"case ", case_name, " ERROR"});
+    host_expect(STATUS, 32'h2, 32'h3, {"case ", case_name, " STATUS halted"});
+    for (int i = 0; i < 20000 && !u_scaler.done(); i++) @(posedge clk);
+    if (!u_scaler.done())
+      fail($sformatf("case %s: %0d of %0d output beats", case_name, u_scaler.received, case_out_beats));
+    if (!u_sensor.done())
+      fail($sformatf("case %s: the design took %0d of %0d input beats", case_name, u_sensor.sent, case_in_beats));
+    repeat (40) @(posedge clk);
+    check_stats();
+    host_write(IRQ_STATUS, 32'h7);
+    if (u_scaler.received > 0)
+      note($sformatf("case %s done, %0d clk cycles from RUN to the last output beat", case_name,
+                     u_scaler.last_cycle - case_cycles));
+    else note($sformatf("case %s done", case_name));
+  endtask
+
+  task automatic run_case(string name, int ready_percent, int gap_percent, int sensor_delay);
+    read_case(name);
+    if (case_meta[4] == 32'hFFFF_FFFF) return;
+    case_setup();
+    case_go(ready_percent, gap_percent, sensor_delay, 1);
+    case_finish(40000);
+  endtask
+
+  // THROUGHPUT FIGURES
+  // A line's rate is its output pixels over the clk cycles from its first to its last beat, both
+  // counted: 4 * beats / (last - first + 1). The figure is the lowest rate over the frame's lines.
+  function automatic real lowest_line_rate();
+    real lowest = -1.0;
+    int lines = u_scaler.received / u_scaler.per_line;
+    for (int i = 0; i < lines && i < 512; i++) begin
+      real rate = 4.0 * u_scaler.per_line / real'(u_scaler.line_last[i] - u_scaler.line_first[i] + 1);
+      if (lowest < 0.0 || rate < lowest) lowest = rate;
+    end
+    return lowest;
+  endfunction
+
+  // Cycles a quad: (last - first) / (beats - 1) within a line, the highest over the frame's lines.
+  function automatic real highest_cycles_per_quad();
+    real highest = -1.0;
+    int lines = u_scaler.received / u_scaler.per_line;
+    if (u_scaler.per_line < 2) return -1.0;
+    for (int i = 0; i < lines && i < 512; i++) begin
+      real quad = real'(u_scaler.line_last[i] - u_scaler.line_first[i]) / real'(u_scaler.per_line - 1);
+      if (quad > highest) highest = quad;
+    end
+    return highest;
+  endfunction
+
+  // PROGRAMS WRITTEN BY THE BENCH
+  logic [31:0] program_words [512];
+  int          program_length = 0;
+
+  task automatic asm_begin();
+    program_length = 0;
+  endtask
+
+  task automatic asm(logic [31:0] word);
+    program_words[program_length] = word;
+    program_length++;
+  endtask
+
+  task automatic asm_li(int rd, logic [31:0] value);
+    logic [31:0] upper = value + 32'h800;
+    if ($signed(value) >= -2048 && $signed(value) < 2048) begin
+      asm(addi(rd, 0, int'($signed(value))));
+    end else begin
+      asm(lui(rd, upper[31:12]));
+      if (value[11:0] != 0) asm(addi(rd, rd, int'($signed(value[11:0]))));
+    end
+  endtask
+
+  task automatic load_program(int base_word);
+    for (int i = 0; i < program_length; i++) u_host.set(i, 16'(4 * (base_word + i)), 1, program_words[i]);
+    host_burst(program_length, "program load");
+  endtask
+
+  task automatic start_core();
+    host_write(CTRL, CTRL_RESTART);
+    host_write(CTRL, CTRL_RUN);
+  endtask
+
+  task automatic wait_done(int limit_hclk, string what);
+    bit seen;
+    wait_irq(limit_hclk, seen);
+    if (!seen) begin
+      fail({what, ": no irq"});
+      show_state(what);
+    end
+  endtask
+
+  // HOST TRAFFIC BESIDE A RESET
+  // Writes and reads of the scratch words, tracking what each word may hold. A write cut by a
+  // reset may or may not have been done; one made while rst_n has long been low must not be.
+  bit          traffic_on = 0;
+  bit          traffic_running = 0;
+  int          traffic_count = 0;
+  logic [31:0] scratch_value [32];
+  logic [31:0] scratch_maybe [32];
+  bit          scratch_has_maybe [32];
+
+  task automatic scratch_fill();
+    for (int i = 0; i < 32; i++) begin
+      scratch_value[i] = 32'h5C00_0000 | 32'(i);
+      scratch_has_maybe[i] = 0;
+      u_host.set(i, SCRATCH + 16'(4 * i), 1, scratch_value[i]);
+    end
+    host_burst(32, "scratch fill");
+  endtask
+
+  task automatic scratch_note(int word, logic [31:0] data, int outcome, string what);
+    if (outcome != OKAY) return;
+    if (data === scratch_value[word]) return;
+    if (scratch_has_maybe[word] && data === scratch_maybe[word]) begin
+      scratch_value[word] = data;
+      scratch_has_maybe[word] = 0;
+      return;
+    end
+    fail($sformatf("%s: scratch word %0d reads %08h, expected %08h%s", what, word, data, scratch_value[word],
+                   scratch_has_maybe[word] ? $sformatf(" or %08h", scratch_maybe[word]) : ""));
+  endtask
+
+  task automatic scratch_check(string what);
+    for (int i = 0; i < 32; i++) u_host.set(i, SCRATCH + 16'(4 * i), 0, 0);
+    host_burst(32, what);
+    for (int i = 0; i < 32; i++) scratch_note(i, u_host.list_rdata[i], u_host.list_outcome[i], what);
+  endtask
+
+  task automatic traffic_step(int word, bit write, logic [31:0] value);
+    logic [31:0] data;
+    int outcome;
+    bit deep;
+    deep = !rst_n && ($realtime - rst_n_fell_at) > 4.0 * hclk_period;
+    u_host.access(SCRATCH + 16'(4 * word), write, value, data, outcome);
+    deep = deep && !rst_n;
+    if (outcome == HUNG) return;
+    if (write) begin
+      if (outcome == OKAY) begin
+        scratch_value[word] = value;
+        scratch_has_maybe[word] = 0;
+      end else if (!deep) begin
+        scratch_maybe[word] = value;
+        scratch_has_maybe[word] = 1;
+      end
+    end else begin
+      if (outcome == FAILED && data != 0) fail($sformatf("read with ERROR returned %08h", data));
+      scratch_note(word, data, outcome, "traffic read");
+    end
+  endtask
+
+  task automatic traffic();
+    logic [31:0] data;
+    int outcome;
+    int word;
+    traffic_running = 1;
+    while (traffic_on) begin
+      if (!host_side_up()) begin
+        @(posedge hclk);
+        continue;
+      end
+      word = $urandom_range(31);
+      if ($urandom_range(3) == 0 && firmware_words > 0) begin
+        int index = $urandom_range(firmware_words - 1);
+        u_host.access(16'(4 * index), 0, 0, data, outcome);
+        if (outcome == OKAY && data !== imem_image[index])
+          fail($sformatf("traffic: imem word %0d reads %08h, expected %08h", index, data, imem_image[index]));
+      end else begin
+        traffic_step(word, $urandom_range(1), 32'h7A00_0000 | 32'(traffic_count));
+      end
+      traffic_count++;
+    end
+    traffic_running = 0;
+  endtask
+
+  task automatic traffic_start();
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+    #1;
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    wait (traffic_running == 0);
+  endtask
+
+  // First access after a reset ends: any answer but a hang, and a read that passes must be right.
+  task automatic first_access_check(string what, int word, logic [31:0] data, int outcome);
+    if (outcome == HUNG || outcome == ABORTED || outcome == NOT_RUN)
+      fail($sformatf("%s: first access %s", what, outcome_name(outcome)));
+    if (outcome == FAILED && data != 0) fail($sformatf("%s: first access got ERROR with data %08h", what, data));
+    scratch_note(word, data, outcome, what);
+    note($sformatf("%s: first access %s", what, outcome_name(outcome)));
+  endtask
+
+  task automatic first_access(string what);
+    logic [31:0] data;
+    int outcome;
+    int word = $urandom_range(31);
+    u_host.access(SCRATCH + 16'(4 * word), 0, 0, data, outcome);
+    first_access_check(what, word, data, outcome);
+  endtask
+
+  // Called at the hresetn release. Writes have their address phases in the first and second hclk
+  // cycles after it, which the block must ignore (zero-wait OKAY, nothing written), and a read
+  // follows in the third cycle, the first one that the block sees.
+  int unseen_word [2];
+
+  task automatic hresetn_first_access(string what);
+    int word = $urandom_range(31);
+    real since_release;
+    unseen_word[0] = $urandom_range(31);
+    unseen_word[1] = (unseen_word[0] + 1 + $urandom_range(30)) % 32;
+    for (int i = 0; i < 2; i++) u_host.set(i, SCRATCH + 16'(4 * unseen_word[i]), 1, 32'hEE00_0000 | 32'(i));
+    u_host.set(2, SCRATCH + 16'(4 * word), 0, 0);
+    u_host.call(3, 1);
+    for (int i = 0; i < 2; i++) begin
+      if (u_host.list_outcome[i] != OKAY || u_host.list_waits[i] != 0)
+        fail($sformatf("%s: write in hclk cycle %0d after the release: %s after %0d waits, expected a zero-wait OKAY",
+                       what, i + 1, outcome_name(u_host.list_outcome[i]), u_host.list_waits[i]));
+    end
+    since_release = u_host.list_start[2] - hresetn_rose_at;
+    if (since_release < hclk_period || since_release > 2.0 * hclk_period)
+      fail($sformatf("%s: first access driven %0.3f ns after the release, not in the third cycle", what, since_release));
+    first_access_check(what, word, u_host.list_rdata[2], u_host.list_outcome[2]);
+  endtask
+
+  // The writes made before the block left reset must not have landed.
+  task automatic check_unseen(string what);
+    logic [31:0] data;
+    for (int i = 0; i < 2; i++) begin
+      host_read(SCRATCH + 16'(4 * unseen_word[i]), data);
+      scratch_note(unseen_word[i], data, OKAY, {what, ", write before the block left reset"});
+    end
+  endtask
+
+  // Registers that rst_n clears.
+  task automatic check_cleared(string what);
+    host_expect(CTRL, 0, 32'h7, {what, " CTRL"});
+    host_expect(IRQ_STATUS, 0, 32'h7, {what, " IRQ_STATUS"});
+    host_expect(IRQ_ENABLE, 0, 32'h7, {what, " IRQ_ENABLE"});
+    host_expect(ERROR, 0, 32'h1F, {what, " ERROR"});
+    host_expect(STATUS, 0, 32'h00FF_0007, {what, " STATUS"});
+    for (int i = 0; i < 64; i += 9) host_expect(COEF_BASE + 16'(4 * i), 0, 32'hFFFF_FFFF, {what, " coefficient"});
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    real demosaic;
+    real median;
+    real kernel;
+    read_firmware();
+    load_firmware();
+
+    run_case("bilinear", 100, 0, SENSOR_DELAY);
+    demosaic = lowest_line_rate();
+    run_case("median", 100, 0, SENSOR_DELAY);
+    median = lowest_line_rate();
+    run_case("kernel", 100, 0, SENSOR_DELAY);
+    kernel = highest_cycles_per_quad();
+
+    if (demosaic < 0.0 || median < 0.0 || kernel < 0.0) fail("a throughput figure has no complete line to measure");
+    if (demosaic >= 0.0) $display("FIGURE demosaic_pixels_per_cycle %0.3f", demosaic);
+    if (median >= 0.0) $display("FIGURE median_pixels_per_cycle %0.3f", median);
+    if (kernel >= 0.0) $display("FIGURE conv3x3_cycles_per_quad %0.3f", kernel);
+  endtask
+
+  // CONSTANT HUE
+  // The frame rate counts every output pixel over the clk cycles from the first input beat taken
+  // to the last output beat, so both passes and every line gap are inside it.
+  task automatic test_chue();
+    real rate;
+    read_firmware();
+    load_firmware();
+    run_case("chue", 100, 0, SENSOR_DELAY);
+    if (u_scaler.received == 0 || u_sensor.first_cycle < 0) begin
+      fail("chue: nothing to measure");
+      return;
+    end
+    rate = 4.0 * u_scaler.received / real'(u_scaler.last_cycle - u_sensor.first_cycle + 1);
+    $display("FIGURE chue_pixels_per_cycle %0.3f", rate);
+  endtask
+
+  // HOST PORT
+  task automatic test_host();
+    logic [31:0] data;
+    logic [31:0] first;
+    int outcome;
+    bit seen;
+    logic [31:0] id;
+
+    // firmware load and read-back
+    read_firmware();
+    load_firmware();
+    check_imem(firmware_words, "imem read-back");
+
+    // data memory, pipelined and single
+    for (int i = 0; i < 64; i++) u_host.set(i, 16'h1800 + 16'(4 * i), 1, 32'hD000_0000 ^ (32'(i) * 32'h0101_0107));
+    host_burst(64, "dmem write");
+    for (int i = 0; i < 64; i++) u_host.set(i, 16'h1800 + 16'(4 * i), 0, 0);
+    host_burst(64, "dmem read");
+    for (int i = 0; i < 64; i++) begin
+      if (u_host.list_rdata[i] !== (32'hD000_0000 ^ (32'(i) * 32'h0101_0107)))
+        fail($sformatf("dmem word 0x%04h reads %08h", 16'h1800 + 4 * i, u_host.list_rdata[i]));
+    end
+    host_write(16'h1FFC, 32'hCAFE_F00D);
+    host_expect(16'h1FFC, 32'hCAFE_F00D, '1, "last dmem word");
+    host_write(16'h0FFC, 32'h1234_5678);
+    host_expect(16'h0FFC, 32'h1234_5678, '1, "last imem word");
+    host_write(16'h0FFC, firmware[1023]);
+
+    // coefficients keep bits 15:0
+    for (int i = 0; i < 64; i++) u_host.set(i, COEF_BASE + 16'(4 * i), 1, 32'hA5A5_0000 | (32'(i) * 32'h0000_0413));
+    host_burst(64, "coefficient write");
+    for (int i = 0; i < 64; i++) u_host.set(i, COEF_BASE + 16'(4 * i), 0, 0);
+    host_burst(64, "coefficient read");
+    for (int i = 0; i < 64; i++) begin
+      if (u_host.list_rdata[i] !== ((32'(i) * 32'h0000_0413) & 32'hFFFF))
+        fail($sformatf("coefficient %0d reads %08h", i, u_host.list_rdata[i]));
+    end
+
+    // registers
+    host_read(ID, id);
+    lanes = int'(id[15:0]);
+    if (id[31:16] != 16'h5049 || lanes < 4 || lanes > 20 || lanes % 4 != 0)
+      fail($sformatf("ID reads %08h", id));
+    note($sformatf("ID %08h, %0d lanes", id, lanes));
+    host_read(CYCLES, first);
+    repeat (20) @(posedge hclk);
+    host_read(CYCLES, data);
+    if (data - first < 30 || data - first > 200) fail($sformatf("CYCLES advanced by %0d over 20 hclk cycles", data - first));
+    host_expect(HOST_STATUS, 0, 32'h1, "HOST_STATUS");
+    host_expect(CTRL, 0, 32'h7, "CTRL after reset");
+    host_expect(STATUS, 0, 32'h3, "STATUS after reset");
+    host_write(IRQ_ENABLE, 32'h7);
+    host_expect(IRQ_ENABLE, 32'h7, 32'h7, "IRQ_ENABLE");
+    host_write(IRQ_ENABLE, 32'h0);
+    host_expect(IRQ_ENABLE, 32'h0, 32'h7, "IRQ_ENABLE");
+    host_expect(ERROR, 0, 32'h1F, "ERROR after reset");
+    host_write(16'h3020, 32'hFFFF_FFFF);
+    host_expect(16'h3020, 0, '1, "unlisted control register");
+    host_write(ID, 32'h0);
+    host_expect(ID, id, '1, "ID after a write");
+
+    // error responses have no effect and read zero
+    host_write(16'h1900, 32'h0BAD_F00D);
+    host_write(16'h2000, 32'h0000_1111);
+    begin
+      logic [15:0] bad_addr [14] = '{16'h1901, 16'h1902, 16'h1903, 16'h3005, 16'h2002, 16'h2100, 16'h2FFC, 16'h3040,
+                                      16'h4000, 16'h5ffc, 16'h8000, 16'hC000, 16'hFFFC, 16'h2104};
+      logic [2:0]  bad_size [3] = '{3'd0, 3'd1, 3'd3};
+      for (int i = 0; i < 14; i++) begin
+        for (int w = 0; w < 2; w++) begin
+          host_try(bad_addr[i], w[0], 32'hFFFF_FFFF, data, outcome);
+          if (outcome != FAILED) fail($sformatf("%s of 0x%04h: %s, expected ERROR", direction_name(w[0]), bad_addr[i],
+                                                outcome_name(outcome)));
+          if (!w && data != 0) fail($sformatf("read of 0x%04h with ERROR returned %08h", bad_addr[i], data));
+        end
+      end
+      for (int i = 0; i < 3; i++) begin
+        for (int w = 0; w < 2; w++) begin
+          u_host.set(0, 16'h1900, w[0], 32'hFFFF_FFFF);
+          u_host.list_size[0] = bad_size[i];
+          u_host.call(1, 0);
+          if (u_host.list_outcome[0] != FAILED)
+            fail($sformatf("hsize %0d %s: %s, expected ERROR", bad_size[i], direction_name(w[0]),
+                           outcome_name(u_host.list_outcome[0])));
+          if (!w && u_host.list_rdata[0] != 0) fail($sformatf("hsize %0d read with ERROR returned data", bad_size[i]));
+        end
+      end
+    end
+    host_expect(16'h1900, 32'h0BAD_F00D, '1, "dmem word after refused writes");
+    host_expect(16'h2000, 32'h0000_1111, '1, "coefficient 0 after refused writes");
+
+    // IDLE and BUSY get a zero-wait OKAY, and an ERROR cancels the pipelined transfer behind it
+    u_host.set(0, 16'h1904, 1, 32'h0000_0104);
+    u_host.set(1, 16'h1908, 1, 32'hFFFF_FFFF);
+    u_host.list_trans[1] = HTRANS_IDLE;
+    u_host.set(2, 16'h1906, 1, 32'hFFFF_FFFF);
+    u_host.set(3, 16'h1908, 1, 32'h0000_0108);
+    u_host.set(4, 16'h190C, 0, 0);
+    u_host.list_trans[4] = HTRANS_BUSY;
+    u_host.set(5, 16'h1904, 0, 0);
+    u_host.set(6, 16'h1908, 0, 0);
+    u_host.call(7, 1);
+    if (u_host.list_outcome[0] != OKAY || u_host.list_outcome[3] != OKAY || u_host.list_outcome[5] != OKAY ||
+        u_host.list_outcome[6] != OKAY || u_host.list_outcome[2] != FAILED)
+      fail("mixed pipelined list: wrong responses");
+    if (u_host.list_outcome[1] != OKAY || u_host.list_waits[1] != 0 || u_host.list_outcome[4] != OKAY ||
+        u_host.list_waits[4] != 0)
+      fail("IDLE or BUSY did not get a zero-wait OKAY");
+    if (u_host.list_rdata[5] !== 32'h0000_0104 || u_host.list_rdata[6] !== 32'h0000_0108)
+      fail($sformatf("mixed pipelined list read %08h %08h", u_host.list_rdata[5], u_host.list_rdata[6]));
+
+    // interrupt enable and status
+    asm_begin();
+    asm(pirq());
+    asm(EBREAK);
+    load_program(0);
+    host_write(IRQ_STATUS, 32'h7);
+    start_core();
+    repeat (30) @(posedge hclk);
+    if (irq) fail("irq high with IRQ_ENABLE 0");
+    host_expect(IRQ_STATUS, IRQ_DONE | IRQ_SOFT, 32'h7, "IRQ_STATUS after PIRQ and EBREAK");
+    host_expect(STATUS, 32'h2, 32'h3, "STATUS halted");
+    host_write(IRQ_ENABLE, IRQ_SOFT);
+    repeat (6) @(posedge hclk);
+    if (!irq) fail("irq low with SOFT enabled and set");
+    host_write(IRQ_STATUS, IRQ_SOFT);
+    host_expect(IRQ_STATUS, IRQ_DONE, 32'h7, "IRQ_STATUS after clearing SOFT");
+    repeat (6) @(posedge hclk);
+    if (irq) fail("irq high after SOFT was cleared");
+    host_write(IRQ_ENABLE, IRQ_DONE);
+    repeat (6) @(posedge hclk);
+    if (!irq) fail("irq low with DONE enabled and set");
+    host_write(IRQ_STATUS, IRQ_DONE);
+    repeat (6) @(posedge hclk);
+    if (irq) fail("irq high after DONE was cleared");
+    host_expect(IRQ_STATUS, 0, 32'h7, "IRQ_STATUS after clearing");
+    for (int i = 0; i < 2; i++) host_write(16'(4 * i), firmware[i]);
+
+    // statistics readout
+    run_case("stats", 100, 0, SENSOR_DELAY);
+    run_case("blcwb", 100, 0, SENSOR_DELAY);
+
+    // host accesses while the output is full and the pipeline stalls
+    read_case("median");
+    case_setup();
+    scratch_fill();
+    case_go(0, 0, SENSOR_DELAY, 1);
+    for (int i = 0; i < 4000 && u_sensor.sent == 0; i++) @(posedge clk);
+    repeat (400) @(posedge clk);
+    if (u_scaler.received != 0) fail("an output beat passed with m_axis_tready low");
+    host_read(STATUS, data);
+    if (data[0] != 1 || data[7:4] == 0) fail($sformatf("STATUS %08h while the output is full", data));
+    check_imem(48, "imem read during an output stall");
+    for (int i = 0; i < 16; i++) traffic_step($urandom_range(31), i % 2 == 0, 32'h3300_0000 | 32'(i));
+    scratch_check("dmem read during an output stall");
+    host_read(CYCLES, data);
+    u_scaler.ready_percent = 100;
+    case_finish(40000);
+
+    // host accesses while the core loads from dmem every cycle
+    begin
+      logic [31:0] first_value = 32'h0013_5779;
+      logic [31:0] second_value = 32'h0246_8ACE;
+      int iterations = 150;
+      int registers [12] = '{1, 2, 3, 4, 5, 7, 8, 9, 12, 13, 14, 15};
+      logic [31:0] total;
+      asm_begin();
+      asm(addi(10, 0, 12'h200));
+      asm(addi(11, 0, iterations));
+      asm(addi(6, 0, 0));
+      for (int i = 0; i < 12; i++) asm(lw(registers[i], 10, (i % 2) * 4));
+      for (int i = 0; i < 12; i++) asm(add(6, 6, registers[i]));
+      asm(addi(11, 11, -1));
+      asm(bne(11, 0, -4 * 25));
+      asm(sw(6, 10, 8));
+      asm(EBREAK);
+      load_program(0);
+      host_write(16'h1200, first_value);
+      host_write(16'h1204, second_value);
+      host_write(16'h1208, 0);
+      host_write(IRQ_STATUS, 32'h7);
+      host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+      start_core();
+      host_expect(STATUS, 32'h1, 32'h3, "STATUS in the load loop");
+      for (int i = 0; i < 24; i++) begin
+        case (i % 4)
+          0: host_expect(16'h1200, first_value, '1, "dmem read in the load loop");
+          1: host_expect(16'h1204, second_value, '1, "dmem read in the load loop");
+          2: host_expect(16'(4 * (i % 16)), program_words[i % 16], '1, "imem read in the load loop");
+          default: traffic_step($urandom_range(31), i % 8 == 3, 32'h4400_0000 | 32'(i));
+        endcase
+      end
+      host_expect(STATUS, 32'h1, 32'h3, "STATUS still in the load loop");
+      wait_done(20000, "load loop");
+      total = 32'(iterations) * 6 * (first_value + second_value);
+      host_expect(16'h1208, total, '1, "sum of the core's loads");
+      scratch_check("scratch words after the load loop");
+      host_write(IRQ_STATUS, 32'h7);
+    end
+  endtask
+
+  // BACKPRESSURE AND LATE SENSOR
+  task automatic test_backpressure();
+    read_firmware();
+    load_firmware();
+    run_case("median", 35, 40, SENSOR_DELAY);
+    run_case("dpc", 60, 25, SENSOR_DELAY);
+
+    // the sensor starts long after reset and RUN, then stays idle after the frame
+    pulse_rst_n(80.0);
+    wait_compute_ready();
+    run_case("median", 100, 0, 3000);
+  endtask
+
+  // SELF-TEST, ILLEGAL INSTRUCTIONS AND SINGLE STEP
+  task automatic test_selftest();
+    logic [31:0] illegal [4] = '{32'h0000_0000, 32'h3000_1073, 32'h0000_300B, 32'h0000_702B};
+    logic [31:0] data;
+    logic [31:0] pc_now;
+    logic [31:0] pc_last;
+    bit seen;
+
+    read_firmware();
+    load_firmware();
+    run_case("selftest", 100, 0, SENSOR_DELAY);
+
+    // one-word illegal programs
+    for (int i = 0; i < 4; i++) begin
+      host_write(16'h0000, illegal[i]);
+      host_write(16'h0004, EBREAK);
+      host_write(ERROR, 32'h1F);
+      host_write(IRQ_STATUS, 32'h7);
+      host_write(IRQ_ENABLE, IRQ_ERROR);
+      start_core();
+      wait_irq(400, seen);
+      if (!seen) fail($sformatf("illegal %08h: no irq", illegal[i]));
+      host_expect(IRQ_STATUS, IRQ_ERROR, IRQ_ERROR, $sformatf("IRQ_STATUS after illegal %08h", illegal[i]));
+      host_expect(ERROR, 32'h1, 32'h1F, $sformatf("ERROR after illegal %08h", illegal[i]));
+      host_expect(STATUS, 32'h2, 32'h3, $sformatf("STATUS after illegal %08h", illegal[i]));
+      host_write(ERROR, 32'h1);
+      host_write(IRQ_STATUS, 32'h7);
+      host_expect(ERROR, 0, 32'h1F, "ERROR after clearing");
+      repeat (6) @(posedge hclk);
+      if (irq) fail("irq high after ERROR was cleared");
+    end
+
+    // single step
+    asm_begin();
+    asm(addi(1, 0, 0));
+    for (int i = 0; i < 12; i++) asm(addi(1, 1, 1));
+    asm(sw(1, 0, 12'h300));
+    asm(EBREAK);
+    load_program(0);
+    host_write(16'h1300, 32'hFFFF_FFFF);
+    host_write(CTRL, 0);
+    host_write(CTRL, CTRL_RESTART);
+    host_read(PC, pc_last);
+    for (int i = 0; i < 10; i++) begin
+      host_write(CTRL, CTRL_STEP);
+      host_read(PC, pc_now);
+      if (pc_now != pc_last && pc_now != pc_last + 4)
+        fail($sformatf("step %0d moved PC from %08h to %08h", i, pc_last, pc_now));
+      pc_last = pc_now;
+    end
+    host_expect(CTRL, 0, 32'h7, "CTRL while stepping");
+    host_expect(STATUS, 0, 32'h3, "STATUS while stepping");
+    repeat (40) @(posedge hclk);
+    host_expect(PC, pc_last, '1, "PC between steps");
+    if (pc_last < 20) fail($sformatf("ten steps reached PC %08h only", pc_last));
+    host_expect(16'h1300, 32'hFFFF_FFFF, '1, "store beyond the stepped instructions");
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE);
+    host_write(CTRL, CTRL_RUN);
+    wait_done(400, "stepped program");
+    host_expect(16'h1300, 32'd12, '1, "stepped program result");
+  endtask
+
+  // ERROR CONDITIONS
+  task automatic error_run(string what, int bit_index, int beats, int gap, bit with_last, int limit);
+    bit seen;
+    logic [31:0] data;
+    load_program(0);
+    host_write(ERROR, 32'h1F);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_ERROR);
+    start_core();
+    for (int i = 0; i < beats; i++) u_sensor.beats[i] = {16'(4 * i + 3), 16'(4 * i + 2), 16'(4 * i + 1), 16'(4 * i)};
+    u_sensor.no_last = !with_last;
+    if (beats > 0) u_sensor.start(beats, beats, beats, gap, SENSOR_DELAY);
+    wait_irq(limit, seen);
+    if (!seen) fail({what, ": no irq"});
+    host_read(ERROR, data);
+    if (!data[bit_index]) fail($sformatf("%s: ERROR reads %08h, bit %0d clear", what, data, bit_index));
+    host_expect(IRQ_STATUS, IRQ_ERROR, IRQ_ERROR, {what, " IRQ_STATUS"});
+    u_sensor.no_last = 0;
+    pulse_rst_n(70.0);
+    wait_compute_ready();
+    check_cleared({what, " then rst_n"});
+  endtask
+
+  task automatic test_errors();
+    // input line longer than 2,048 pixels
+    asm_begin();
+    asm(addi(1, 0, 0));
+    asm(pcfg(CFG_RING, 1));
+    asm(EBREAK);
+    error_run("long line", 3, 530, 0, 0, 3000);
+
+    // load from a free slot outside the input ring
+    asm_begin();
+    asm(addi(1, 0, 12'h040));
+    asm(pcfg(CFG_RING, 1));
+    asm_li(1, 32'h7FFF);
+    asm(pcfg(CFG_ROWMAP, 1));
+    asm(pstep('{step: 0, ld: 1, func: 0, agu: 0, acc: 0, push: 0, dst: 0, eol: 0, sof: 0, shift: 0, sat: 0}));
+    asm(psync());
+    asm(EBREAK);
+    error_run("load of a free slot", 2, 0, 0, 1, 2000);
+
+    // free of the slot that the writer fills
+    asm_begin();
+    asm(addi(1, 0, 0));
+    asm(pcfg(CFG_RING, 1));
+    asm(prd(5, CFG_WRITER));
+    asm(srli(5, 5, 16));
+    asm(beq(5, 0, -8));
+    asm(addi(1, 0, 1));
+    asm(pcfg(CFG_FREE, 1));
+    asm(EBREAK);
+    error_run("free of a filling slot", 4, 32, 85, 1, 3000);
+
+    // result writes into the slot that the writer fills
+    asm_begin();
+    asm(addi(1, 0, 0));
+    asm(pcfg(CFG_RING, 1));
+    asm(pcfg(CFG_RESULT, 1));
+    asm(prd(5, CFG_WRITER));
+    asm(srli(5, 5, 16));
+    asm(beq(5, 0, -8));
+    for (int i = 0; i < 32; i++)
+      asm(pstep('{step: 0, ld: 0, func: 0, agu: 0, acc: 0, push: 1, dst: 2, eol: 0, sof: 0, shift: 0, sat: 0}));
+    asm(psync());
+    asm(EBREAK);
+    error_run("line-buffer port conflict", 1, 128, 0, 1, 3000);
+  endtask
+
+  // LANE ARITHMETIC AT ITS LIMITS
+  // Lanes 0 to 3 take operand B from K0-K3 and every other lane adds zero, so each pixel is one
+  // lane's product and the expected beats follow from the lane step rules alone.
+  task automatic test_arith();
+    logic [15:0] k_value [4] = '{16'd4095, 16'd65535, 16'd3, 16'd5};
+    logic [15:0] coef_reg [6] = '{16'hFFFF, 16'h1000, 16'hF000, 16'hFFFF, 16'h0001, 16'h8000};
+    // per entry 1 to 6 and lane 0 to 3: K index (4 gives 0), OP with A = 0, coefficient, signed
+    int  lane_k [6][4] = '{'{0, 1, 0, 1}, '{0, 1, 1, 2}, '{2, 2, 3, 3}, '{1, 1, 1, 0}, '{1, 1, 0, 2}, '{4, 4, 3, 4}};
+    int  lane_op [6][4] = '{'{6, 6, 1, 6}, '{6, 6, 1, 6}, '{6, 6, 6, 6}, '{6, 6, 1, 6}, '{2, 3, 2, 3}, '{2, 3, 3, 2}};
+    int  lane_coef [6][4] = '{'{0, 1, 1, 0}, '{2, 1, 1, 2}, '{3, 4, 3, 4}, '{0, 2, 0, 5}, '{4, 4, 4, 3}, '{4, 4, 2, 4}};
+    bit  lane_sgn [6][4] = '{'{0, 0, 0, 0}, '{1, 1, 1, 1}, '{1, 0, 1, 0}, '{0, 1, 0, 1}, '{1, 1, 1, 1}, '{1, 1, 1, 1}};
+    int  beat_shift [6] = '{12, 12, 1, 23, 0, 0};
+    bit  beat_sat [6] = '{0, 1, 1, 1, 1, 1};
+    int  beat_steps [6] = '{1, 1, 1, 64, 1, 1};
+    logic [63:0] beat;
+    logic [31:0] stat_sum [4] = '{0, 0, 0, 0};
+    // comparisons: SLT, SLTU, SLTI, SLTIU of -5 against 3, and -6 or -1 as the immediate
+    logic [31:0] compare_expected [4] = '{32'd1, 32'd0, 32'd0, 32'd1};
+
+    read_firmware();
+    load_firmware();
+    run_case("blcwb", 100, 0, SENSOR_DELAY);
+    run_case("dpc", 100, 0, SENSOR_DELAY);
+
+    asm_begin();
+    for (int k = 0; k < 4; k++) begin
+      asm_li(1, 32'(k_value[k]));
+      asm(pcfg(CFG_K0 + k, 1));
+    end
+    for (int c = 0; c < 6; c++) begin
+      asm_li(1, 32'(coef_reg[c]));
+      asm(pcoef(c, 1));
+    end
+    for (int e = 0; e < 7; e++) begin
+      asm_li(1, (32'(e) << 20) | 32'hF_FFFF);
+      asm_li(2, 32'(entry(31, 31, 7, 0, 0)));
+      asm(ptab(1, 2));
+    end
+    for (int e = 0; e < 6; e++) begin
+      for (int l = 0; l < 4; l++) begin
+        asm_li(1, (32'(e + 1) << 20) | (32'h1 << l));
+        asm_li(2, 32'(entry(31, 25 + lane_k[e][l], lane_op[e][l], lane_coef[e][l], lane_sgn[e][l])));
+        asm(ptab(1, 2));
+      end
+    end
+    for (int b = 0; b < 6; b++) begin
+      for (int s = 0; s < beat_steps[b]; s++) begin
+        bit last = s == beat_steps[b] - 1;
+        asm(pstep('{step: b + 1, ld: 0, func: 0, agu: 0, acc: s > 0, push: last, dst: last ? 5 : 0,
+                    eol: last && (b % 2 == 1), sof: last && b == 0, shift: beat_shift[b], sat: beat_sat[b]}));
+      end
+    end
+    asm(psync());
+    for (int j = 0; j < 4; j++) begin
+      asm(prd(5, CFG_STATC + j));
+      asm(sw(5, 0, 12'h300 + 4 * j));
+    end
+    asm(prd(5, CFG_STAT));
+    asm(sw(5, 0, 12'h310));
+    asm(FENCE);
+    asm_li(1, -5);
+    asm(addi(2, 0, 3));
+    asm(slt(3, 1, 2));
+    asm(sltu(4, 1, 2));
+    asm(slti(6, 1, -6));
+    asm(sltiu(7, 2, -1));
+    asm(sw(3, 0, 12'h320));
+    asm(sw(4, 0, 12'h324));
+    asm(sw(6, 0, 12'h328));
+    asm(sw(7, 0, 12'h32C));
+    asm(EBREAK);
+
+    // expected beats and statistics
+    for (int b = 0; b < 6; b++) begin
+      for (int j = 0; j < 4; j++) begin
+        longint tap_b = lane_k[b][j] < 4 ? longint'(k_value[lane_k[b][j]]) : 0;
+        longint alu;
+        longint product;
+        logic [15:0] pixel;
+        case (lane_op[b][j])
+          1: alu = -tap_b;
+          2: alu = 0;
+          default: alu = tap_b;
+        endcase
+        product = alu * coef_value(coef_reg[lane_coef[b][j]], lane_sgn[b][j]);
+        pixel = round_saturate(product * beat_steps[b], beat_shift[b], beat_sat[b]);
+        beat[16 * j +: 16] = pixel;
+        stat_sum[j] += beat_sat[b] ? 32'(signed'(pixel)) : 32'(pixel);
+      end
+      u_scaler.expected[b] = beat;
+      note($sformatf("limits beat %0d expected %016h", b, beat));
+    end
+
+    pulse_rst_n(70.0);
+    wait_compute_ready();
+    load_program(0);
+    host_write(16'h1310, 32'hFFFF_FFFF);
+    for (int i = 0; i < 4; i++) host_write(16'h1320 + 16'(4 * i), 32'hFFFF_FFFF);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    u_scaler.start(6, 2, 6, 100, 1);
+    start_core();
+    wait_done(4000, "limits program");
+    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "limits program IRQ_STATUS");
+    host_expect(ERROR, 0, 32'h1F, "limits program ERROR");
+    repeat (40) @(posedge clk);
+    if (u_scaler.received != 6) fail($sformatf("limits program: %0d of 6 beats", u_scaler.received));
+    for (int j = 0; j < 4; j++) host_expect(16'h1300 + 16'(4 * j), stat_sum[j], '1, $sformatf("STATC%0d", j));
+    host_expect(16'h1310, 0, '1, "STAT0 after STATC0");
+    for (int i = 0; i < 4; i++)
+      host_expect(16'h1320 + 16'(4 * i), compare_expected[i], '1, $sformatf("comparison %0d", i));
+
+    test_agu_walk();
+  endtask
+
+  // ADDRESS GENERATOR WALK
+  // One sensor line of eight words goes into slot 0, and every window row reads slot 0. Generator 0
+  // walks two rows of two words with a stride of four (words 0, 1, 4, 5, then 0, 1 again). Lanes 0
+  // to 3 pass the centre tap, which holds the word of the load before, so the five pushed beats
+  // are the words at addresses 0, 1, 4, 5 and 0.
+  task automatic test_agu_walk();
+    int addresses [5] = '{0, 1, 4, 5, 0};
+    logic [63:0] words [8];
+
+    asm_begin();
+    asm(addi(1, 0, 12'h010));
+    asm(pcfg(CFG_RING, 1));
+    asm(pcfg(CFG_ROWMAP, 0));
+    asm(addi(1, 0, 4));
+    asm(pcfg(CFG_STRIDE0, 1));
+    asm(addi(1, 0, 2));
+    asm(pcfg(CFG_WIDTH0, 1));
+    asm(pcfg(CFG_HEIGHT0, 1));
+    asm(pcfg(CFG_BASE0, 0));
+    asm(addi(1, 0, 1));
+    asm(pcoef(0, 1));
+    asm_li(1, 32'hF_FFFF);
+    asm_li(2, 32'(entry(31, 31, 7, 0, 0)));
+    asm(ptab(1, 2));
+    asm(addi(1, 0, 12'h00F));
+    asm_li(2, 32'(entry(12, 29, 0, 0, 1)));
+    asm(ptab(1, 2));
+    for (int i = 0; i < 6; i++)
+      asm(pstep('{step: 0, ld: 1, func: 0, agu: 0, acc: 0, push: i > 0, dst: i > 0 ? 1 : 0, eol: i == 5, sof: i == 1,
+                  shift: 0, sat: 0}));
+    asm(psync());
+    asm(EBREAK);
+
+    for (int i = 0; i < 8; i++) begin
+      words[i] = {16'(16 * i + 12'h403), 16'(16 * i + 12'h302), 16'(16 * i + 12'h201), 16'(16 * i + 12'h100)};
+      u_sensor.beats[i] = words[i];
+    end
+    for (int i = 0; i < 5; i++) u_scaler.expected[i] = words[addresses[i]];
+
+    pulse_rst_n(70.0);
+    wait_compute_ready();
+    load_program(0);
+    host_write(ERROR, 32'h1F);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    u_scaler.start(5, 5, 5, 100, 1);
+    start_core();
+    u_sensor.start(8, 8, 8, 0, SENSOR_DELAY);
+    wait_done(4000, "address generator walk");
+    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "address generator walk IRQ_STATUS");
+    host_expect(ERROR, 0, 32'h1F, "address generator walk ERROR");
+    repeat (40) @(posedge clk);
+    if (u_scaler.received != 5) fail($sformatf("address generator walk: %0d of 5 beats", u_scaler.received));
+  endtask
+
+  // COMPUTE RESET ALONE
+  task automatic test_reset_clk();
+    int beats_at_reset;
+    int base = 16'h1400;
+    int cut_at;
+    read_firmware();
+    load_firmware();
+    scratch_fill();
+
+    // rst_n in mid-frame with host traffic
+    read_case("median");
+    case_setup();
+    case_go(100, 0, SENSOR_DELAY, 1);
+    traffic_start();
+    cut_at = case_out_beats / 3 + $urandom_range(5);
+    for (int i = 0; i < 40000 && u_scaler.received < cut_at; i++) @(posedge clk);
+    #($urandom_range(13333) / 1000.0);
+    u_scaler.checking = 0;
+    assert_rst_n();
+    beats_at_reset = u_scaler.received;
+    repeat (4 + $urandom_range(3)) @(posedge hclk);
+    #($urandom_range(13333) / 1000.0);
+    traffic_stop();
+    rst_n = 1;
+    first_access("rst_n release");
+    wait_compute_ready();
+    check_cleared("after rst_n");
+    check_imem(64, "imem after rst_n");
+    scratch_check("dmem after rst_n");
+    repeat (100) @(posedge clk);
+    if (u_scaler.received != beats_at_reset) fail($sformatf("%0d output beats after rst_n", u_scaler.received - beats_at_reset));
+
+    // rst_n at random phases while the core stores and the host writes
+    begin
+      logic [31:0] old_word [64];
+      logic [31:0] new_word [64];
+      logic [31:0] data;
+      asm_begin();
+      asm(addi(13, 0, 64));
+      asm(lui(12, 20'hC0DE0));
+      asm(addi(10, 0, 12'h400));
+      asm(sw(12, 10, 0));
+      asm(addi(10, 10, 4));
+      asm(addi(12, 12, 12'h101));
+      asm(addi(13, 13, -1));
+      asm(bne(13, 0, -16));
+      asm(jal(0, -32));
+      load_program(960);
+      host_write(16'h0000, jal(0, 960 * 4));
+      for (int i = 0; i < 64; i++) begin
+        old_word[i] = 32'h0D1D_0000 | 32'(i);
+        new_word[i] = 32'hC0DE_0000 + 32'(i) * 32'h101;
+        u_host.set(i, 16'(base) + 16'(4 * i), 1, old_word[i]);
+      end
+      host_burst(64, "store region fill");
+      for (int pulse = 0; pulse < 5; pulse++) begin
+        start_core();
+        traffic_start();
+        repeat (50 + $urandom_range(600)) @(posedge clk);
+        #($urandom_range(7692) / 1000.0);
+        assert_rst_n();
+        #(53.4 + $urandom_range(30000) / 1000.0);
+        traffic_stop();
+        rst_n = 1;
+        wait_compute_ready();
+        for (int i = 0; i < 64; i++) u_host.set(i, 16'(base) + 16'(4 * i), 0, 0);
+        host_burst(64, "store region read");
+        for (int i = 0; i < 64; i++) begin
+          data = u_host.list_rdata[i];
+          if (data !== old_word[i] && data !== new_word[i])
+            fail($sformatf("rst_n during stores: dmem word 0x%03h reads %08h, expected %08h or %08h", base - 16'h1000 + 4 * i,
+                           data, old_word[i], new_word[i]));
+        end
+        scratch_check("scratch words after rst_n during stores");
+      end
+      for (int i = 0; i < program_length; i++) host_expect(16'(4 * (960 + i)), program_words[i], '1, "store loop code");
+      check_imem(64, "imem after the store loop");
+      load_firmware();
+    end
+
+    // a whole frame afterwards
+    run_case("median", 100, 0, SENSOR_DELAY);
+  endtask
+
+  // HOST RESET ALONE
+  task automatic test_reset_hclk();
+    int cut_at;
+    read_firmware();
+    load_firmware();
+    scratch_fill();
+    read_case("median");
+    case_setup();
+    case_go(100, 0, SENSOR_DELAY, 1);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      traffic_start();
+      cut_at = (pulse + 1) * case_out_beats / 4 + $urandom_range(3);
+      for (int i = 0; i < 40000 && u_scaler.received < cut_at; i++) @(posedge clk);
+      #($urandom_range(13333) / 1000.0);
+      hresetn = 0;
+      repeat (4 + $urandom_range(2)) @(posedge hclk);
+      traffic_stop();
+      release_hresetn();
+      hresetn_first_access("hresetn release");
+      wait_compute_ready();
+      check_unseen("hresetn release");
+      note($sformatf("hresetn %0d done with %0d output beats so far", pulse, u_scaler.received));
+    end
+    case_finish(40000);
+    scratch_check("dmem after hresetn");
+    check_imem(64, "imem after hresetn");
+  endtask
+
+  // BOTH RESETS
+  // Both at the minimum length, from a frame in flight, a firmware load and an idle design.
+  task automatic test_reset_both();
+    read_firmware();
+    load_firmware();
+    scratch_fill();
+    for (int round = 0; round < 3; round++) begin
+      if (round == 0) begin
+        read_case("median");
+        case_setup();
+        case_go(100, 0, SENSOR_DELAY, 0);
+        traffic_start();
+        for (int i = 0; i < 40000 && u_scaler.received < case_out_beats / 2; i++) @(posedge clk);
+      end else if (round == 1) begin
+        // a firmware load that the resets cut, so its outcomes are not judged
+        for (int i = 0; i < firmware_words; i++) u_host.set(i, 16'(4 * i), 1, firmware[i]);
+        fork
+          u_host.call(firmware_words, 1);
+        join_none
+        repeat (20 + $urandom_range(100)) @(posedge hclk);
+      end else begin
+        repeat (50) @(posedge hclk);
+      end
+      @(posedge hclk);
+      #(1.0 + $urandom_range(11000) / 1000.0);
+      u_scaler.checking = 0;
+      assert_rst_n();
+      hresetn = 0;
+      if (round == 0) traffic_stop();
+      #(4.0 * hclk_period - ($realtime - rst_n_fell_at));
+      if (u_host.busy) fail("the host list was not cut by hresetn");
+      rst_n = 1;
+      hresetn = 1;
+      hresetn_first_access($sformatf("both resets, round %0d", round));
+      wait_compute_ready();
+      check_unseen($sformatf("both resets, round %0d", round));
+      check_cleared("after both resets");
+    end
+    load_firmware();
+    check_imem(firmware_words, "imem after both resets");
+    scratch_check("dmem after both resets");
+    run_case("median", 100, 0, SENSOR_DELAY);
+  endtask
+
+  // RESET SWEEP OVER A HOST TRANSFER
+  task automatic sweep_point(bit host_reset, bit write, bit odd, real delay, int index);
+    logic [15:0] word = 16'h1C00 + 16'(4 * (index % 32));
+    logic [15:0] other = 16'h1C80 + 16'(4 * (index % 32));
+    logic [31:0] old_value = 32'h0100_0000 | 32'(index);
+    logic [31:0] new_value = 32'h0200_0000 | 32'(index);
+    logic [31:0] other_value = 32'h0300_0000 | 32'(index);
+    logic [31:0] fresh = 32'h0400_0000 | 32'(index);
+    logic [31:0] data;
+    int outcome;
+    string reset_name = "rst_n";
+    string direction = direction_name(write);
+    string parity = "even";
+    string what;
+    if (host_reset) reset_name = "hresetn";
+    if (odd) parity = "odd";
+    what = $sformatf("%s %s, %s count, reset at %0.1f ns", reset_name, direction, parity, delay);
+
+    host_write(word, old_value);
+    host_write(other, other_value);
+    if (odd) host_expect(other, other_value, '1, what);
+    @(posedge hclk);
+    fork
+      u_host.access(word, write, new_value, data, outcome);
+      begin
+        #(delay);
+        if (host_reset) hresetn = 0;
+        else assert_rst_n();
+        #(4.0 * hclk_period + $urandom_range(7000) / 1000.0);
+        if (host_reset) hresetn = 1;
+        else rst_n = 1;
+      end
+    join
+    if (outcome == HUNG || outcome == NOT_RUN) fail({what, ": transfer ", outcome_name(outcome)});
+    if (outcome == ABORTED && !host_reset) fail({what, ": transfer aborted"});
+    if (!write && outcome == FAILED && data != 0) fail({what, ": read with ERROR returned data"});
+    if (!write && outcome == OKAY && data !== old_value) fail($sformatf("%s: read returned %08h", what, data));
+    wait_compute_ready();
+
+    host_read(word, data);
+    if (write && outcome == OKAY && data !== new_value)
+      fail($sformatf("%s: write got OKAY, word reads %08h", what, data));
+    else if (write && data !== new_value && data !== old_value)
+      fail($sformatf("%s: word reads %08h, expected %08h or %08h", what, data, old_value, new_value));
+    else if (!write && data !== old_value)
+      fail($sformatf("%s: word reads %08h after a read, expected %08h", what, data, old_value));
+    host_expect(other, other_value, '1, {what, ": other word"});
+
+    // no replay of the cut transfer
+    host_write(word, fresh);
+    repeat (12) @(posedge hclk);
+    host_expect(word, fresh, '1, {what, ": replay"});
+    host_expect(other, other_value, '1, {what, ": phantom"});
+  endtask
+
+  task automatic test_reset_sweep();
+    real length;
+    real step = 7.1;                           // below both periods, so every cycle of each clock is hit
+    int points = 0;
+    logic [31:0] data;
+    int outcome;
+
+    // the transfer's length sets the sweep
+    host_write(16'h1C00, 0);
+    host_read(16'h1C00, data);
+    length = u_host.list_end[0] - u_host.list_start[0];
+    note($sformatf("a dmem read takes %0.1f ns", length));
+    if (length < hclk_period) length = 20.0 * hclk_period;
+
+    for (int host_reset = 0; host_reset < 2; host_reset++) begin
+      for (int write = 0; write < 2; write++) begin
+        for (int odd = 0; odd < 2; odd++) begin
+          for (real delay = 0.3; delay < length + 2.0 * hclk_period; delay += step) begin
+            sweep_point(host_reset[0], write[0], odd[0], delay, points);
+            points++;
+          end
+        end
+      end
+    end
+    note($sformatf("%0d reset points swept", points));
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    for (int i = 0; i < 32; i++) begin
+      scratch_value[i] = 0;
+      scratch_maybe[i] = 0;
+      scratch_has_maybe[i] = 0;
+    end
+    for (int i = 0; i < 512; i++) program_words[i] = 0;
+    for (int i = 0; i < 1024; i++) imem_image[i] = 0;
+    note("start");
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "host": test_host();
+      "backpressure": test_backpressure();
+      "chue": test_chue();
+      "selftest": test_selftest();
+      "errors": test_errors();
+      "arith": test_arith();
+      "reset_clk": test_reset_clk();
+      "reset_hclk": test_reset_hclk();
+      "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      default: fail("no such test");
+    endcase
+    finish_run();
+  end
+
+endmodule
