@@ -28,6 +28,7 @@ module isp_axis_out (
 
   // QUEUE
   beat_t      queue [QUEUE];
+  logic       out_valid;                        // the output register holds a beat
   logic [2:0] head;
   logic [2:0] tail;
   logic [2:0] queued;                           // entries in the queue
@@ -38,8 +39,11 @@ module isp_axis_out (
   beat_t      incoming;
   beat_t      oldest;
 
+  // The reset gates the valid at once, so no beat is offered while the logic
+  // behind the port is in reset, whatever the register holds.
+  assign m_axis_tvalid = out_valid && rst_n;
   assign take = m_axis_tvalid && m_axis_tready;
-  assign load_out = !m_axis_tvalid || take;
+  assign load_out = !out_valid || take;
   assign from_queue = load_out && queued != '0;
   assign to_queue = push && !(load_out && queued == '0);
   assign incoming = '{last: push_last, user: push_user, data: push_data};
@@ -61,14 +65,14 @@ module isp_axis_out (
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axis_tvalid <= 1'b0;
+      out_valid <= 1'b0;
       head <= '0;
       tail <= '0;
       queued <= '0;
       count <= '0;
     end else begin
       if (load_out) begin
-        m_axis_tvalid <= push || queued != '0;
+        out_valid <= push || queued != '0;
       end
       if (from_queue) begin
         head <= next_index(head);
