@@ -61,7 +61,8 @@ First review
      - serious
      - 18 x 17 signed multiplier, coefficient zero- or sign-extended by CSGN,
        saturation by SAT.
-     - bench case ``blcwb`` and the kernel case, against the model
+     - bench runs ``test=arith`` (limits program, ``blcwb`` case) and
+       ``test=workload`` (kernel case), against the model
    * - R7
      - The spine held 80 to 95% of its area while four channels were under
        10% full.
@@ -154,16 +155,17 @@ Second review
      - serious
      - 18-bit signed ALU result into an 18 x 17 multiplier; headroom of 64
        full-scale products.
-     - bench case ``blcwb`` (raw 4000 at gain 10.0)
+     - bench run ``test=arith``, case ``blcwb`` (raw 4000 at gain 10.0)
    * - S5
      - No constant can enter a lane, so black level cannot be subtracted.
      - serious
      - Operand B can be one of the constants K0 to K3.
-     - bench case ``blcwb`` (1000 to 936, 2000 to 1936)
+     - bench run ``test=arith``, case ``blcwb`` (1000 to 936, 2000 to 1936)
    * - S6
      - Constant hue writes an intermediate plane and three output planes, so
        it sustains three output pixels a cycle, while the figure counts only
        one output line.
      - serious
-     - None yet. The rate is measured over whole frames as its own figure.
+     - None yet. The rate is measured over whole frames as its own figure,
+       0.259 pixels a cycle on the 64 x 8 case, where line set-up dominates.
      - bench run ``test=chue`` (``FIGURE chue_pixels_per_cycle``); open
