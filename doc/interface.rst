@@ -196,8 +196,11 @@ encodings are illegal. FENCE and FENCE.I are executed as no-ops.
   RESTART also clears both loop counts.
 * The program counter is 12 bits wide. PC reads it zero-extended, and AUIPC
   and the link of JAL and JALR use it.
-* A load result reaches the second instruction after the load without a
-  wait. The next instruction, if it uses the result, waits two cycles.
+* An instruction that uses a load result waits two cycles if it directly
+  follows the load, one cycle if it is the second instruction after the load,
+  and not at all after that. A branch, JALR or LP.SETUP waits one cycle more:
+  three, two and one cycles as the first, second and third instruction after
+  the load.
 * A taken branch or jump takes four cycles (three bubbles).
 * Instructions are fetched from ``imem`` at byte addresses 0x000 to 0xFFF
   (address bits above 11 are ignored). Loads and stores go to ``dmem``, and use

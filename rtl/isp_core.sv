@@ -299,10 +299,12 @@ module isp_core (
   logic        mem2_valid;
   logic        mem2_we;
   logic [4:0]  mem2_rd;
+  logic        mem2_is_load;
   logic [3:0]  id_forward_a;                    // one-hot: register, MEM1, MEM2, WB
   logic [3:0]  id_forward_b;
   logic        id_hazard_a;
   logic        id_hazard_b;
+  logic        id_redirects;                    // branch, JALR or LP.SETUP
 
   function automatic logic [3:0] forward_select(input logic [4:0] rs,
                                                 input logic ex_hit,
@@ -325,13 +327,20 @@ module isp_core (
                                        mem1_valid && mem1_we && mem1_rd == id_rs2,
                                        mem2_valid && mem2_we && mem2_rd == id_rs2);
 
-  // Load data reaches the forward path in WB, so a use waits while its load is in EX or MEM1.
+  // Load data reaches the forward path in WB, so a use waits while its load is
+  // in EX or MEM1. An instruction that restarts the fetch also waits while the
+  // load is in MEM2, so the load alignment never feeds the branch decision or
+  // the redirect in the same cycle.
+  assign id_redirects = id_is_branch || id_is_jalr || id_is_lpsetup;
+
   assign id_hazard_a = id_uses_rs1 && id_rs1 != 5'd0
                     && ((ex_valid && ex_is_load && ex_rd == id_rs1)
-                     || (mem1_valid && mem1_is_load && mem1_rd == id_rs1));
+                     || (mem1_valid && mem1_is_load && mem1_rd == id_rs1)
+                     || (id_redirects && mem2_valid && mem2_is_load && mem2_rd == id_rs1));
   assign id_hazard_b = id_uses_rs2 && id_rs2 != 5'd0
                     && ((ex_valid && ex_is_load && ex_rd == id_rs2)
-                     || (mem1_valid && mem1_is_load && mem1_rd == id_rs2));
+                     || (mem1_valid && mem1_is_load && mem1_rd == id_rs2)
+                     || (id_redirects && mem2_valid && mem2_is_load && mem2_rd == id_rs2));
   assign id_interlock = id_valid && (id_hazard_a || id_hazard_b);
 
   // EX: EXECUTE
@@ -440,7 +449,10 @@ module isp_core (
   // FORWARDING MUX
   logic [31:0] mem1_result;
   logic [31:0] mem2_result;
+  logic [31:0] wb_result;
   logic [31:0] ex_operand_b;
+  logic [31:0] ex_control_a;
+  logic [31:0] ex_control_b;
 
   assign ex_operand_a = ({32{ex_forward_a[0]}} & ex_rs1_value)
                       | ({32{ex_forward_a[1]}} & mem1_result)
@@ -452,36 +464,52 @@ module isp_core (
                         | ({32{ex_forward_b[3]}} & wb_value);
   assign ex_operand_b = ex_operand_imm ? ex_imm : ex_operand_rs2;
 
+  // Branches, JALR and LP.SETUP take the WB input from the ALU result register
+  // instead of the load alignment. The MEM2 interlock makes this exact, and it
+  // keeps the load data out of the redirect paths in the timing graph.
+  assign ex_control_a = ({32{ex_forward_a[0]}} & ex_rs1_value)
+                      | ({32{ex_forward_a[1]}} & mem1_result)
+                      | ({32{ex_forward_a[2]}} & mem2_result)
+                      | ({32{ex_forward_a[3]}} & wb_result);
+  assign ex_control_b = ({32{ex_forward_b[0]}} & ex_rs2_value)
+                      | ({32{ex_forward_b[1]}} & mem1_result)
+                      | ({32{ex_forward_b[2]}} & mem2_result)
+                      | ({32{ex_forward_b[3]}} & wb_result);
+
   // ALU
-  logic [11:0] ex_jump_target;
   logic [31:0] ex_result;
-  logic        ex_equal;
-  logic        ex_less;
-  logic        ex_less_unsigned;
 
   isp_core_alu u_alu (
-    .operand_a     (ex_operand_a),
-    .operand_b     (ex_operand_b),
-    .operand_rs2   (ex_operand_rs2),
-    .subtract      (ex_subtract),
-    .shift_left    (ex_shift_left),
-    .shift_arith   (ex_shift_arith),
-    .result_sel    (ex_result_sel),
-    .const_value   (ex_const),
-    .cfg_value     (cfg_rdata),
-    .jump_target   (ex_jump_target),
-    .result        (ex_result),
-    .equal         (ex_equal),
-    .less          (ex_less),
-    .less_unsigned (ex_less_unsigned)
+    .operand_a   (ex_operand_a),
+    .operand_b   (ex_operand_b),
+    .subtract    (ex_subtract),
+    .shift_left  (ex_shift_left),
+    .shift_arith (ex_shift_arith),
+    .result_sel  (ex_result_sel),
+    .const_value (ex_const),
+    .cfg_value   (cfg_rdata),
+    .result      (ex_result)
   );
 
   // BRANCH AND JUMP
-  logic [2:0] ex_funct3;
-  logic       ex_condition;
-  logic       ex_taken;
+  logic [2:0]  ex_funct3;
+  logic        ex_equal;
+  logic        ex_less;
+  logic        ex_less_unsigned;
+  logic [11:0] ex_jump_sum;
+  logic [11:0] ex_jump_target;
+  logic        ex_condition;
+  logic        ex_taken;
 
   assign ex_funct3 = ex_bits[7:5];
+
+  assign ex_equal = ex_control_a == ex_control_b;
+  assign ex_less = $signed(ex_control_a) < $signed(ex_control_b);
+  assign ex_less_unsigned = ex_control_a < ex_control_b;
+
+  // The PC is 12 bits, so the JALR target needs only the low 12 bits of rs1 + imm.
+  assign ex_jump_sum = ex_control_a[11:0] + ex_imm[11:0];
+  assign ex_jump_target = ex_jump_sum & 12'hFFE;
 
   always_comb begin
     case (ex_funct3)
@@ -544,7 +572,7 @@ module isp_core (
     .setup_loop    (ex_bits[0]),
     .setup_start   (ex_const[11:0]),
     .setup_end     (ex_target),
-    .setup_count   (ex_operand_a)
+    .setup_count   (ex_control_a)
   );
 
   // PIXEL SIDE
@@ -624,7 +652,6 @@ module isp_core (
   assign dmem_addr = mem1_result[11:3];
 
   // MEM2: DATA SRAM ACCESS
-  logic        mem2_is_load;
   logic [1:0]  mem2_size;
   logic        mem2_unsigned;
   logic        dmem_read_q;
@@ -705,7 +732,6 @@ module isp_core (
 
   logic        wb_valid;
   logic        wb_we;
-  logic [31:0] wb_result;
   logic        wb_is_load;
   logic        wb_from_hold;
   logic [31:0] wb_hold;

@@ -1,19 +1,14 @@
-// Execute-stage arithmetic: adder, comparator, shifter, logic and the result select.
+// Execute-stage arithmetic: adder, set-less-than, shifter, logic and the result select.
 module isp_core_alu (
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,               // rs2 or the immediate
-  input  logic [31:0] operand_rs2,             // rs2 alone, for branch equality
   input  logic        subtract,
   input  logic        shift_left,
   input  logic        shift_arith,
   input  logic [8:0]  result_sel,
   input  logic [31:0] const_value,
   input  logic [31:0] cfg_value,
-  output logic [11:0] jump_target,             // JALR: (rs1 + imm) with bit 0 cleared
-  output logic [31:0] result,
-  output logic        equal,
-  output logic        less,
-  output logic        less_unsigned
+  output logic [31:0] result
 );
 
   // ADDER
@@ -29,10 +24,10 @@ module isp_core_alu (
     .sum      (sum)
   );
 
-  assign jump_target = {sum[11:1], 1'b0};
+  // SET LESS THAN
+  logic less;
+  logic less_unsigned;
 
-  // COMPARATOR
-  assign equal = operand_a == operand_rs2;
   assign less_unsigned = operand_a < operand_b;
   assign less = $signed(operand_a) < $signed(operand_b);
 

@@ -147,6 +147,48 @@ link2:
 14:
   CHECK s0, 0
 
+# LOADED OPERANDS AT DISTANCES 1 TO 4
+  la a4, values
+  li a3, 5
+  lw a5, 0(a4)
+  bne a5, a3, wrong
+  lw a5, 0(a4)
+  nop
+  beq a3, a5, 15f
+  j wrong
+15:
+  lw a5, 4(a4)
+  nop
+  nop
+  blt a5, zero, 16f
+  j wrong
+16:
+  lw a5, 4(a4)
+  nop
+  nop
+  nop
+  bltu a5, a3, wrong
+  lw a5, 0(a4)
+  lw a6, 4(a4)
+  blt a6, a5, 17f
+  j wrong
+17:
+  lw a5, 8(a4)
+  nop
+  nop
+  jalr zero, 0(a5)
+  j wrong
+18:
+  lw a5, 12(a4)
+  nop
+  nop
+  nop
+  jalr ra, 4(a5)
+  j wrong
+19:
+  CHECK_SYM ra, 19b - 4
+  CHECK s0, 0
+
 # CALL AND RETURN
   li a0, 0
   call function
@@ -169,3 +211,8 @@ wrong:
 pointer:
   .word 13b
   .word 14b - 4
+values:
+  .word 5
+  .word -3
+  .word 18b
+  .word 19b - 4

@@ -317,6 +317,22 @@ module isp_core_tb;
     last_dmem_wdata <= dmem_wdata;
   end
 
+  // PIPELINE RULES
+  // An instruction that restarts the fetch must never take a load result from
+  // WB, because its operand path skips the load alignment.
+  logic ex_restarts_fetch;
+  logic ex_reads_wb_load;
+
+  assign ex_restarts_fetch = dut.ex_is_branch || dut.ex_is_jalr || dut.ex_is_lpsetup;
+  assign ex_reads_wb_load = dut.wb_valid && dut.wb_is_load
+                         && (dut.ex_forward_a[3] || (dut.ex_is_branch && dut.ex_forward_b[3]));
+
+  always @(posedge clk) begin
+    if (rst_n && dut.ex_valid && !stall && ex_restarts_fetch && ex_reads_wb_load) begin
+      fail($sformatf("pc 0x%03x takes a load result from WB", pc_ex));
+    end
+  end
+
   // RESTART PULSE
   task automatic pulse_restart();
     if (restart_stalled != 0) begin

@@ -123,6 +123,19 @@ _start:
   addi a0, a0, 1
   CHECK a0, 3
 
+# COUNT FROM A LOAD TWO AND THREE INSTRUCTIONS BACK
+  li a0, 0
+  lw t0, 8(s0)
+  nop
+  LPSETUP 0, t0, 1
+  addi a0, a0, 1
+  lw t0, 8(s0)
+  nop
+  nop
+  LPSETUP 0, t0, 1
+  addi a0, a0, 1
+  CHECK a0, 6
+
 # STEP RATE: 40 + 40 + 3 x 9 steps
   li t0, 40
   LPSETUP 0, t0, 1

@@ -3,8 +3,8 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/core
-build=$root/build/core
-jobs=2
+build=${CORE_BUILD:-$root/build/core}
+jobs=${CORE_JOBS:-2}
 mkdir -p "$build"
 
 # PROGRAMS
