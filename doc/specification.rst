@@ -104,7 +104,10 @@ copy region and loads
 ==== ================================================================
 
 The stall reaches every pipeline enable, clock-gate enable and SRAM enable in
-the cycle it is high. A condition never waits on logic that the stall
+the cycle it is high. Copy 0 also reaches the step-table and coefficient
+clock gates in the south band, through the core's write strobes; the
+coefficient writes are registered once in the coefficient unit, so those
+gate enables start from local registers. A condition never waits on logic that the stall
 freezes: the input writer, the output drain and the host port run outside it.
 A load that reads a result slot is held inside the core while result writes
 are in flight, so that they drain (bubbles flow), instead of raising a
@@ -186,9 +189,12 @@ Modes
 
 * ``func``: ``test_mode`` = 0 and ``scan_en`` = 0.
 * ``shift``: ``test_mode`` = 1 and ``scan_en`` = 1, both clocks at 40 ns.
-* 16 scan chains on ``clk`` and one on ``hclk``, balanced, through
-  ``scan_in[16:0]`` and ``scan_out[16:0]``. Flops are replaced and stitched
-  after placement. No chain ends on a synchronizer's first stage.
+* 16 scan chains on ``clk`` (chains 0 to 15) and one on ``hclk`` (chain
+  16), balanced, through ``scan_in[16:0]`` and ``scan_out[16:0]``. Flops are
+  replaced after the floorplan and stitched by location after a first
+  placement. No chain ends on a synchronizer's first stage.
+* Each scan output passes an AND with ``test_mode``, so it is 0 in operation,
+  as in the RTL.
 * Every SRAM enable is forced low while ``test_mode`` is 1.
 
 Size

@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 report_stage 6_route_global
 global_route -start_incremental
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion

@@ -106,6 +106,7 @@ set tree_root_buffer sg13g2_buf_16
 set clock_gate_flops_max 6                ;# sg13g2_slgcp_1 is weak
 set clock_buffer sg13g2_buf_8
 set hold_margin 0.1                       ;# hold into the SRAMs needs it at sign-off
+set setup_margin 0.2                      ;# the sign-off's extraction read a host read path 0.19 ns slower
 
 # ROUTING
 set signal_layers Metal1-TopMetal1

@@ -37,4 +37,11 @@ router closes it with no violation. R9 lowered the horizontal adjustments (Metal
 tracks, but hold at the slow corner fell to -0.007 ns, so R8's settings stay. Zero overflow is still open; the next
 step is to spread the cells at that corner rather than to lower the adjustments further.
 
-Not judged here: the sign-off's own extraction and checks, which run on R8's layout separately.
+R10 added an AND gate on each scan output (held low in operation), and the placement moved enough to expose a core
+path at -0.354 ns: load data from ``u_core.dmem_capture`` through alignment, forwarding, the branch comparator and
+the fetch redirect into ``u_core.if2_valid``, ``if1_pc`` and the hardware loop's fetch-side counts. Placement had hidden
+it by luck in R3 to R9. The core now makes a branch, JALR or LP.SETUP wait until its load result is registered, and
+gives them their own operand copy, so the path no longer exists (R11, setup +0.176 ns, hold +0.074 ns, 135,875 cells,
+overflow 50 tracks).
+
+The sign-off's own extraction and checks run on R11's layout in the whole sign-off run.

@@ -54,8 +54,8 @@ reason = "answer payload, loaded before the acknowledge rises and held while it 
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "AHB-Lite burst type, protection and lock carry nothing that the slave needs: every beat is served on its own, as the interface specifies"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "AHB-Lite burst type, protection and lock carry nothing that the slave needs, and NONSEQ and SEQ are served alike, so only htrans[1] tells a transfer from IDLE or BUSY: every beat is served on its own, as the interface specifies"
 
 # MACROS
 
