@@ -48,6 +48,8 @@ package isp_tb_pkg;
   localparam int CFG_HEIGHT0 = 12'h013;
   localparam int CFG_STAT = 12'h020;
   localparam int CFG_STATC = 12'h024;
+  localparam int CFG_SLOTS = 12'h030;
+  localparam int CFG_SOF = 12'h031;
   localparam int CFG_WRITER = 12'h032;
 
   function automatic string outcome_name(int outcome);

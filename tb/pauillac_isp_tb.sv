@@ -771,6 +771,14 @@ module pauillac_isp_tb;
         fail($sformatf("coefficient %0d reads %08h", i, u_host.list_rdata[i]));
     end
 
+    // a read leaves the coefficient as it was
+    for (int i = 0; i < 64; i++) u_host.set(i, COEF_BASE + 16'(4 * i), 0, 0);
+    host_burst(64, "coefficient read again");
+    for (int i = 0; i < 64; i++) begin
+      if (u_host.list_rdata[i] !== ((32'(i) * 32'h0000_0413) & 32'hFFFF))
+        fail($sformatf("coefficient %0d reads %08h after an earlier read", i, u_host.list_rdata[i]));
+    end
+
     // registers
     host_read(ID, id);
     lanes = int'(id[15:0]);
@@ -949,7 +957,10 @@ module pauillac_isp_tb;
 
   // SELF-TEST, ILLEGAL INSTRUCTIONS AND SINGLE STEP
   task automatic test_selftest();
-    logic [31:0] illegal [4] = '{32'h0000_0000, 32'h3000_1073, 32'h0000_300B, 32'h0000_702B};
+    // all zeros, CSRRW, custom-0 FUNC 3, custom-1 funct3 7, the eight M-extension ops, ADDW
+    logic [31:0] illegal [13] = '{32'h0000_0000, 32'h3000_1073, 32'h0000_300B, 32'h0000_702B, 32'h0231_00B3,
+                                  32'h0231_10B3, 32'h0231_20B3, 32'h0231_30B3, 32'h0231_40B3, 32'h0231_50B3,
+                                  32'h0231_60B3, 32'h0231_70B3, 32'h0031_00BB};
     logic [31:0] data;
     logic [31:0] pc_now;
     logic [31:0] pc_last;
@@ -960,7 +971,7 @@ module pauillac_isp_tb;
     run_case("selftest", 100, 0, SENSOR_DELAY);
 
     // one-word illegal programs
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 13; i++) begin
       host_write(16'h0000, illegal[i]);
       host_write(16'h0004, EBREAK);
       host_write(ERROR, 32'h1F);
@@ -1008,6 +1019,63 @@ module pauillac_isp_tb;
     host_write(CTRL, CTRL_RUN);
     wait_done(400, "stepped program");
     host_expect(16'h1300, 32'd12, '1, "stepped program result");
+
+    test_load_use_timing();
+  endtask
+
+  // LOAD-USE TIMING
+  // Pushed beats mark the start and end of three blocks of eight loads, each followed by three
+  // instructions. The use of the load result moves from none to the third and then the second
+  // instruction after the load, so only the last block may take longer: one cycle for each load.
+  task automatic test_load_use_timing();
+    logic [31:0] loaded = 32'h0000_1357;
+    longint gap [3];
+
+    asm_begin();
+    asm_li(1, 32'hF_FFFF);
+    asm_li(2, 32'(entry(31, 31, 7, 0, 0)));
+    asm(ptab(1, 2));
+    asm(addi(10, 0, 12'h200));
+    asm(addi(3, 0, 0));
+    asm(addi(4, 0, 0));
+    for (int b = 0; b < 4; b++) begin
+      asm(pstep('{step: 0, ld: 0, func: 0, agu: 0, acc: 0, push: 1, dst: 1, eol: 1, sof: b == 0, shift: 0, sat: 0}));
+      asm(NOP);
+      if (b == 3) break;
+      for (int r = 0; r < 8; r++) begin
+        asm(lw(1, 10, 0));
+        asm(addi(5, 5, 1));
+        if (b == 2) asm(add(3, 3, 1));
+        asm(addi(6, 6, 1));
+        if (b == 0) asm(add(3, 3, 4));
+        if (b == 1) asm(add(3, 3, 1));
+      end
+    end
+    asm(psync());
+    asm(sw(3, 0, 12'h304));
+    asm(EBREAK);
+
+    load_program(0);
+    host_write(16'h1200, loaded);
+    host_write(16'h1304, 32'hFFFF_FFFF);
+    host_write(ERROR, 32'h1F);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    for (int i = 0; i < 4; i++) u_scaler.expected[i] = 0;
+    u_scaler.start(4, 1, 4, 100, 1);
+    start_core();
+    wait_done(2000, "load-use timing");
+    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "load-use timing IRQ_STATUS");
+    host_expect(16'h1304, 16 * loaded, '1, "load-use timing sum");
+    repeat (40) @(posedge clk);
+    if (u_scaler.received != 4) begin
+      fail($sformatf("load-use timing: %0d of 4 beats", u_scaler.received));
+      return;
+    end
+    for (int b = 0; b < 3; b++) gap[b] = u_scaler.line_first[b + 1] - u_scaler.line_first[b];
+    note($sformatf("load-use timing: blocks of %0d, %0d and %0d cycles", gap[0], gap[1], gap[2]));
+    if (gap[1] != gap[0]) fail($sformatf("a use third after its load cost %0d cycles", gap[1] - gap[0]));
+    if (gap[2] != gap[0] + 8) fail($sformatf("eight uses second after their loads cost %0d cycles, expected 8", gap[2] - gap[0]));
   endtask
 
   // ERROR CONDITIONS
@@ -1247,6 +1315,100 @@ module pauillac_isp_tb;
     host_expect(ERROR, 0, 32'h1F, "address generator walk ERROR");
     repeat (40) @(posedge clk);
     if (u_scaler.received != 5) fail($sformatf("address generator walk: %0d of 5 beats", u_scaler.received));
+
+    test_result_walk();
+  endtask
+
+  // RESULT SLOT THROUGH OTHER GENERATORS
+  // A sensor line of eight words goes into slot 7. Generator 0 loads it and the lanes write it
+  // unchanged into words 16 to 23 of result slot 1 through generator 2 (BASE 16). Generator 3
+  // (BASE 18, WIDTH 66, HEIGHT 1) then reads slot 1 back from word 18, so the output carries words
+  // 2 to 7 only if each generator kept its own fields and counters. The slot and SOF flags are read
+  // before and after FREE.
+  task automatic test_result_walk();
+    logic [63:0] words [8];
+    logic [31:0] expected [5] = '{32'd18, 32'h80, 32'h8008, 32'd0, 32'd0};
+    string       names [5] = '{"BASE3", "SOF of full slots", "SLOTS of full slots", "SOF after FREE", "SLOTS after FREE"};
+
+    asm_begin();
+    asm(addi(1, 0, 12'h017));
+    asm(pcfg(CFG_RING, 1));
+    asm_li(1, 32'h7FFF);
+    asm(pcfg(CFG_ROWMAP, 1));
+    asm(addi(1, 0, 18));
+    asm(pcfg(CFG_BASE0 + 12, 1));
+    asm(pcfg(CFG_BASE0, 0));
+    asm(addi(1, 0, 16));
+    asm(pcfg(CFG_BASE0 + 8, 1));
+    asm(addi(1, 0, 66));
+    asm(pcfg(CFG_WIDTH0 + 12, 1));
+    asm(addi(1, 0, 1));
+    asm(pcfg(CFG_HEIGHT0 + 12, 1));
+    asm(addi(1, 0, 12'h021));
+    asm(pcfg(CFG_RESULT, 1));
+    asm(addi(1, 0, 1));
+    asm(pcoef(0, 1));
+    asm_li(1, 32'hF_FFFF);
+    asm_li(2, 32'(entry(31, 31, 7, 0, 0)));
+    asm(ptab(1, 2));
+    asm(addi(1, 0, 12'h00F));
+    asm_li(2, 32'(entry(12, 29, 0, 0, 1)));
+    asm(ptab(1, 2));
+
+    // slot 7 into result slot 1, the last step mirrors instead of loading
+    for (int i = 0; i < 9; i++)
+      asm(pstep('{step: 0, ld: i < 8 ? 1 : 3, func: 0, agu: 0, acc: 0, push: i > 0, dst: i > 0 ? 2 : 0, eol: i == 8,
+                  sof: 0, shift: 0, sat: 0}));
+    asm(psync());
+
+    // slot 1 out through generator 3
+    asm(prd(5, CFG_BASE0 + 12));
+    asm(sw(5, 0, 12'h340));
+    asm_li(1, 32'h1249);
+    asm(pcfg(CFG_ROWMAP, 1));
+    for (int i = 0; i < 7; i++)
+      asm(pstep('{step: 0, ld: i < 6 ? 1 : 3, func: 0, agu: 3, acc: 0, push: i > 0, dst: i > 0 ? 1 : 0, eol: i == 6,
+                  sof: i == 1, shift: 0, sat: 0}));
+    asm(psync());
+
+    // slot states around FREE
+    asm(prd(5, CFG_SOF));
+    asm(sw(5, 0, 12'h344));
+    asm(prd(5, CFG_SLOTS));
+    asm(sw(5, 0, 12'h348));
+    asm(addi(1, 0, 12'h082));
+    asm(pcfg(CFG_FREE, 1));
+    asm(prd(5, CFG_SOF));
+    asm(sw(5, 0, 12'h34C));
+    asm(prd(5, CFG_SLOTS));
+    asm(sw(5, 0, 12'h350));
+    asm(EBREAK);
+
+    for (int i = 0; i < 8; i++) begin
+      words[i] = {16'(16 * i + 12'h473), 16'(16 * i + 12'h362), 16'(16 * i + 12'h251), 16'(16 * i + 12'h140)};
+      u_sensor.beats[i] = words[i];
+    end
+    for (int i = 0; i < 6; i++) u_scaler.expected[i] = words[i + 2];
+
+    // Start the reset on an hclk edge, off the clk grid, so that the sensor never samples rst_n
+    // and tready in one time step.
+    @(posedge hclk);
+    pulse_rst_n(70.0);
+    wait_compute_ready();
+    load_program(0);
+    for (int i = 0; i < 5; i++) host_write(16'h1340 + 16'(4 * i), 32'hFFFF_FFFF);
+    host_write(ERROR, 32'h1F);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    u_scaler.start(6, 6, 6, 100, 1);
+    start_core();
+    u_sensor.start(8, 8, 8, 0, SENSOR_DELAY);
+    wait_done(4000, "result walk");
+    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "result walk IRQ_STATUS");
+    host_expect(ERROR, 0, 32'h1F, "result walk ERROR");
+    for (int i = 0; i < 5; i++) host_expect(16'h1340 + 16'(4 * i), expected[i], '1, {"result walk ", names[i]});
+    repeat (40) @(posedge clk);
+    if (u_scaler.received != 6) fail($sformatf("result walk: %0d of 6 beats", u_scaler.received));
   endtask
 
   // COMPUTE RESET ALONE
@@ -1359,6 +1521,30 @@ module pauillac_isp_tb;
     case_finish(40000);
     scratch_check("dmem after hresetn");
     check_imem(64, "imem after hresetn");
+    host_status_after_hresetn();
+  endtask
+
+  // HOST_STATUS AFTER HRESETN
+  // The host side takes the compute domain as in reset until its two-flop view has seen otherwise.
+  // With rst_n high all along, HOST_STATUS therefore reads 1 in the third and fourth hclk cycles
+  // after the release and 0 from the fifth on. Reads in the first two cycles are not seen.
+  task automatic host_status_after_hresetn();
+    logic [31:0] expected [8] = '{0, 0, 1, 1, 0, 0, 0, 0};
+    repeat (3) @(posedge hclk);
+    hresetn = 0;
+    repeat (4) @(posedge hclk);
+    release_hresetn();
+    for (int i = 0; i < 8; i++) u_host.set(i, HOST_STATUS, 0, 0);
+    u_host.call(8, 1);
+    for (int i = 0; i < 8; i++) begin
+      if (u_host.list_outcome[i] != OKAY || u_host.list_waits[i] != 0)
+        fail($sformatf("HOST_STATUS in hclk cycle %0d after the release: %s after %0d waits", i + 1,
+                       outcome_name(u_host.list_outcome[i]), u_host.list_waits[i]));
+      else if (i >= 2 && u_host.list_rdata[i] !== expected[i])
+        fail($sformatf("HOST_STATUS in hclk cycle %0d after the release reads %08h, expected %08h", i + 1,
+                       u_host.list_rdata[i], expected[i]));
+    end
+    wait_compute_ready();
   endtask
 
   // BOTH RESETS
