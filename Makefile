@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["f
 SDC_FUNC := constraints/pauillac_isp_func.sdc
 SDC_SHIFT := constraints/pauillac_isp_shift.sdc
 SIGNOFF_CONFIG := signoff/pauillac_isp.toml
-SIGNOFF_THREADS := 2
+SIGNOFF_THREADS := 8
 # A stamp is rewritten only when the content of its inputs changes, and the step behind it depends on the stamp alone.
 STAMP := scripts/stamp
 # LANES is taken from the RTL unless given here (make synth LANES=12).
@@ -99,7 +99,7 @@ $(VIEWS_DIR)/views.sum: $(VIEWS_DIR)/inputs.sum
 SIGNOFF_DIR := $(BUILD)/signoff
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 # Constraints and taps on the placed design.
 early: $(FLOW_DIR)/4_place.odb

@@ -40,6 +40,7 @@ R8    H       filled        +0.126    0.000     +0.058    38        0         no
 R9    H       filled        +0.190    0.000     -0.007    24        0         not read Metal1 0.6 and Metal3 0.1
 R10   I       filled        -0.354    not read  +0.073    65        0         not read scan outputs gated by test_mode
 R11   J       filled        +0.176    0.000     +0.074    50        0         3.527    load kept out of the branch decision
+R12   J       filled        +0.184    0.000     +0.073    77        0         3.55     setup repaired to a 0.2 ns margin
 ===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
 
 Netlists E to H follow the RTL commits of the same day: E adds the lane's prefix subtractor and gated core capture
@@ -48,7 +49,7 @@ writes, I gates m_axis_tvalid with the reset (R10 also gates each scan output in
 of the core's branch decision. For R5 to R11 the columns give the flow's own figures after routing (setup at the slow corner, hold at the fast
 one) and the cell count is in the record.
 
-P6, P8, P12, R4 and R9 were not kept. R11 is the flow as committed, and the whole sign-off run reads its layout. R3 was the first flow through fill and GDS, and the floorplan check passes on
+P6, P8, P12, R4 and R9 were not kept. R12 is the flow as committed, and sign-off run S2 reads its layout. R3 was the first flow through fill and GDS, and the floorplan check passes on
 its placement in full (41 checks). An earlier early sign-off run (SIGNOFF PARTIAL, with lock, sdc, constrained and
 exceptions passed) read the placement of P11. P13 previews the lane count that
 the specification now gives: the floorplan check passes on it in full. The records below give the cause and fix of
@@ -59,7 +60,7 @@ each step.
 * `Setup repair after placement <place_setup_repair.rst>`_ (P7, P9 to P11, P13)
 * `Clock tree and routing <clock_tree_route.rst>`_ (R1, R2, R4)
 * `Sign-off timing of the routed layout <signoff_timing.rst>`_ (R2, R3)
-* `Closing the routed timing <route_closing.rst>`_ (R5 to R11)
+* `Closing the routed timing <route_closing.rst>`_ (R5 to R12)
 
 Sign-off runs
 -------------
@@ -68,4 +69,5 @@ Sign-off runs
 run       layout   verdict           failed checks                               record
 ========= ======== ================= =========================================== ==================================
 S1        R11      SIGNOFF FAIL      structure, slack (-0.009 ns), mutants 76.7% `S1 <signoff_s1.rst>`_
+S2        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_
 ========= ======== ================= =========================================== ==================================
