@@ -548,6 +548,8 @@ def main():
 
     chains = {}
     chain_problems = []
+    test_mode_net = design["pins"].get("test_mode", [{}])[0].get("net")
+    test_mode_loads = set(loads(test_mode_net)) if test_mode_net else set()
     for chain in range(CHAINS_CLK + CHAINS_HCLK):
         scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
         net = design["pins"].get(scan_in, [{}])[0].get("net")
@@ -560,6 +562,13 @@ def main():
             targets = [o for o, p in reached if o != "PIN" and p == "SCD"]
             if any(o == "PIN" and p == scan_out for o, p in reached):
                 ended = True
+            # The chain may reach its port through an AND with test_mode, which holds the port low in operation.
+            for gate, pin in reached:
+                gate_out = pin_net.get((gate, "X")) if gate != "PIN" and pin == "A" else None
+                if gate_out is None or (gate, "B") not in test_mode_loads:
+                    continue
+                if any(o == "PIN" and p == scan_out for o, p in loads(gate_out)):
+                    ended = True
             if len(targets) != 1 or targets[0] in order:
                 if len(targets) > 1:
                     chain_problems.append(f"chain {chain} forks after {len(order)} flops")
