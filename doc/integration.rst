@@ -46,12 +46,13 @@ Power
 -----
 
 The block's supply pins are its vertical TopMetal1 straps (VDD and VSS). The
-chip's TopMetal2 grid feeds them where its straps cross ours. The static drop
-figure of the block assumes feed points at those crossings, with horizontal
-TopMetal2 straps of the chip every 100 um for each supply. A sparser chip grid
-raises the drop, so the chip's grid should keep that pitch over the block. The
-block uses the full 3% static drop limit of each rail, so the chip's own
-drop must be counted separately.
+chip's TopMetal2 grid feeds them where its straps cross ours. The block's
+static drop figure (0.15% at 66.8 mW, sign-off run S2) feeds every TopMetal1
+strap along its whole length, so it is a lower bound: it does not model the
+chip's straps as discrete feed points. We plan for horizontal TopMetal2 straps
+of the chip at most 100 um apart for each supply over the block, and have not
+yet measured the drop with feed points at that pitch. The 3% limit of each
+rail is the block's own; the chip's drop is counted separately.
 
 Clocks and resets
 -----------------

@@ -70,4 +70,11 @@ run       layout   verdict           failed checks                              
 ========= ======== ================= =========================================== ==================================
 S1        R11      SIGNOFF FAIL      structure, slack (-0.009 ns), mutants 76.7% `S1 <signoff_s1.rst>`_
 S2        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_
+S3        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_ (clean)
 ========= ======== ================= =========================================== ==================================
+
+S3 is ``make signoff`` in a clean clone of commit 320df2e: synthesis, the flow and the views were rebuilt from the
+committed files, the layout came out identical to R12 (setup +0.184 ns and 77 tracks of overflow in the flow's own
+figures), the sign-off gave SIGNOFF PASS with 30 checks passed (record included: every figure within 2% of
+runs/signoff.csv), and the own checks passed (clock insertion, stall slack, scan shift through 17 chains, reset
+unknowns in the RTL and the final netlist). It took 32 minutes.
