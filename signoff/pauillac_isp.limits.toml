@@ -92,4 +92,11 @@ min = 4.0
 
 [[goal]]
 figure = "bench_conv3x3_cycles_per_quad"
-max = 3.0                             # ceil(4 x 9 / 16) at 16 lanes
+max = 3.0                             # ceil(4 x 9 / 12) at the 12 lanes set after trial synthesis
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"
+min = 4608000.0                       # 2400 x 1920 um (1.25:1), fixed at RTL freeze from 62% starting utilization
+max = 4608000.0
