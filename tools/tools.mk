@@ -4,6 +4,8 @@ SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_CMD = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 SYNTH_LINT_CMD = $(SYNTH_TOOL) lint --rules chip --top pauillac_isp --threads 2
+# Relaxed clocks and failed proofs, shown after each synthesis run.
+SYNTH_NOTES = grep -E 'FLOW-04[012]|PROOF-001'
 
 # EQUIVALENCE
 EQUIV_TOOL := eqcheck
