@@ -42,7 +42,7 @@ $(SYNTH_DIR)/inputs.sum: FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sum
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_CMD) $(SYNTH_DIR) $(SDC_FUNC) $(LANES_WORD) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-04[012]|PROOF-001' $(SYNTH_DIR)/synth.log || true
+	@$(SYNTH_NOTES) $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/cells.txt
 
 # EQUIVALENCE
