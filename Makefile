@@ -75,25 +75,66 @@ include flow/stages.mk
 
 # HAND-OFF VIEWS
 VIEWS_DIR := $(BUILD)/views
+VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_CORNERS := slow fast
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_func.sdc $(TOP)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+# The timing models are written without the port drivers, which would otherwise be counted into every arc.
+VIEW_SDC := $(VIEWS_RUN)/$(TOP)_func_no_drivers.sdc
+READBACK_LAYOUT := openroad -no_init -no_splash -exit
+READBACK_TIMER := sta -no_init -no_splash -exit
 
+.PHONY: views-check views-check-case pin-map power-sources
 views: $(VIEWS_DIR)/views.sum
 
 $(VIEWS_DIR)/inputs.sum: FORCE | $(FINAL_DB)
-	@$(STAMP) $@ $(FINAL_DB) scripts/views.tcl $(SDC_FUNC) "=$(LAYOUT_VERSION)"
+	@mkdir -p $(VIEWS_DIR)
+	@$(STAMP) $@ $(FINAL_DB) $(FLOW_DIR)/final.gds scripts/views.tcl $(SDC_FUNC) $(SDC_SHIFT) "=$(LAYOUT_VERSION)"
 
-# One session for each corner and view, since a session with several corners loaded writes the slow figures into all.
+# One session for each corner, since a session with several corners loaded writes the slow figures into all.
 $(VIEWS_DIR)/views.sum: $(VIEWS_DIR)/inputs.sum
-	mkdir -p $(VIEWS_DIR)
+	mkdir -p $(VIEWS_RUN)
 	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP).sdc
-	VIEW=abstract VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_CMD) -log $(VIEWS_DIR)/abstract.log scripts/views.tcl > /dev/null
+	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP)_shift.sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
+	VIEW=abstract VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_CMD) -log $(VIEWS_RUN)/abstract.log scripts/views.tcl > /dev/null
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW=timing VIEW_CORNER=$$corner VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(SDC_FUNC) \
-	    $(LAYOUT_CMD) -log $(VIEWS_DIR)/timing_$$corner.log scripts/views.tcl > /dev/null; \
+	  VIEW=timing VIEW_CORNER=$$corner VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	    $(LAYOUT_CMD) -log $(VIEWS_RUN)/timing_$$corner.log scripts/views.tcl > /dev/null; \
 	done
-	$(STAMP) $@ $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).sdc \
-	  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+	$(STAMP) $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+
+# The views read back with the open tools, as the chip reads them: the abstract and each timing model around a
+# wrapper of kit flops, and the netlist with its SPEF under each mode's constraints.
+views-check: $(VIEWS_DIR)/views.sum
+	python3 scripts/views_check.py --views $(VIEWS_DIR) --log $(VIEWS_DIR)/readback.log \
+	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs 4
+
+# A copy of the abstract with a pin moved to the wrong edge, a signal pin on TopMetal2 and Metal2 left open must
+# fail the abstract checks on exactly those three items.
+views-check-case: $(VIEWS_DIR)/views.sum
+	rm -rf $(VIEWS_DIR)/case && mkdir -p $(VIEWS_DIR)/case
+	python3 scripts/views_check.py --plant $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/case/$(TOP).lef
+	if python3 scripts/views_check.py --abstract-only --views $(VIEWS_DIR)/case --log $(VIEWS_DIR)/case/readback.log \
+	  > /dev/null; then echo "views-check-case: the planted abstract passed"; exit 1; fi
+	sed -n 's/^FAIL  \([^:]*\):.*/\1/p' $(VIEWS_DIR)/case/readback.log | sort | tr '\n' ' ' \
+	  | grep -qx 'lef/chip_layers lef/obstruction/Metal2 lef/pins ' \
+	  || { echo "views-check-case: expected exactly the three planted failures"; cat $(VIEWS_DIR)/case/readback.log; exit 1; }
+	@echo "views-check-case: the abstract check fails on all three planted faults"
+
+# The pin table of the integration notes, from the routed layout.
+pin-map: $(FLOW_DIR)/final.def
+	@mkdir -p $(VIEWS_DIR)
+	python3 scripts/pin_map.py $(FLOW_DIR)/final.def -o $(VIEWS_DIR)/pin_map.rst
+
+# IR-drop feed points of the sign-off, where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+CHIP_STRAP_PITCH := 100
+CHIP_STRAP_WIDTH := 10
+CHIP_STRAP_OFFSET := 25
+power-sources: $(FLOW_DIR)/final.def
+	python3 scripts/power_sources.py --def $(FLOW_DIR)/final.def --config $(SIGNOFF_CONFIG) \
+	  --pitch $(CHIP_STRAP_PITCH) --width $(CHIP_STRAP_WIDTH) --offset $(CHIP_STRAP_OFFSET)
 
 # SIGN-OFF
 SIGNOFF_DIR := $(BUILD)/signoff

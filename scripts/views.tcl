@@ -1,4 +1,3 @@
-# ARGUMENTS: VIEW=def|netlist|abstract|timing VIEW_DB=DB VIEW_DIR=DIR [VIEW_CORNER=slow|fast VIEW_SDC=SDC]
 set view $::env(VIEW)
 set database $::env(VIEW_DB)
 set out_dir $::env(VIEW_DIR)
@@ -41,23 +40,16 @@ switch $view {
   abstract {
     write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
     write_verilog -remove_cells $physical_cells $out_dir/$top.v
+
+    # The kit's extraction rules hold one nominal RC set, so one SPEF serves both corners.
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    write_spef $out_dir/$top.spef
   }
   timing {
-    # The view is written from constraints without the port drivers, which the integrating level supplies itself.
-    set constraints [open $::env(VIEW_SDC)]
-    set lines [split [read $constraints] \n]
-    close $constraints
-    set own_sdc $out_dir/${top}_${corner}_view.sdc
-    set filtered [open $own_sdc w]
-    puts $filtered [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] \n]
-    close $filtered
-
     set ::clock_tree_built 1
-    read_sdc $own_sdc
+    read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-    write_spef $out_dir/${top}_${corner}.spef
-    read_spef $out_dir/${top}_${corner}.spef
+    read_spef $out_dir/$top.spef
     write_timing_model -library_name ${top}_${corner} -cell_name $top $out_dir/${top}_${corner}.lib
   }
   default {
