@@ -166,6 +166,14 @@ Second review
        it sustains three output pixels a cycle, while the figure counts only
        one output line.
      - serious
-     - None yet. The rate is measured over whole frames as its own figure,
-       0.259 pixels a cycle on the 64 x 8 case, where line set-up dominates.
-     - bench run ``test=chue`` (``FIGURE chue_pixels_per_cycle``); open
+     - The planes of an image line run as one loop. A load with WRAP at
+       word 0 of its row ends a pass: it mirrors the right edge, keeps the
+       word for the next pass in window columns that no tap reads, ends the
+       plane line and moves the step entry on. Constant hue reads the raw
+       line in window row 4, so its other-colour plane needs three MACs and
+       one step a quad, and those pixels change by at most one. Its plane
+       pass still runs between image lines. Trial synthesis gave 118,193
+       cells, 537 more than before.
+     - bench run ``test=rates`` on 2,048-pixel lines: 4.000 pixels a cycle
+       for bilinear, constant hue and median, line set-up 962 cycles for
+       constant hue

@@ -75,6 +75,16 @@ beats and no beat is partial.
   firmware through the flags of its pixel steps. The shipped programs frame
   their output as given under Firmware programs.
 
+Lines of four pixels
+~~~~~~~~~~~~~~~~~~~~
+
+A line of one beat is below the minimum width, and the shipped programs do
+not process it, but the input takes it like any other line. The input writer
+stores the beat in word 0 of the next ring slot once that slot is free, marks
+the slot full and records the beat's ``s_axis_tuser`` in SOF. This holds as
+well for a beat that has waited in the input skid buffer while the ring was
+full. No ERROR bit is set.
+
 Host port
 ---------
 
@@ -226,6 +236,16 @@ Rules for the firmware:
   EBREAK.
 * ``LP.SETUP`` takes four cycles (the fetch is restarted after it).
 
+Both loops ending on one instruction
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The rules above exclude it, but the outcome is fixed. While loop 0 is active,
+it alone takes the shared end. The instruction then loops back to loop 0's
+start, or with a count of 1 ends loop 0, and loop 1's count stays as it was.
+Once loop 0 has ended, execution goes on after the end with loop 1 still
+active. The next time the instruction completes with loop 0 inactive, it is
+loop 1's end as usual.
+
 Custom-1 instructions (opcode 0x2B)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -352,7 +372,8 @@ reaches the window before its own taps are taken.
 bits     field   meaning
 ======== ======= ======================================================================
 6:0      opcode  0001011
-9:7      STEP    step-table entry (PSTEP)
+9:7      STEP    step-table entry (PSTEP); the entry used is STEP + pass, modulo 8
+                 (see Passes)
 11:10    LD      window load: 0 none, 1 load, 2 load-left, 3 mirror-right
 14:12    FUNC    0 PSTEP (lanes), 1 PMED (3x3 median), 2 PDPC (defect correction),
                  3 to 7 illegal
@@ -361,14 +382,16 @@ bits     field   meaning
 18       PUSH    the step ends a result: reduce, round and send it to DST
 21:19    DST     bit 19 output stream, bit 20 result slot, bit 21 statistics;
                  bits may be combined
-22       EOL     with PUSH: the beat ends a line (``m_axis_tlast``, result slot full)
+22       EOL     with PUSH: the beat ends a line (``m_axis_tlast``, result slot full);
+                 a step that ends a pass ends a line as well
 23       SOF     on a step that pushes to the output stream, the beat is the first
                  of a frame (``m_axis_tuser``); on any other step it marks the
                  next beat pushed to the output instead, until that push or
                  ``rst_n`` clears the mark
 28:24    SHIFT   PSTEP: right shift of the pixel sum, rounding half up
 29       SAT     PSTEP: 0 saturate to 0..65535, 1 saturate to -32768..32767
-31:30    --      0
+30       WRAP    with LD = load: a load at word 0 of its generator's row ends a pass
+31       --      0
 ======== ======= ======================================================================
 
 Window
@@ -379,14 +402,19 @@ output pixels sits in row 2, columns 4 to 7, so pixel ``j`` (0 to 3) of the
 quad is at column ``4 + j``. On a load every row moves four columns left and
 takes the new word into columns 8 to 11 (pixel 0 in column 8).
 
-============= =================================================================
-LD            columns after the shift
-============= =================================================================
-load          8 to 11 get the word read
-load-left     8 to 11 get the word read, column 6 gets its pixel 2 and column
-              7 its pixel 1
-mirror-right  8, 9, 10, 11 get the old columns 10, 9, 8, 7; no memory is read
-============= =================================================================
+=================== ============================================================
+LD                  columns after the shift
+=================== ============================================================
+load                8 to 11 get the word read
+load-left           8 to 11 get the word read, column 6 gets its pixel 2 and
+                    column 7 its pixel 1
+mirror-right        8, 9, 10, 11 get the old columns 10, 9, 8, 7; no memory is
+                    read
+load, end of pass   8 and 9 get the old columns 10 and 9, and the word read is
+                    kept: pixels 0 and 1 in columns 0 and 1, 2 and 3 in 10 and 11
+load after it       8 to 11 get the word read, columns 2 to 7 get pixels 2, 1,
+                    0, 1, 2, 3 of the kept word
+=================== ============================================================
 
 A line is processed with one load-left of word 0, then one load on the first
 step of each quad (word ``x + 1`` for quad ``x``), with mirror-right in place of
@@ -394,11 +422,39 @@ the load for the last quad. This mirrors the line without repeating the edge
 pixel (pixel -1 is pixel 1, pixel ``W`` is pixel ``W - 2``), which keeps the
 Bayer phase. Rows are mirrored the same way by the firmware through ROWMAP.
 
+Passes
+~~~~~~
+
+A line that leaves as several planes makes one pass over the same window
+rows for each plane, and all its passes can run in one loop of identical
+steps. The loads' address generator has WIDTH = ``W/4``, so it is back at
+word 0 after the last word of the line. A load step with WRAP set that reads
+word 0 of its generator's row is the last quad of a pass:
+
+* its own window is mirrored at the right edge, as with mirror-right, while
+  the word 0 that it reads is kept in columns 0, 1, 10 and 11, which no tap
+  or median reads;
+* its push ends a line, as if EOL were set;
+* the pass count rises by one after it, so the steps that follow take
+  entry STEP + pass.
+
+The next load builds the left edge of the new pass from the kept word and
+reads word 1, which leaves the same window as a load-left followed by a
+load. A line of ``P`` planes is thus one load-left of word 0, one loop of
+``P x W/4 - 1`` load steps with WRAP, and a mirror-right step with EOL for
+the last quad, and its planes follow each other without an idle cycle. The
+generator is then at word 0 again.
+
+Load-left sets the pass count to 0, and ``rst_n`` clears it. A program that
+never sets WRAP keeps pass 0, so its steps take their entries as written.
+Result writes advance their generator too, so the loads of a WRAP loop
+must use a generator that does not serve as RESULT's.
+
 Lane step
 ~~~~~~~~~
 
 Lane ``l`` serves pixel ``j = l mod 4`` of the quad. Each lane has eight
-step-table entries of 20 bits:
+step-table entries of 20 bits, and a step reads entry STEP + pass:
 
 ======== ====== ==============================================================
 bits     field  meaning
@@ -593,9 +649,7 @@ program steps                            MACs a pixel lane groups  steps a quad
 3       PDPC                             none         none         1
 4       black level and gain             1            0            1
 5       pass 1                           1 or 3       0 to 2       1
-5       pass 2, own and green planes     1 to 3       0 to 2       1
-5       pass 2, plane of the other       2 or 4       0 to 2       2
-        colour
+5       pass 2, each plane               1 to 3       0 to 2       1
 6       raw line                         1            0            1
 6       focus                            2            0, 1         1
 ======= ================================ ============ ============ ============
@@ -605,18 +659,20 @@ output pixels a cycle, as do defect correction and the gains. The kernel
 takes three cycles a quad. In step ``s`` of a quad, lane group ``k`` takes
 the tap of kernel row ``s`` and column ``k``.
 
-Constant hue spends five steps a quad on an image line: one in pass 1, one
-each for the plane of the line's own colour (R on red lines, B on blue lines)
-and for green, and two for the plane of the other colour. That plane needs
-four MACs at the red or blue sites, which is more than three lanes give in
-one step. Because the eight entries are all taken, its second step reuses
-the pass 1 entry of the same line parity, and its first step cancels the
-terms in ``C`` and 32768 that this entry adds.
+Constant hue spends four steps a quad on an image line: one in pass 1 and
+one for each output plane in pass 2. The plane of the line's other colour (B
+on red lines, R on blue lines) takes the raw pixel of the red or blue site
+from window row 4, so it needs three MACs there (see Arithmetic).
 
-Between the plane lines of one image line the programs spend about 22 idle
-cycles (the load-left step and the loop set-up), and between image lines
-about 190 (ROWMAP, FREE and the line loop), or about 400 for constant hue,
-which runs pass 1 of the next line there. Programs 4 and 6 wait for the
+The demosaic programs issue the three planes of an image line as one loop
+(see Passes), so an image line leaves at four pixels a cycle from its first
+beat to its last. Entries 0 to 2 hold R, G and B for red lines and 4 to 6
+for blue lines, and constant hue keeps its pass 1 in entries 3 and 7.
+Between image lines the programs spend about 220 cycles (ROWMAP, FREE, the
+line loop, the load-left step and the loop set-up), and constant hue about
+``W/4 + 450``, because it runs pass 1 of the next line there (bench run
+``test=rates`` at ``W`` = 2,048: 227 cycles for bilinear, 218 for the median,
+962 for constant hue). Programs 4 and 6 wait for the
 pixel pipeline to empty before they read the statistics accumulators.
 Program 6 does so after each quarter of the raw line (a zone width) and
 after the focus pass, so its raw output line leaves in four bursts.
@@ -644,7 +700,8 @@ rounds half up and saturates to 0 to 65535.
   kept. The division is shift and subtract. The host copies the new gains to
   offsets 0x010 to 0x018 for the next frame.
 * Constant hue (5): pass 1 writes, for each line, a plane into slots 4 to 7,
-  and pass 2 reads that plane's 3x3 neighbourhood and sends R, G and B. The
+  and pass 2 reads that plane's 3x3 neighbourhood, with the raw line in window
+  row 4, and sends R, G and B. The
   plane is offset binary, so that the unsigned taps read it: 32768 + G at green
   sites and 32768 + (interpolated green - raw) at red and blue sites, where the
   interpolated green is the rounded mean of the four green neighbours. The
@@ -653,9 +710,9 @@ rounds half up and saturates to 0 to 65535.
   Saturation to 0 to 65535 of the offset value equals signed saturation of
   the value. PSYNC separates the passes. Pass 2 forms each output from the
   plane's centre ``C``, the sum ``X`` of its four cross neighbours (``Xh`` of
-  the two beside it, ``Xv`` of the two above and below) and the sum ``Q`` of
-  its four diagonal neighbours, and shifts the sum below right by 2 with
-  rounding.
+  the two beside it, ``Xv`` of the two above and below), the sum ``Q`` of
+  its four diagonal neighbours and the raw pixel ``r`` of the site, and
+  shifts the sum below right by 2 with rounding.
 
   ============================ ================================================
   output                       sum
@@ -665,8 +722,14 @@ rounds half up and saturates to 0 to 65535.
   R at red, B at blue sites    ``X - 4 C``
   R or B at green sites        ``4 C - 2 Xh`` where the colour lies beside,
                                ``4 C - 2 Xv`` where it lies above and below
-  R at blue, B at red sites    ``X - Q``
+  R at blue, B at red sites    ``4 (C + r) - Q``
   ============================ ================================================
+
+  ``C + r - 32768`` is the G output of a red or blue site, so the last row is
+  that G plus the mean of the four diagonal colour differences. It replaced
+  ``X - Q``, which needs four MACs a pixel, and differs from it by at most
+  one, where the rounded mean of the four green neighbours differs from
+  their exact mean (70 of the 1,536 pixels of the ``chue`` case).
 * Zones and focus (6): the frame is cut into a 4 x 4 grid of zones of
   ``W/4`` x ``H/4`` pixels. Each zone word is the sum of the zone's raw pixels.
   The focus word is the sum over the frame of ``|p(x, y) - p(x + 2, y)| +

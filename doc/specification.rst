@@ -23,7 +23,7 @@ instance           module                 contents
 ``u_lane[l]``      ``isp_lane``           ALU, 18 x 17 multiplier, 40-bit accumulator
 ``u_reduce``       ``isp_reduce``         lane sums, rounding, saturation, statistics
 ``u_median``       ``isp_median``         four 3x3 medians, defect correction
-``u_stall``        ``isp_stall``          step control pipeline, stall conditions
+``u_stall``        ``isp_stall``          step issue, control pipeline, stall conditions
 ``u_axis_in``      ``isp_axis_in``        input skid buffer
 ``u_axis_out``     ``isp_axis_out``       eight-beat output buffer, the output drain
 ``u_ahb``          ``isp_ahb_slave``      AHB-Lite slave on ``hclk``
@@ -47,7 +47,7 @@ stages. All of them hold while ``stall`` is high.
 ====== ============== ===================================================================
 stage  unit           register contents
 ====== ============== ===================================================================
-A      agu, linebuf   word address, the five row slots, step fields
+A      agu, linebuf   word address, the five row slots, step fields, window edge
 M      SRAM           the SRAM samples the address (enable = load and not stall)
 C      linebuf        capture register at each line-buffer's pins, hold register behind it
 W      window         window rows shifted and loaded; per lane the step-table entry,
@@ -69,6 +69,43 @@ statistics, as its DST says.
 
 ``isp_stall`` keeps the control pipeline: a valid bit and the step fields for
 every stage from A to R2. The units take their stage's control from it.
+
+Step issue
+~~~~~~~~~~
+
+A step is issued in the cycle it enters A, and ``isp_stall`` completes its
+fields there from two registers of its own:
+
+* ``pass`` (3 bits) is added to STEP. Load-left clears it, and a step that
+  ends a pass raises it for the steps after it.
+* ``kept`` is set by a step that ends a pass and cleared by any other load.
+
+A step ends a pass when it has WRAP, loads, and its address generator is at
+word 0 of its row. Each generator gives this as ``row_start``, a register
+that is set by a field write and, at each advance, takes whether the row
+wrapped. Such a step gets EOL. The window edge of every step is chosen at
+issue:
+
+============ ============================================= =====================
+edge         chosen for                                    columns at W
+============ ============================================= =====================
+none         a load with ``kept`` clear, or no load         8 to 11 from the word
+left         load-left                                     6, 7 mirrored
+right        mirror-right                                  8 to 11 mirrored
+end          a load that ends a pass                       8, 9 mirrored, the
+                                                           word in 0, 1, 10, 11
+start        any other load with ``kept`` set              2 to 7 from 0, 1,
+                                                           10, 11
+============ ============================================= =====================
+
+The edge code (3 bits) follows the step through A, M and C beside the
+control pipeline, and the window's row multiplexers decode it when the step
+enters W. No tap, median or DPC input reads columns 0, 1, 10 or 11 of a
+step's own window, so the word kept there never reaches a lane, and the
+start edge needs no register beyond the window. The edge multiplexers lie
+in the C to W load path of each row, not in the tap broadcast from W to O.
+The loop that issues a line is the core's hardware loop, so the core only
+accepts bit 30 (WRAP) in a pixel step.
 
 Capture and hold
 ~~~~~~~~~~~~~~~~

@@ -87,8 +87,10 @@ setup:
     jr t6
 
 # one step-table write, a0 = entry 30:28, lane groups 27:24, pixels 23:20,
-# fields 19:0. Bit 31 also writes the twin entry (entry + 4) with the pixels
+# fields 19:0. Bit 31 also writes the twin entry (6 - entry) with the pixels
 # of the quad swapped, which serves the other line parity of a Bayer pattern.
+# Entries 0 to 2 then give R, G and B of a red line and 6 to 4 their twins
+# on a blue line, so that 4 to 6 are R, G and B there.
 ptab_put:
     slli t1, a0, 12
     srli t1, t1, 12
@@ -110,7 +112,8 @@ ptab_put:
     bgez a0, 4f
     slli a0, a0, 1
     srli a0, a0, 1
-    xori t0, t0, 4
+    neg t0, t0
+    addi t0, t0, 6
     slli a2, t2, 1
     srli t2, t2, 1
     or t2, t2, a2
@@ -176,6 +179,9 @@ line_one:
 # that the set-up never falls between the first two beats of the frame.
 emit:
     mv a0, s3
+
+# the same with a0 = steps in the block's loop
+emit_steps:
     bnez a3, 1f
     pstep ld=LD_LEFT
     jalr t4, 0(a1)
@@ -223,17 +229,21 @@ prog_bilinear:
     li a0, 0
     jal t6, setup
 
-    # red on red lines (entry 0), red on blue lines (1), green on red lines (2);
-    # their twins are blue on blue lines (4), blue on red lines (5), green on blue lines (6)
+    # R, G and B in entries 0 to 2 on red lines and 4 to 6 on blue lines, in
+    # plane order, since the entry moves on by one with each pass of a line
     lane 0 | 8, J_EVEN, K_0, OP_PASSA, T_C, T_NONE, C_P4
     lane 0 | 8, J_ODD, K_0, OP_ADD, T_L, T_R, C_P2
-    lane 1 | 8, J_EVEN, K_0, OP_ADD, T_U, T_D, C_P2
-    lane 1 | 8, J_ODD, K_0, OP_ADD, T_UL, T_UR, C_P1
-    lane 1 | 8, J_ODD, K_1, OP_ADD, T_DL, T_DR, C_P1
-    lane 2 | 8, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
-    lane 2 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
-    lane 2 | 8, J_ODD, K_0, OP_PASSA, T_C, T_NONE, C_P4
+    lane 1 | 8, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
+    lane 1 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
+    lane 1 | 8, J_ODD, K_0, OP_PASSA, T_C, T_NONE, C_P4
+    lane 2 | 8, J_EVEN, K_0, OP_ADD, T_UL, T_UR, C_P1
+    lane 2 | 8, J_EVEN, K_1, OP_ADD, T_DL, T_DR, C_P1
+    lane 2 | 8, J_ODD, K_0, OP_ADD, T_U, T_D, C_P2
 
+    # one loop of 3 x quads - 1 steps and the last quad of plane B
+    slli s9, s3, 1
+    add s9, s9, s3
+    addi s9, s9, 2
     li s5, 1
     li s6, 7
     la s4, line_bilinear
@@ -244,20 +254,13 @@ line_bilinear:
     andi t0, s2, 1
     neg t0, t0
     andi t0, t0, 16
-    la s8, bil_blocks
-    add s8, s8, t0
-    mv a1, s8
+    la a1, plane_blocks
+    add a1, a1, t0
     mv a3, s7
     li s7, 0
-    jal t5, emit
-    addi s8, s8, 32
-    mv a1, s8
-    li a3, 0
-    jal t5, emit
-    addi s8, s8, 32
-    mv a1, s8
-    jal t5, emit
-    ret
+    mv a0, s9
+    mv t5, ra
+    j emit_steps
 
 # ---------------------------------------------------------------------------
 # PROGRAM 1, 3X3 MEDIAN
@@ -438,43 +441,47 @@ wb_gain:
 # PROGRAM 5, CONSTANT-HUE DEMOSAIC
 # Pass 1 writes a plane into slots 4 to 7 in offset binary: 32768 + green at
 # green sites, 32768 + interpolated green - raw elsewhere. Pass 2 reads its
-# 3x3 neighbourhood and sends R, G and B. The input ring is slots 0 to 3.
-# The plane of the colour that a line lacks (B on red lines, R on blue lines)
-# needs four MACs at red and blue sites, so it takes two steps a quad.
+# 3x3 neighbourhood with the raw line in window row 4 and sends R, G and B in
+# one loop. The input ring is slots 0 to 3. Pass 1 of the next line runs
+# between image lines.
 prog_chue:
     li a0, 4 << 4
     jal t6, setup
     li t0, 32768
     pcfg K1, t0
 
-    # pass 1 on red lines (entry 0), twin on blue lines (4)
+    # pass 1 on red lines (entry 3) and on blue lines (7)
+    lane 3, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
+    lane 3, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
+    lane 3, J_EVEN, K_2, OP_SUB, T_C, T_K1, C_M4
+    lane 3, J_ODD, K_0, OP_ADD, T_C, T_K1, C_P4
+    lane 7, J_ODD, K_0, OP_ADD, T_L, T_R, C_P1
+    lane 7, J_ODD, K_1, OP_ADD, T_U, T_D, C_P1
+    lane 7, J_ODD, K_2, OP_SUB, T_C, T_K1, C_M4
+    lane 7, J_EVEN, K_0, OP_ADD, T_C, T_K1, C_P4
+
+    # pass 2: R, G, B of red lines in entries 0 to 2, their twins on blue
+    # lines in 6, 5, 4. The other colour at a red or blue site is the centre
+    # plane value plus the raw pixel (tap T_D2, window row 4), less the mean
+    # of the four diagonal plane values.
     lane 0 | 8, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
     lane 0 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
-    lane 0 | 8, J_EVEN, K_2, OP_SUB, T_C, T_K1, C_M4
-    lane 0 | 8, J_ODD, K_0, OP_ADD, T_C, T_K1, C_P4
-
-    # pass 2 red on red lines (1), first step of red on blue lines (2), green on
-    # red lines (3); twins: blue on blue lines (5), first step of blue on red
-    # lines (6), green on blue lines (7)
+    lane 0 | 8, J_EVEN, K_2, OP_PASSA, T_C, T_NONE, C_M4
+    lane 0 | 8, J_ODD, K_0, OP_PASSA, T_C, T_NONE, C_P4
+    lane 0 | 8, J_ODD, K_1, OP_ADD, T_L, T_R, C_M2
     lane 1 | 8, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
     lane 1 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
-    lane 1 | 8, J_EVEN, K_2, OP_PASSA, T_C, T_NONE, C_M4
-    lane 1 | 8, J_ODD, K_0, OP_PASSA, T_C, T_NONE, C_P4
-    lane 1 | 8, J_ODD, K_1, OP_ADD, T_L, T_R, C_M2
+    lane 1 | 8, J_EVEN, K_2, OP_PASSB, T_NONE, T_K1, C_M4
+    lane 1 | 8, J_ODD, K_0, OP_SUB, T_C, T_K1, C_P4
+    lane 2 | 8, J_EVEN, K_0, OP_ADD, T_C, T_D2, C_P4
+    lane 2 | 8, J_EVEN, K_1, OP_ADD, T_UL, T_UR, C_M1
+    lane 2 | 8, J_EVEN, K_2, OP_ADD, T_DL, T_DR, C_M1
+    lane 2 | 8, J_ODD, K_0, OP_PASSA, T_C, T_NONE, C_P4
+    lane 2 | 8, J_ODD, K_1, OP_ADD, T_U, T_D, C_M2
 
-    # The second step of red on blue lines reuses pass 1's entry 4 (entry 0 for
-    # blue on red lines), so the first step takes back the 4 x K1 that it adds
-    # at green sites and the 4 x (K1 - C) that it adds at red and blue sites.
-    lane 2 | 8, J_EVEN, K_0, OP_ADD, T_U, T_D, C_M2
-    lane 2 | 8, J_EVEN, K_1, OP_PASSB, T_NONE, T_K1, C_M4
-    lane 2 | 8, J_ODD, K_0, OP_ADD, T_UL, T_UR, C_M1
-    lane 2 | 8, J_ODD, K_1, OP_ADD, T_DL, T_DR, C_M1
-    lane 2 | 8, J_ODD, K_2, OP_SUB, T_C, T_K1, C_P4
-    lane 3 | 8, J_EVEN, K_0, OP_ADD, T_L, T_R, C_P1
-    lane 3 | 8, J_EVEN, K_1, OP_ADD, T_U, T_D, C_P1
-    lane 3 | 8, J_EVEN, K_2, OP_PASSB, T_NONE, T_K1, C_M4
-    lane 3 | 8, J_ODD, K_0, OP_SUB, T_C, T_K1, C_P4
-
+    slli s9, s3, 1
+    add s9, s9, s3
+    addi s9, s9, 2
     li s5, 1
     li s6, 3
     li s2, 0
@@ -497,46 +504,40 @@ chue_line:
     li a3, 0
     jal t5, emit
     psync
-    addi a0, s2, -1
-    mv a1, a0
-    addi t0, s1, -1
-    bne s2, t0, 2f
-    mv a1, t0
-2:  li a4, 0
-    jal t5, freelines
 
-    # pass 2 of line s2 - 1, planes in slots 4 to 7
+    # pass 2 of line s2 - 1: planes in rows 0 to 3, its raw line in row 4
 1:  beqz s2, 3f
     addi s8, s2, -1
     mv a0, s8
     li a4, 4
     jal t5, rowmap
+    slli a0, a0, 20
+    srli a0, a0, 20
+    andi t0, s8, 3
+    slli t0, t0, 12
+    or a0, a0, t0
     pcfg ROWMAP, a0
     andi t0, s8, 1
-    bnez t0, 5f
-    la a1, chue2_red_r
+    neg t0, t0
+    andi t0, t0, 16
+    la a1, plane_blocks
+    add a1, a1, t0
     mv a3, s7
     li s7, 0
-    jal t5, emit
-    la a1, chue2_red_g
-    li a3, 0
-    jal t5, emit
-    la a1, chue2_red_b
-    jal t5, emit
-    j 6f
-5:  la a1, chue2_blue_r
-    li a3, 0
-    jal t5, emit
-    la a1, chue2_blue_g
-    jal t5, emit
-    la a1, chue2_blue_b
-    jal t5, emit
-6:  addi a0, s8, -1
+    mv a0, s9
+    jal t5, emit_steps
+
+    # the plane above and the raw line are read no more
+    addi a0, s8, -1
     mv a1, a0
     addi t0, s1, -1
     bne s8, t0, 4f
     mv a1, t0
 4:  li a4, 4
+    jal t5, freelines
+    mv a0, s8
+    mv a1, s8
+    li a4, 0
     jal t5, freelines
 
 3:  addi s2, s2, 1
@@ -826,10 +827,18 @@ add_seven:
     jr t4
 .endm
 
-bil_blocks:
-    .irp entry, 0, 1, 2, 6, 5, 4
-    block1 \entry, FN_PSTEP, TO_OUT, 2
-    .endr
+# every pass of a line in one loop: each load at word 0 ends a plane line.
+# Bilinear and constant-hue demosaic share these.
+.macro block_planes step, shift
+    lp_setup 0, a0, 1
+    pstep step=\step, ld=LD_LOAD, push=1, dst=TO_OUT, shift=\shift, wrap=1
+    pstep step=\step, ld=LD_RIGHT, push=1, dst=TO_OUT, eol=1, shift=\shift
+    jr t4
+.endm
+
+plane_blocks:
+    block_planes 0, 2
+    block_planes 4, 2
 
 med_block:
     block1 0, FN_PMED, TO_OUT, 0
@@ -842,31 +851,8 @@ blc_blocks:
     block1 1, FN_PSTEP, TO_OUT | TO_STAT, 12
 
 chue1_blocks:
-    block1 0, FN_PSTEP, TO_RESULT, 2
-    block1 4, FN_PSTEP, TO_RESULT, 2
-
-# two steps a quad
-.macro block2 first, second, shift
-    lp_setup 0, a0, 2
-    pstep step=\first, ld=LD_LOAD
-    pstep step=\second, acc=1, push=1, dst=TO_OUT, shift=\shift
-    pstep step=\first, ld=LD_RIGHT
-    pstep step=\second, acc=1, push=1, dst=TO_OUT, eol=1, shift=\shift
-    jr t4
-.endm
-
-chue2_red_r:
-    block1 1, FN_PSTEP, TO_OUT, 2
-chue2_red_g:
-    block1 3, FN_PSTEP, TO_OUT, 2
-chue2_red_b:
-    block2 6, 0, 2
-chue2_blue_r:
-    block2 2, 4, 2
-chue2_blue_g:
-    block1 7, FN_PSTEP, TO_OUT, 2
-chue2_blue_b:
-    block1 5, FN_PSTEP, TO_OUT, 2
+    block1 3, FN_PSTEP, TO_RESULT, 2
+    block1 7, FN_PSTEP, TO_RESULT, 2
 
 focus_block:
     block1 1, FN_PSTEP, TO_STAT, 0, 0

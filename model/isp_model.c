@@ -324,7 +324,8 @@ void isp_chue_plane(const isp_image *raw, isp_image *plane)
     }
 }
 
-static uint16_t chue_pixel(const isp_image *raw, int x, int y, int colour)
+/* raw is the plane here; sensor gives the raw centre at the other colour's sites */
+static uint16_t chue_pixel(const isp_image *raw, const isp_image *sensor, int x, int y, int colour)
 {
     int site = site_colour(x, y);
     int row_is_red = (y & 1) == 0;
@@ -351,10 +352,9 @@ static uint16_t chue_pixel(const isp_image *raw, int x, int y, int colour)
             sum = mac(ISP_OP_PASSA, P(0, 0), 0, 4)
                 + mac(ISP_OP_ADD, P(0, -1), P(0, 1), -2);
     } else {
-        sum = mac(ISP_OP_SUB, P(-1, 0), P(-1, -1), 1)
-            + mac(ISP_OP_SUB, P(1, 0), P(1, -1), 1)
-            + mac(ISP_OP_SUB, P(0, -1), P(-1, 1), 1)
-            + mac(ISP_OP_SUB, P(0, 1), P(1, 1), 1);
+        sum = mac(ISP_OP_ADD, P(0, 0), isp_at(sensor, x, y), 4)
+            + mac(ISP_OP_ADD, P(-1, -1), P(1, -1), -1)
+            + mac(ISP_OP_ADD, P(-1, 1), P(1, 1), -1);
     }
     return isp_finish(sum, 2, 0);
 }
@@ -369,7 +369,7 @@ void isp_chue(const isp_image *raw, isp_image rgb[3])
     for (int c = 0; c < 3; c++)
         for (int y = 0; y < raw->height; y++)
             for (int x = 0; x < raw->width; x++)
-                put(&rgb[c], x, y, chue_pixel(&plane, x, y, c));
+                put(&rgb[c], x, y, chue_pixel(&plane, raw, x, y, c));
     isp_image_free(&plane);
 }
 

@@ -55,6 +55,8 @@ typedef struct {
     int queued;
     uint64_t last_done;
     int sof_pending;                             /* SOF seen on a step that did not push out */
+    int kept;                                    /* the window holds a word for the next load */
+    int pass;                                    /* added to the step entry */
 
     /* line buffers and the input writer */
     uint64_t slot[8][512];
@@ -213,7 +215,34 @@ static void drain(machine *m)
 
 /* WINDOW LOAD */
 
-static void window_load(machine *m, int mode, int agu)
+enum { EDGE_NONE, EDGE_LEFT, EDGE_RIGHT, EDGE_END, EDGE_START };
+
+/*
+ * The window edge of a load, and the pass state after it. With WRAP, a load at
+ * word 0 of its row ends a pass: it mirrors the right edge, keeps the word it
+ * reads, ends the plane line and moves the step entry on by one.
+ */
+static int window_edge(machine *m, int mode, int wrap, int agu, int *pass_end)
+{
+    int edge = EDGE_NONE;
+
+    *pass_end = wrap && mode == 1 && m->agu[agu].x == 0;
+    if (mode == 1)
+        edge = *pass_end ? EDGE_END : m->kept ? EDGE_START : EDGE_NONE;
+    else if (mode == 2)
+        edge = EDGE_LEFT;
+    else if (mode == 3)
+        edge = EDGE_RIGHT;
+
+    m->kept = *pass_end;
+    if (*pass_end)
+        m->pass = (m->pass + 1) & 7;
+    else if (mode == 2)
+        m->pass = 0;
+    return edge;
+}
+
+static void window_load(machine *m, int mode, int agu, int edge)
 {
     uint64_t word[5] = { 0 };
 
@@ -246,6 +275,7 @@ static void window_load(machine *m, int mode, int agu)
         agu_advance(&m->agu[agu]);
     }
 
+    /* columns 0, 1, 10 and 11 are never tapped, so the end of a pass keeps its word there */
     for (int r = 0; r < 5; r++) {
         uint16_t *row = m->window[r];
         uint16_t old[12];
@@ -253,18 +283,35 @@ static void window_load(machine *m, int mode, int agu)
         memcpy(old, row, sizeof old);
         for (int c = 0; c < 8; c++)
             row[c] = old[c + 4];
-        if (mode == 3) {
+        for (int j = 0; j < 4; j++)
+            row[8 + j] = (uint16_t)(word[r] >> (16 * j));
+        switch (edge) {
+        case EDGE_LEFT:
+            row[6] = row[10];
+            row[7] = row[9];
+            break;
+        case EDGE_RIGHT:
             row[8] = old[10];
             row[9] = old[9];
             row[10] = old[8];
             row[11] = old[7];
-        } else {
-            for (int j = 0; j < 4; j++)
-                row[8 + j] = (uint16_t)(word[r] >> (16 * j));
-            if (mode == 2) {
-                row[6] = row[10];
-                row[7] = row[9];
-            }
+            break;
+        case EDGE_END:
+            row[0] = (uint16_t)word[r];
+            row[1] = (uint16_t)(word[r] >> 16);
+            row[8] = old[10];
+            row[9] = old[9];
+            break;
+        case EDGE_START:
+            row[2] = old[10];
+            row[3] = old[1];
+            row[4] = old[0];
+            row[5] = old[1];
+            row[6] = old[10];
+            row[7] = old[11];
+            break;
+        default:
+            break;
         }
     }
 }
@@ -292,13 +339,21 @@ static void pixel_step(machine *m, uint32_t insn)
     int sat = (int)((insn >> 29) & 1);
     uint64_t beat = 0;
 
-    if (func > 2 || (insn >> 30)) {
+    if (func > 2 || (insn >> 31)) {
         fault(m, "illegal pixel step");
         m->halted = 1;
         return;
     }
-    if (ld)
-        window_load(m, ld, agu);
+    /* the entry moves on after the step that ends a pass */
+    step = (step + m->pass) & 7;
+    if (ld) {
+        int pass_end;
+        int edge = window_edge(m, ld, (int)((insn >> 30) & 1), agu, &pass_end);
+
+        if (pass_end)
+            insn |= 1u << 22;
+        window_load(m, ld, agu, edge);
+    }
     if (m->halted)
         return;
 

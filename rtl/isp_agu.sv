@@ -9,7 +9,8 @@ module isp_agu #(parameter int INDEX = 0) (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [31:0] cfg_rdata,                // zero unless cfg_addr names this generator
   input  logic        advance,                  // the current address was used
-  output logic [8:0]  addr                      // current address, from a register
+  output logic [8:0]  addr,                     // current address, from a register
+  output logic        row_start                 // addr is word 0 of its row
 );
 
   import isp_pkg::*;
@@ -93,12 +94,15 @@ module isp_agu #(parameter int INDEX = 0) (
       y_left <= 10'd511;
       row_base <= '0;
       addr <= '0;
+      row_start <= 1'b1;
     end else if (write) begin
       x_left <= x_reload;
       y_left <= y_reload;
       row_base <= base_new;
       addr <= base_new;
+      row_start <= 1'b1;
     end else if (advance) begin
+      row_start <= x_left == '0;
       if (x_left != '0) begin
         x_left <= x_left - 10'd1;
         addr <= addr + 9'd1;

@@ -220,7 +220,7 @@ module isp_core_decode (
       end
 
       OPC_CUSTOM0: begin
-        illegal = step_func > FN_PDPC || instr[31:30] != 2'b00;
+        illegal = step_func > FN_PDPC || instr[31];
         is_step = !illegal;
       end
 

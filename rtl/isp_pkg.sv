@@ -39,6 +39,13 @@ package isp_pkg;
   localparam logic [1:0] LD_LEFT = 2'd2;
   localparam logic [1:0] LD_RIGHT = 2'd3;
 
+  // WINDOW EDGES, SET AT ISSUE
+  localparam logic [2:0] EDGE_NONE = 3'd0;
+  localparam logic [2:0] EDGE_LEFT = 3'd1;
+  localparam logic [2:0] EDGE_RIGHT = 3'd2;
+  localparam logic [2:0] EDGE_END = 3'd3;      // mirror right and keep the word read
+  localparam logic [2:0] EDGE_START = 3'd4;    // columns 2 to 7 from the kept word
+
   // LANE ALU OPERATIONS
   localparam logic [2:0] OP_ADD = 3'd0;
   localparam logic [2:0] OP_SUB = 3'd1;
@@ -71,7 +78,8 @@ package isp_pkg;
 
   // PIXEL STEP FIELDS, INSTRUCTION BITS 31:7
   typedef struct packed {
-    logic [1:0] zero;                          // bits 31:30
+    logic       zero;                          // bit 31
+    logic       wrap;                          // 30
     logic       sat;                           // 29
     logic [4:0] shift;                         // 28:24
     logic       sof;                           // 23

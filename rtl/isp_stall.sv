@@ -8,6 +8,7 @@ module isp_stall (
   input  isp_pkg::step_t      step_bits,
   input  logic                cfg_we,           // one cycle of core hold after a PCFG
   input  logic                core_hold_next,   // from isp_ctrl: run, single step, host memory cycle
+  input  logic [3:0]          row_start,        // each address generator is at word 0 of a row
   output logic                pix_busy,
   output logic                load_hold,
 
@@ -25,7 +26,8 @@ module isp_stall (
   output logic [3:0]          conds,            // input empty, output full, window not ready, core hold
   output logic                err_row,          // a load went ahead on an incomplete or foreign slot
   output logic [10:0]         stage_valid,      // A M C W O T X1 X2 X3 R1 R2 as bits 0 to 10
-  output isp_pkg::step_t      stage_step [11]
+  output isp_pkg::step_t      stage_step [11],
+  output logic [2:0]          edge_c            // window edge of the step in C
 );
 
   import isp_pkg::*;
@@ -51,16 +53,64 @@ module isp_stall (
   assign issue = step_valid && !stall_local;
   assign issue_pushes_out = step_bits.push && step_bits.dst[DST_OUT];
 
-  always_comb begin
-    issue_step = step_bits;
-    issue_step.sof = step_bits.sof || (sof_pending && issue_pushes_out);
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sof_pending <= 1'b0;
     end else if (issue) begin
       sof_pending <= issue_pushes_out ? 1'b0 : sof_pending || step_bits.sof;
+    end
+  end
+
+  // PASSES AND WINDOW EDGES
+  // With WRAP, a load at word 0 of its row is the last quad of a pass. It
+  // mirrors the right edge, keeps the word it reads for the next pass, ends the
+  // plane line and moves the step entry on by one, so that one loop can issue
+  // every pass of a line. Load-left sets the pass back to 0.
+  logic       kept;                             // the window holds a word for the next load
+  logic [2:0] pass;
+  logic       pass_end;
+  logic [2:0] issue_edge;
+  logic [2:0] edge_a;
+  logic [2:0] edge_m;
+
+  assign pass_end = step_bits.wrap && step_bits.ld == LD_LOAD && row_start[step_bits.agu];
+
+  always_comb begin
+    issue_step = step_bits;
+    issue_step.sof = step_bits.sof || (sof_pending && issue_pushes_out);
+    issue_step.eol = step_bits.eol || pass_end;
+    issue_step.step = step_bits.step + pass;
+    case (step_bits.ld)
+      LD_LOAD: issue_edge = pass_end ? EDGE_END : (kept ? EDGE_START : EDGE_NONE);
+      LD_LEFT: issue_edge = EDGE_LEFT;
+      LD_RIGHT: issue_edge = EDGE_RIGHT;
+      default: issue_edge = EDGE_NONE;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept <= 1'b0;
+      pass <= '0;
+    end else if (issue && step_bits.ld != LD_NONE) begin
+      kept <= pass_end;
+      if (pass_end) begin
+        pass <= pass + 3'd1;
+      end else if (step_bits.ld == LD_LEFT) begin
+        pass <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      edge_a <= EDGE_NONE;
+      edge_m <= EDGE_NONE;
+      edge_c <= EDGE_NONE;
+    end else if (!stall_local) begin
+      edge_a <= step_valid ? issue_edge : EDGE_NONE;
+      edge_m <= edge_a;
+      edge_c <= edge_m;
     end
   end
 

@@ -6,6 +6,7 @@ module isp_window #(parameter int LANES = 16) (
   input  logic                scan_en,
   input  logic [10:0]         stage_valid,
   input  isp_pkg::step_t      stage_step [11],
+  input  logic [2:0]          edge_c,           // for the step in C
   input  logic [63:0]         row_data [5],     // for the step in C
   input  logic                cfg_we,
   input  logic [11:0]         cfg_addr,
@@ -64,6 +65,10 @@ module isp_window #(parameter int LANES = 16) (
       .gclk    (row_clk)
     );
 
+    // Taps and medians never read columns 0, 1, 10 and 11 of a step's own
+    // window, so the step that ends a pass keeps the word it reads there
+    // (pixels 0 and 1 in columns 0 and 1, 2 and 3 in columns 10 and 11), and
+    // the next load builds the left edge of the following pass from them.
     always_comb begin
       for (int c = 0; c < 8; c++) begin
         row_next[c] = row_reg[c+4];
@@ -71,16 +76,30 @@ module isp_window #(parameter int LANES = 16) (
       for (int k = 0; k < 4; k++) begin
         row_next[8+k] = row_data[r][16*k +: 16];
       end
-      case (stage_step[2].ld)
-        LD_LEFT: begin
+      case (edge_c)
+        EDGE_LEFT: begin
           row_next[6] = row_data[r][47:32];
           row_next[7] = row_data[r][31:16];
         end
-        LD_RIGHT: begin
+        EDGE_RIGHT: begin
           row_next[8] = row_reg[10];
           row_next[9] = row_reg[9];
           row_next[10] = row_reg[8];
           row_next[11] = row_reg[7];
+        end
+        EDGE_END: begin
+          row_next[0] = row_data[r][15:0];
+          row_next[1] = row_data[r][31:16];
+          row_next[8] = row_reg[10];
+          row_next[9] = row_reg[9];
+        end
+        EDGE_START: begin
+          row_next[2] = row_reg[10];
+          row_next[3] = row_reg[1];
+          row_next[4] = row_reg[0];
+          row_next[5] = row_reg[1];
+          row_next[6] = row_reg[10];
+          row_next[7] = row_reg[11];
         end
         default: begin
         end

@@ -327,6 +327,8 @@ module pauillac_isp #(parameter int LANES = 12) (
   logic [2:0]  res_slot;
   logic [1:0]  res_agu;
   logic [3:0]  out_count;
+  logic [3:0]  agu_row_start;
+  logic [2:0]  edge_c;
 
   isp_stall u_stall (
     .clk           (clk),
@@ -335,6 +337,7 @@ module pauillac_isp #(parameter int LANES = 12) (
     .step_bits     (ex_step),
     .cfg_we        (cfg_we),
     .core_hold_next(core_hold_next),
+    .row_start     (agu_row_start),
     .pix_busy      (pix_busy),
     .load_hold     (load_hold),
     .rowmap        (rowmap),
@@ -346,7 +349,8 @@ module pauillac_isp #(parameter int LANES = 12) (
     .conds         (conds),
     .err_row       (err_row),
     .stage_valid   (stage_valid),
-    .stage_step    (stage_step)
+    .stage_step    (stage_step),
+    .edge_c        (edge_c)
   );
 
   // RESULT STAGE
@@ -389,7 +393,8 @@ module pauillac_isp #(parameter int LANES = 12) (
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(agu_rdata[0]),
     .advance  (agu_advance[0]),
-    .addr     (agu_addr[0])
+    .addr     (agu_addr[0]),
+    .row_start(agu_row_start[0])
   );
 
   isp_agu #(.INDEX(1)) u_agu1 (
@@ -400,7 +405,8 @@ module pauillac_isp #(parameter int LANES = 12) (
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(agu_rdata[1]),
     .advance  (agu_advance[1]),
-    .addr     (agu_addr[1])
+    .addr     (agu_addr[1]),
+    .row_start(agu_row_start[1])
   );
 
   isp_agu #(.INDEX(2)) u_agu2 (
@@ -411,7 +417,8 @@ module pauillac_isp #(parameter int LANES = 12) (
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(agu_rdata[2]),
     .advance  (agu_advance[2]),
-    .addr     (agu_addr[2])
+    .addr     (agu_addr[2]),
+    .row_start(agu_row_start[2])
   );
 
   isp_agu #(.INDEX(3)) u_agu3 (
@@ -422,7 +429,8 @@ module pauillac_isp #(parameter int LANES = 12) (
     .cfg_wdata(cfg_wdata),
     .cfg_rdata(agu_rdata[3]),
     .advance  (agu_advance[3]),
-    .addr     (agu_addr[3])
+    .addr     (agu_addr[3]),
+    .row_start(agu_row_start[3])
   );
 
   // SENSOR STREAM AND LINE BUFFERS
@@ -498,6 +506,7 @@ module pauillac_isp #(parameter int LANES = 12) (
     .scan_en    (scan_en),
     .stage_valid(stage_valid),
     .stage_step (stage_step),
+    .edge_c     (edge_c),
     .row_data   (row_data),
     .cfg_we     (cfg_we),
     .cfg_addr   (cfg_addr),
