@@ -73,6 +73,7 @@
       "+test=host",
       "+test=backpressure",
       "+test=chue",
+      "+test=rates",
       "+test=selftest",
       "+test=errors",
       "+test=arith",

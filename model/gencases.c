@@ -38,6 +38,9 @@ static const case_spec cases[] = {
     { "chue", PROG_CHUE, 64, 8, 61 },
     { "stats", PROG_STATS, 64, 12, 71 },
     { "selftest", PROG_SELFTEST, 0, 0, 81 },
+    { "bilinear_w2048", PROG_BILINEAR, 2048, 6, 13 },
+    { "chue_w2048", PROG_CHUE, 2048, 6, 62 },
+    { "median_w2048", PROG_MEDIAN, 2048, 6, 23 },
 };
 
 static uint32_t random_state;
@@ -59,10 +62,12 @@ static void scene(isp_image *raw)
 {
     static const int level[3] = { 1400, 2200, 900 };
 
+    /* The ramp restarts every 128 columns, so full-width lines do not sit at
+       full scale; narrower scenes are unchanged by it. */
     for (int y = 0; y < raw->height; y++) {
         for (int x = 0; x < raw->width; x++) {
             int colour = (y & 1) ? ((x & 1) ? 2 : 1) : ((x & 1) ? 1 : 0);
-            int value = level[colour] + 18 * x - 60 * y
+            int value = level[colour] + 18 * (x % 128) - 60 * y
                       + (int)(next_random() % 201) - 100;
 
             if ((x / 8 + y / 4) % 3 == 0)

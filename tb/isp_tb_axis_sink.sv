@@ -12,7 +12,7 @@ module isp_tb_axis_sink (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int DEPTH = 4096;
+  localparam int DEPTH = 12288;
   localparam int LINES = 512;
 
   logic [63:0] expected [DEPTH];

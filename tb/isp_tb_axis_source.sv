@@ -12,7 +12,7 @@ module isp_tb_axis_source (
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int DEPTH = 4096;
+  localparam int DEPTH = 12288;
 
   logic [63:0] beats [DEPTH];
   int          count = 0;

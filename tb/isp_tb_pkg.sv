@@ -151,6 +151,10 @@ package isp_tb_pkg;
     return {field, rs1[4:0], funct3[2:0], rd[4:0], 7'h2B};
   endfunction
 
+  function automatic logic [31:0] lpsetup(int loop, int rs1, int words);
+    return custom1(0, loop, rs1, words);
+  endfunction
+
   function automatic logic [31:0] pcfg(int addr, int rs1);
     return custom1(1, 0, rs1, addr);
   endfunction

@@ -162,7 +162,7 @@ module pauillac_isp_tb;
   end
 
   // CASE DATA
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_BEATS = 12288;           // a full-width demosaic frame of eight lines
   localparam logic [63:0] NO_BEAT = 64'hBAD0_BAD0_BAD0_BAD0;
   localparam logic [15:0] SCRATCH = 16'h1E00;  // dmem words used by the host tests alone
   localparam int SENSOR_DELAY = 100;          // clk cycles from RUN to the first beat
@@ -474,17 +474,26 @@ module pauillac_isp_tb;
   endtask
 
   // THROUGHPUT FIGURES
-  // A line's rate is its output pixels over the clk cycles from its first to its last beat, both
-  // counted: 4 * beats / (last - first + 1). The figure is the lowest rate over the frame's lines.
-  function automatic real lowest_line_rate();
-    real lowest = -1.0;
-    int lines = u_scaler.received / u_scaler.per_line;
-    for (int i = 0; i < lines && i < 512; i++) begin
-      real rate = 4.0 * u_scaler.per_line / real'(u_scaler.line_last[i] - u_scaler.line_first[i] + 1);
-      if (lowest < 0.0 || rate < lowest) lowest = rate;
+  // An image line leaves as one or more plane lines. Its rate is its output pixels over the clk
+  // cycles from the first beat of its first plane to the last beat of its last, both counted, so
+  // the gaps between its planes are inside. Its set-up is the number of cycles without a beat
+  // between the last beat of the image line before and its own first beat.
+  real    lowest_rate = -1.0;
+  longint longest_setup = -1;
+
+  task automatic measure_image_lines(int planes);
+    int lines = u_scaler.received / (u_scaler.per_line * planes);
+    lowest_rate = -1.0;
+    longest_setup = -1;
+    for (int y = 0; y < lines && (y + 1) * planes <= 512; y++) begin
+      longint first = u_scaler.line_first[y * planes];
+      longint last = u_scaler.line_last[y * planes + planes - 1];
+      real rate = 4.0 * u_scaler.per_line * planes / real'(last - first + 1);
+      if (lowest_rate < 0.0 || rate < lowest_rate) lowest_rate = rate;
+      if (y > 0 && first - u_scaler.line_last[y * planes - 1] - 1 > longest_setup)
+        longest_setup = first - u_scaler.line_last[y * planes - 1] - 1;
     end
-    return lowest;
-  endfunction
+  endtask
 
   // Cycles a quad: (last - first) / (beats - 1) within a line, the highest over the frame's lines.
   function automatic real highest_cycles_per_quad();
@@ -698,30 +707,23 @@ module pauillac_isp_tb;
 
   // WORKLOAD
   task automatic test_workload();
-    real demosaic;
-    real median;
     real kernel;
     read_firmware();
     load_firmware();
 
     run_case("bilinear", 100, 0, SENSOR_DELAY);
-    demosaic = lowest_line_rate();
     run_case("median", 100, 0, SENSOR_DELAY);
-    median = lowest_line_rate();
     run_case("kernel", 100, 0, SENSOR_DELAY);
     kernel = highest_cycles_per_quad();
 
-    if (demosaic < 0.0 || median < 0.0 || kernel < 0.0) fail("a throughput figure has no complete line to measure");
-    if (demosaic >= 0.0) $display("FIGURE demosaic_pixels_per_cycle %0.3f", demosaic);
-    if (median >= 0.0) $display("FIGURE median_pixels_per_cycle %0.3f", median);
-    if (kernel >= 0.0) $display("FIGURE conv3x3_cycles_per_quad %0.3f", kernel);
+    if (kernel < 0.0) fail("the kernel figure has no complete line to measure");
+    else $display("FIGURE conv3x3_cycles_per_quad %0.3f", kernel);
   endtask
 
   // CONSTANT HUE
   // The frame rate counts every output pixel over the clk cycles from the first input beat taken
   // to the last output beat, so both passes and every line gap are inside it.
   task automatic test_chue();
-    real rate;
     read_firmware();
     load_firmware();
     run_case("chue", 100, 0, SENSOR_DELAY);
@@ -729,8 +731,78 @@ module pauillac_isp_tb;
       fail("chue: nothing to measure");
       return;
     end
-    rate = 4.0 * u_scaler.received / real'(u_scaler.last_cycle - u_sensor.first_cycle + 1);
-    $display("FIGURE chue_pixels_per_cycle %0.3f", rate);
+    note($sformatf("frame rate %0.3f pixels a cycle",
+                   4.0 * u_scaler.received / real'(u_scaler.last_cycle - u_sensor.first_cycle + 1)));
+  endtask
+
+  // RATES OVER FULL-WIDTH LINES
+  // One frame of 2,048-pixel lines for each program, checked against the model like every case.
+  // The frame rate counts every output pixel from the frame's first output beat to its last, so
+  // it also holds the work between image lines that leaves no beat, such as pass 1 of constant
+  // hue. +sink_ready=N lets the scaler take a beat in N percent of the cycles only.
+  task automatic rate_case(string name, int planes, int ready_percent, output real rate, output longint setup,
+                           output real frame);
+    int lines;
+    rate = -1.0;
+    setup = -1;
+    frame = -1.0;
+    read_case(name);
+    if (case_meta[4] == 32'hFFFF_FFFF) return;
+    if (case_width != 2048) fail($sformatf("case %s: W %0d, not a full-width line", name, case_width));
+    case_setup();
+    case_go(ready_percent, 0, SENSOR_DELAY, 1);
+    case_finish(80000);
+    lines = u_scaler.received / (u_scaler.per_line * planes);
+    if (lines != case_height) begin
+      fail($sformatf("case %s: %0d of %0d image lines to measure", name, lines, case_height));
+      return;
+    end
+    measure_image_lines(planes);
+    rate = lowest_rate;
+    setup = longest_setup;
+    frame = 4.0 * u_scaler.received / real'(u_scaler.last_cycle - u_scaler.first_cycle + 1);
+    note($sformatf("case %s: lowest line rate %0.3f pixels a cycle, longest line set-up %0d cycles", name, rate,
+                   setup));
+  endtask
+
+  task automatic test_rates();
+    int     ready_percent = 100;
+    real    bilinear;
+    real    chue;
+    real    median;
+    longint bilinear_setup;
+    longint chue_setup;
+    longint median_setup;
+    longint setup;
+    real    bilinear_frame;
+    real    chue_frame;
+    real    median_frame;
+    void'($value$plusargs("sink_ready=%d", ready_percent));
+    read_firmware();
+    load_firmware();
+
+    rate_case("bilinear_w2048", 3, ready_percent, bilinear, bilinear_setup, bilinear_frame);
+    rate_case("chue_w2048", 3, ready_percent, chue, chue_setup, chue_frame);
+    rate_case("median_w2048", 1, ready_percent, median, median_setup, median_frame);
+    if (bilinear < 0.0 || chue < 0.0 || median < 0.0) begin
+      fail("a rate has no complete frame to measure");
+      return;
+    end
+
+    setup = bilinear_setup;
+    if (chue_setup > setup) setup = chue_setup;
+    if (median_setup > setup) setup = median_setup;
+    $display("FIGURE bilinear_pixels_per_cycle %0.3f", bilinear);
+    $display("FIGURE chue_pixels_per_cycle %0.3f", chue);
+    $display("FIGURE demosaic_pixels_per_cycle %0.3f", chue < bilinear ? chue : bilinear);
+    $display("FIGURE median_pixels_per_cycle %0.3f", median);
+    $display("FIGURE bilinear_line_setup_cycles %0d", bilinear_setup);
+    $display("FIGURE chue_line_setup_cycles %0d", chue_setup);
+    $display("FIGURE median_line_setup_cycles %0d", median_setup);
+    $display("FIGURE line_setup_cycles %0d", setup);
+    $display("FIGURE bilinear_frame_pixels_per_cycle %0.3f", bilinear_frame);
+    $display("FIGURE chue_frame_pixels_per_cycle %0.3f", chue_frame);
+    $display("FIGURE median_frame_pixels_per_cycle %0.3f", median_frame);
   endtask
 
   // HOST PORT
@@ -1021,6 +1093,7 @@ module pauillac_isp_tb;
     host_expect(16'h1300, 32'd12, '1, "stepped program result");
 
     test_load_use_timing();
+    test_shared_loop_end();
   endtask
 
   // LOAD-USE TIMING
@@ -1076,6 +1149,41 @@ module pauillac_isp_tb;
     note($sformatf("load-use timing: blocks of %0d, %0d and %0d cycles", gap[0], gap[1], gap[2]));
     if (gap[1] != gap[0]) fail($sformatf("a use third after its load cost %0d cycles", gap[1] - gap[0]));
     if (gap[2] != gap[0] + 8) fail($sformatf("eight uses second after their loads cost %0d cycles, expected 8", gap[2] - gap[0]));
+  endtask
+
+  // BOTH LOOPS ENDING ON ONE INSTRUCTION
+  // Outside the firmware rules: loop 1 (count 3) and loop 0 (count 2) end on word 9. Loop 0 takes
+  // the end and loop 1 keeps its count, so word 9 runs twice and execution goes on after it. A
+  // branch back to word 9 then finds loop 0 inactive, and loop 1 repeats its body once more.
+  task automatic test_shared_loop_end();
+    asm_begin();
+    asm(addi(5, 0, 0));
+    asm(addi(6, 0, 0));
+    asm(addi(7, 0, 0));
+    asm(addi(1, 0, 3));
+    asm(addi(2, 0, 2));
+    asm(addi(8, 0, 1));
+    asm(lpsetup(1, 1, 3));
+    asm(addi(6, 6, 1));
+    asm(lpsetup(0, 2, 1));
+    asm(addi(5, 5, 1));
+    asm(addi(7, 7, 1));
+    asm(beq(7, 8, -8));
+    asm(sw(5, 0, 12'h360));
+    asm(sw(6, 0, 12'h364));
+    asm(EBREAK);
+
+    load_program(0);
+    host_write(16'h1360, 32'hFFFF_FFFF);
+    host_write(16'h1364, 32'hFFFF_FFFF);
+    host_write(ERROR, 32'h1F);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    start_core();
+    wait_done(2000, "shared loop end");
+    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "shared loop end IRQ_STATUS");
+    host_expect(16'h1360, 32'd5, '1, "shared loop end: runs of the shared end");
+    host_expect(16'h1364, 32'd2, '1, "shared loop end: runs of the outer body");
   endtask
 
   // ERROR CONDITIONS
@@ -1145,6 +1253,72 @@ module pauillac_isp_tb;
     asm(psync());
     asm(EBREAK);
     error_run("line-buffer port conflict", 1, 128, 0, 1, 3000);
+
+    test_short_lines();
+  endtask
+
+  // LINES OF FOUR PIXELS
+  // Below the minimum width. Ten one-beat lines meet a ring of eight slots that nothing frees, so
+  // line 8 waits in the output register of the input skid buffer and line 9, which starts a new
+  // frame, in its skid register. FREE of slots 0 and 1 then lets both in. Slot 1 must record the
+  // frame start, and a load of its word 0 must give line 9.
+  task automatic test_short_lines();
+    logic [63:0] words [10];
+
+    asm_begin();
+    asm(pcfg(CFG_RING, 0));
+    asm_li(6, 32'hAAAA);
+    asm(prd(5, CFG_SLOTS));
+    asm(bne(5, 6, -4));
+    for (int i = 0; i < 8; i++) asm(NOP);
+    asm(addi(1, 0, 3));
+    asm(pcfg(CFG_FREE, 1));
+    asm(prd(5, CFG_SLOTS));
+    asm(bne(5, 6, -4));
+    asm(prd(5, CFG_SOF));
+    asm(sw(5, 0, 12'h370));
+    asm(prd(5, CFG_WRITER));
+    asm(sw(5, 0, 12'h374));
+
+    // word 0 of slot 1 out through the centre taps
+    asm_li(1, 32'h1249);
+    asm(pcfg(CFG_ROWMAP, 1));
+    asm(addi(1, 0, 1));
+    asm(pcoef(0, 1));
+    asm_li(1, 32'hF_FFFF);
+    asm_li(2, 32'(entry(31, 31, 7, 0, 0)));
+    asm(ptab(1, 2));
+    asm(addi(1, 0, 12'h00F));
+    asm_li(2, 32'(entry(12, 29, 0, 0, 1)));
+    asm(ptab(1, 2));
+    asm(pstep('{step: 0, ld: 1, func: 0, agu: 0, acc: 0, push: 0, dst: 0, eol: 0, sof: 0, shift: 0, sat: 0}));
+    asm(pstep('{step: 0, ld: 1, func: 0, agu: 0, acc: 0, push: 1, dst: 1, eol: 1, sof: 1, shift: 0, sat: 0}));
+    asm(psync());
+    asm(EBREAK);
+
+    for (int i = 0; i < 10; i++) begin
+      words[i] = {16'(16 * i + 12'h733), 16'(16 * i + 12'h622), 16'(16 * i + 12'h511), 16'(16 * i + 12'h400)};
+      u_sensor.beats[i] = words[i];
+    end
+    u_scaler.expected[0] = words[9];
+
+    load_program(0);
+    host_write(16'h1370, 32'hFFFF_FFFF);
+    host_write(16'h1374, 32'hFFFF_FFFF);
+    host_write(ERROR, 32'h1F);
+    host_write(IRQ_STATUS, 32'h7);
+    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+    u_scaler.start(1, 1, 1, 100, 1);
+    start_core();
+    u_sensor.start(10, 1, 9, 0, SENSOR_DELAY);
+    wait_done(4000, "four-pixel lines");
+    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "four-pixel lines IRQ_STATUS");
+    host_expect(ERROR, 0, 32'h1F, "four-pixel lines ERROR");
+    host_expect(16'h1370, 32'h02, '1, "four-pixel lines SOF");
+    host_expect(16'h1374, 32'h02, '1, "four-pixel lines WRITER");
+    repeat (40) @(posedge clk);
+    if (!u_sensor.done()) fail($sformatf("four-pixel lines: %0d of 10 beats taken", u_sensor.sent));
+    if (u_scaler.received != 1) fail($sformatf("four-pixel lines: %0d of 1 beats", u_scaler.received));
   endtask
 
   // LANE ARITHMETIC AT ITS LIMITS
@@ -1692,6 +1866,7 @@ module pauillac_isp_tb;
       "host": test_host();
       "backpressure": test_backpressure();
       "chue": test_chue();
+      "rates": test_rates();
       "selftest": test_selftest();
       "errors": test_errors();
       "arith": test_arith();
