@@ -263,19 +263,34 @@ quad (ceil(36 / 12) = 3) and every other throughput target, and it fits the
 sign-off machine's limit of about 150,000 cells at this node. Sixteen lanes
 would match the planned cell area (1.9 mm2) but not the planned count.
 
+The plan's estimate of about 105,000 placed cells therefore does not hold.
+The corrected planned size, from trial synthesis and the scan-inserted
+netlist of the layout runs, is:
+
+====== ============ ============== ================ ========================
+LANES  synthesized  scan-inserted  placed           die at 62%
+====== ============ ============== ================ ========================
+12     118,193      1.77 mm2       about 137,000    2400 x 1920 um (4.61 mm2)
+16     136,493      about 2.06 mm2 about 160,000    about 2520 x 2020 um
+====== ============ ============== ================ ========================
+
+The 12-lane row is the RTL as frozen (118,193 cells after the step-issue
+change of review case S6, 1.67 mm2 of cells and 1.77 mm2 once scan flops are
+swapped in). The 16-lane row scales the scan cost of 12 lanes.
+
 Floorplan
 ---------
 
-The die is 2500 x 2000 um (5.0 mm2, 1.25:1) with the core 20 um inside it,
-so the core is 2460 x 1960 um. The outline is fixed at RTL freeze from the
-scan-inserted cell area at 62% utilization (standard-cell area over the core
-area less macros and halos).
+The die is 2400 x 1920 um (4.61 mm2, 1.25:1) with the core 20 um inside it,
+so the core is 2360 x 1880 um (rows from y = 22.7 to 1897.6 um). The outline
+was fixed at RTL freeze from the scan-inserted cell area at 62% utilization
+(standard-cell area over the core area less macros and halos).
 
-The ten SRAMs stand in two stacks of five against the north edge of the core,
-flush with its west and east edges. From the north each stack holds S1 (pins
-south), channel A, S2 (pins north) back to back with S3 (pins south), channel
-B, S4 (pins north) back to back with S5 (pins south). Channels A and B are
-120 um tall and hold only SRAM interface logic.
+The ten SRAMs stand in two stacks of five against the north edge of the core.
+From the north each stack holds S1 (pins south), channel A, S2 (pins north)
+back to back with S3 (pins south), channel B, S4 (pins north) back to back
+with S5 (pins south). Channels A and B are 120 um tall and hold only SRAM
+interface logic.
 
 ============ ================ ================
 place        west stack       east stack
@@ -284,34 +299,62 @@ S1           ``u_imem``       ``u_dmem``
 S2 to S5     ``u_line0..3``   ``u_line4..7``
 ============ ================ ================
 
-The main sizes follow from the macro (784.48 x 191.34 um):
+The global router counts a gcell (7.2 um, from the die origin) that an SRAM
+touches at all as blocked below TopMetal1. Each stack is therefore placed so
+that its inner edge lies on a gcell line: the west stack at x = 21.6 um and
+the east stack at x = 1591.2 um, 1.4 and 4.2 um inside the core edges, both
+on the 0.48 um vertical tracks. The main sizes follow from the macro
+(784.48 x 191.34 um):
 
 * stack height: 5 x 191.34 + 2 x 120 = 1196.7 um, so the stacks end at
-  y = 1980 - 1196.7 = 783.3 um;
-* spine width: 2460 - 2 x 784.48 = 891.0 um;
-* macro area: 10 x 0.150 mm2 = 1.50 mm2, about 1.60 mm2 with 10 um halos;
-* area left for cells: 4.82 - 1.60 = 3.22 mm2, so 62% is about 2.0 mm2 of
-  cells. At 12 lanes synthesis gives 1.62 mm2, and scan adds about 0.2 mm2
-  (13,600 flops), so the block starts near 57% and the outline can shrink at
-  RTL freeze.
+  y = 1897.6 - 1196.7 = 700.9 um;
+* spine width: 1591.2 - (21.6 + 784.48) = 785.1 um;
+* south band: 680.9 um tall (22.7 to 700.9 um), 670.9 um below the halo;
+* macro area: 10 x 0.150 mm2 = 1.50 mm2, 1.62 mm2 with the 10 um halos that
+  fall inside the core;
+* area left for cells: 4.44 - 1.62 = 2.82 mm2. The scan-inserted netlist
+  takes 1.77 mm2 (62.8%), and design repair at placement brings it to about
+  1.94 mm2 (69%).
+
+======================== ========= ================================================ ====== ===========
+region                   free mm2  contents                                          placed util.
+======================== ========= ================================================ ====== ===========
+spine north (y > 1203.5) 0.53      core, host port, control, window and coefficient  0.42   78%
+                                   units' northern part, line-buffer hold registers
+spine south, south band  1.97      window, operand selects, coefficients, lanes,     1.43   72%
+                                   median, reduction, address generators, streams
+channels A and B (four)  0.31      capture and write registers, their buffers        0.10   31%
+======================== ========= ================================================ ====== ===========
+
+The placed figures are those of layout run O16 (runs/README.rst). The
+floorplan check holds the core to 70% and each region to 80% after placement,
+since the tree and hold buffers add about 3 points later.
 
 The sensor pins are on the west edge of the south band, the output pins on
 its east edge, the host pins on the north edge of the spine, and the clock,
-reset and test pins at the centre of the south edge. The window with its
-operand selects sits at the top centre of the south band, nearest to all
-eight line buffers, and the lanes fill the south band on both sides. Capture
-and write registers of each SRAM lie within 50 um of its pins.
+reset and test pins at the centre of the south edge. Capture and write
+registers of each SRAM lie within 50 um of its pins. The four copies of the
+stall conditions are held in 20 um boxes: copy 0 in the middle of the spine
+north, copies 1 and 2 in the middle of channel B of their stack, copy 3 at
+the middle of the spine, 100 um below the stacks. Below each stack's inner corner a
+200 x 60 um keep-out under the interface band leaves its rows empty, so that
+S5's buses turn into the spine on free horizontal tracks.
 
 Power grid
 ----------
 
 TopMetal2 belongs to the chip, so the block uses Metal1 to TopMetal1 for
 signals and supplies. Metal1 followpins carry the rails. Horizontal Metal5
-straps cross the SRAMs' Metal4 supply pins and the rows. Vertical TopMetal1
-straps are the block's supply pins, fed by the chip's TopMetal2 grid where its
-straps cross ours. The static drop limit is 3% of the supply on each rail,
-with no other level to share it. The SRAM layouts use Metal1 to Metal4 only,
-so the block draws nothing on TopMetal2.
+straps (1.8 um every 60.48 um, between two rails) cross the rows, and Metal5
+straps of 2 um every 20 um cross the SRAMs' Metal4 supply pins and end at the
+macro edge. Vertical TopMetal1 straps (2.2 um every 201.6 um for each rail)
+are the block's supply pins, fed by the chip's TopMetal2 grid where its straps
+cross ours. Each TopMetal1 strap reaches every Metal1 rail through a stack of
+vias, which blocks Metal2 to Metal5 along it. At 100.8 um those walls were
+where global routing overflowed (run O14), and at 201.6 um the static drop
+with the chip's feed is still well inside the limit. The static drop limit is
+3% of the supply on each rail, with no other level to share it. The SRAM
+layouts use Metal1 to Metal4 only, so the block draws nothing on TopMetal2.
 
 Clock tree
 ----------

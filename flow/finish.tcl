@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/report.tcl
 set_thread_count $place_threads
-load_stage 6_route
+load_stage 6_eco
 
 # FILL
 # Plain fill only. The kit's decap cells break its M1.b rule.

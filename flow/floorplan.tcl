@@ -68,7 +68,12 @@ foreach item $stack_sequence {
 }
 
 set placed_srams 0
-foreach {stack_x stack} [list $core_x0 $west_stack [expr {$core_x1 - $macro_width}] $east_stack] {
+# Each stack's inner edge lies on a line of the global router's grid, so that the gcells along the spine's edges are
+# free of the SRAMs and keep all their tracks. The outer edges stand back from the core edge by less than a gcell, and
+# every macro stays on the vertical tracks.
+set west_x [expr {floor((ceil(($core_x0 + $macro_width) / $gcell_pitch) * $gcell_pitch - $macro_width) / $track_pitch_x) * $track_pitch_x}]
+set east_x [expr {floor(($core_x1 - $macro_width) / $gcell_pitch) * $gcell_pitch}]
+foreach {stack_x stack} [list $west_x $west_stack $east_x $east_stack] {
   foreach {slot instance} $stack {
     set inst [find_sram $instance]
     set orient [expr {[dict get $pins_facing $slot] eq "south" ? "R0" : "MX"}]
@@ -170,6 +175,50 @@ foreach inst [$block getInsts] {
     $region addInst $member
   }
   puts "region [$region getName]: [llength [lsort -unique $members]] registers"
+}
+
+# STALL COPIES
+# Each copy of the stall condition registers sits in the middle of the region whose enables it drives: the spine
+# north, channel B of each stack, and the top of the south band below the spine. Global placement keeps every other
+# cell out of a region, so each box only holds the copy's four registers.
+set spine_x0 [expr {$west_x + $macro_width}]
+set spine_x1 $east_x
+set spine_middle [expr {($spine_x0 + $spine_x1) / 2.0}]
+set channel_b_middle [expr {($slot_y(S3) + $slot_y(S4) + $macro_height) / 2.0}]
+
+proc square {x y} {
+  return [list [expr {$x - 10}] [expr {$y - 10}] [expr {$x + 10}] [expr {$y + 10}]]
+}
+
+set stall_regions [list \
+  spine [square $spine_middle [expr {($slot_y(S3) + $core_y1) / 2.0}]] \
+  west  [square [expr {($core_x0 + $spine_x0) / 2.0}] $channel_b_middle] \
+  east  [square [expr {($spine_x1 + $core_x1) / 2.0}] $channel_b_middle] \
+  south [square $spine_middle [expr {$stack_bottom - 100}]]]
+foreach {copy box} $stall_regions {
+  set region [odb::dbRegion_create $block "stall_$copy"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_stall\\.cond_${copy}\\\\?\\\[" [$inst getName]]} {
+      $region addInst $inst
+      incr members
+    }
+  }
+  if {$members != 4} {
+    error "stall copy $copy: $members registers, expected 4"
+  }
+  puts "region stall_$copy: $box"
+}
+
+# STACK CORNERS
+# The SRAM buses of S5 turn into the spine at the inner corners of the stacks. The rows below each corner's interface
+# band stay empty, so that their horizontal tracks carry those buses.
+set keepout_y1 [expr {$stack_bottom - $interface_reach}]
+set keepout_y0 [expr {$keepout_y1 - $corner_keepout_height}]
+foreach {x0 x1} [list [expr {$spine_x0 - $corner_keepout_width}] $spine_x0 $spine_x1 [expr {$spine_x1 + $corner_keepout_width}]] {
+  create_blockage -region [list $x0 $keepout_y0 $x1 $keepout_y1]
 }
 
 save_stage 1_floorplan

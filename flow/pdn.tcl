@@ -26,7 +26,8 @@ add_pdn_connect -grid core -layers [list Metal1 $pin_strap_layer]
 add_pdn_connect -grid core -layers [list $row_strap_layer $pin_strap_layer]
 
 # SRAM GRID
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo $macro_halo
+# The straps end at the macro's edge, so that they take no Metal5 tracks from the first gcells of the spine.
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer $row_strap_layer -width $sram_strap_width -pitch $sram_strap_pitch \
   -offset [expr {$sram_strap_pitch / 4.0}]
 add_pdn_connect -grid sram -layers [list Metal4 $row_strap_layer]

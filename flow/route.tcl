@@ -31,7 +31,7 @@ foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $channel]] 
   incr overflow $tracks
 }
 close $channel
-record_figure overflow_tracks $overflow
+record_figure overflow_tracks $overflow "<= 0"
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

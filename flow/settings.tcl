@@ -42,11 +42,14 @@ set place_threads 8
 set other_threads 2
 
 # FLOORPLAN
-set die_area {0 0 2500 2000}
+set die_area {0 0 2400 1920}
 set core_inset 20
 set channel_height 120                    ;# channels A and B
+set gcell_pitch 7.2                       ;# the global router's grid, from the die origin
 set macro_halo 10
 set interface_reach 50                    ;# SRAM capture and write registers from the pin edge
+set corner_keepout_width 200              ;# empty rows below each stack's inner corner
+set corner_keepout_height 60
 
 # Each stack from the north edge down, and the side on which each slot has its pins.
 set stack_sequence {S1 channel S2 S3 channel S4 S5}
@@ -76,7 +79,9 @@ set sram_strap_width 2.0
 set sram_strap_pitch 20.0                 ;# every VDD! group below 38.8 um gets a VDD strap
 set pin_strap_layer TopMetal1
 set pin_strap_width 2.2
-set pin_strap_pitch 100.8
+# Each TopMetal1 strap takes a stack of vias down to every Metal1 rail, which blocks Metal2 to Metal5 along it. At
+# 100.8 um these walls were where global routing overflowed in the south band.
+set pin_strap_pitch 201.6
 
 # SCAN
 set scan_enable_port scan_en
@@ -110,7 +115,8 @@ set setup_margin 0.2                      ;# the sign-off's extraction read a ho
 
 # ROUTING
 set signal_layers Metal1-TopMetal1
-# Run R4 left 100 tracks of global-route overflow with these, against 5,839 with the kit's usual 0.65, 0.5 and
+# TopMetal1 has two tracks a gcell, and any cut rounds them down to one over the stacks. Run R4 left 100 tracks of
+# global-route overflow with these, against 5,839 with the kit's usual 0.65, 0.5 and
 # 0.15, and repair on the less crowded routes added 1,573 fewer cells.
 set routing_adjustments {
   Metal1    0.70
@@ -118,7 +124,7 @@ set routing_adjustments {
   Metal3    0.20
   Metal4    0.05
   Metal5    0.05
-  TopMetal1 0.05
+  TopMetal1 0.00
 }
 
 set route_repair_margin 10                ;# percent of the slew and load limits, for the step to extracted wires

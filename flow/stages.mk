@@ -11,14 +11,14 @@ FLOW_DIR ?= build/flow
 FLOW_NETLIST ?= build/synth/pauillac_isp.v
 FLOW_SDC ?= constraints/pauillac_isp_func.sdc
 FLOW_SDC_SHIFT ?= constraints/pauillac_isp_shift.sdc
-FLOW_STAGES := floorplan pdn scan place cts route finish
+FLOW_STAGES := floorplan pdn scan place cts route eco finish
 FLOW_ENV = RESULTS_DIR=$(FLOW_DIR) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) SDC_SHIFT_FILE=$(FLOW_SDC_SHIFT)
 STAMP ?= scripts/stamp
 PICTURE_CMD ?= QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 GDS_CMD ?= klayout -zz
 flow_named = $(wildcard $(addprefix flow/,$(sort $(shell grep -o '[A-Za-z0-9_]*\.\(tcl\|py\)' flow/$(1).tcl 2>/dev/null))))
 
-.PHONY: flow print-flow-stages flow-picture flow-congestion check-floorplan floorplan-check-case $(FLOW_STAGES)
+.PHONY: flow print-flow-stages flow-picture flow-congestion check-floorplan floorplan-check-case picture $(FLOW_STAGES)
 
 flow: $(lastword $(FLOW_STAGES))
 
@@ -53,7 +53,8 @@ $(eval $(call flow_stage,scan,3_scan,2_pdn))
 $(eval $(call flow_stage,place,4_place,3_scan))
 $(eval $(call flow_stage,cts,5_cts,4_place))
 $(eval $(call flow_stage,route,6_route,5_cts))
-$(eval $(call flow_stage,finish,7_finish,6_route))
+$(eval $(call flow_stage,eco,6_eco,6_route))
+$(eval $(call flow_stage,finish,7_finish,6_eco))
 PLACED_DEF := $(FLOW_DIR)/4_place.def
 FINAL_DB := $(FLOW_DIR)/7_finish.odb
 
@@ -69,6 +70,14 @@ $(FLOW_DIR)/final.gds: $(FINAL_DB) flow/gds.py
 
 $(FLOW_DIR)/reports/final.png: $(FINAL_DB) flow/picture.tcl
 	RESULTS_DIR=$(FLOW_DIR) STAGE=final PICTURE_RESOLUTION=5.0 $(PICTURE_CMD) -log $(FLOW_DIR)/picture_final.log flow/picture.tcl > /dev/null
+
+# LAYOUT PICTURE
+# The README's picture: the final DEF with each unit in its own colour, the macros and the pins, without wiring.
+picture: $(FLOW_DIR)/reports/layout.png
+
+$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
+	$(GDS_CMD) -r scripts/layout_picture.py -rd def_file=$< -rd png_file=$@ > $(FLOW_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/layout_picture.log; exit 1; }
+	@tail -n 1 $(FLOW_DIR)/layout_picture.log
 
 # PICTURES AND TRIAL ROUTES
 # FLOW_PICTURE names the stage to draw, FLOW_TRIAL the placed stage that gets a trial global route.

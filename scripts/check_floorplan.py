@@ -9,10 +9,12 @@ from collections import defaultdict
 
 # TARGETS
 # From the Pauillac-ISP specification, sections Floorplan, Power grid and Modes.
-DIE = (0.0, 0.0, 2500.0, 2000.0)
+DIE = (0.0, 0.0, 2400.0, 1920.0)
 CORE_INSET = 20.0
 CHANNEL = 120.0
 HALO = 10.0
+GCELL = 7.2                               # global-route grid from the die origin; stack inner edges lie on it
+TRACK_X = 0.48
 INTERFACE_REACH = 50.0                    # capture registers from their SRAM's pin edge
 SRAM_MASTER = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 WEST_STACK = ["u_imem", "u_line0", "u_line1", "u_line2", "u_line3"]
@@ -21,8 +23,8 @@ STACK_SEQUENCE = ["S1", "channel", "S2", "S3", "channel", "S4", "S5"]
 PINS_FACING = {"S1": "south", "S2": "north", "S3": "south", "S4": "north", "S5": "south"}
 # DEF orientations that keep the macro's pin edge (its bottom edge in the LEF) at the south or the north.
 ORIENT_FACING = {"N": "south", "FN": "south", "S": "north", "FS": "north"}
-UTILIZATION_MAX = 0.65                    # 62% planned, and room for the buffers of design repair
-REGION_UTILIZATION_MAX = 0.70             # above it a region has no room for the tree and hold buffers
+UTILIZATION_MAX = 0.70                    # 62% at the start, and the buffers of design repair
+REGION_UTILIZATION_MAX = 0.80             # the tree and hold buffers add about 3 points after placement
 PIN_LAYER = {"left": "Metal3", "right": "Metal3", "top": "Metal4", "bottom": "Metal4"}
 TOP_LAYER = "TopMetal1"
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -48,7 +50,7 @@ PORT_EDGES = [
 
 # SETTINGS THE FLOW MUST HOLD
 SETTINGS = {
-    "die_area": "0 0 2500 2000",
+    "die_area": "0 0 2400 1920",
     "core_inset": "20",
     "channel_height": "120",
     "macro_halo": "10",
@@ -331,7 +333,9 @@ def main():
     stack_bottom = y
     result.check("macros/count", len(srams) == 10, f"{len(srams)} instances of {SRAM_MASTER}")
     shift = None
-    for stack, x_target in ((WEST_STACK, core[0]), (EAST_STACK, core[2] - macro_width)):
+    west_x = math.floor((math.ceil((core[0] + macro_width) / GCELL - 1e-9) * GCELL - macro_width) / TRACK_X + 1e-9) * TRACK_X
+    east_x = math.floor((core[2] - macro_width) / GCELL + 1e-9) * GCELL
+    for stack, x_target in ((WEST_STACK, west_x), (EAST_STACK, east_x)):
         for slot, instance in zip([s for s in STACK_SEQUENCE if s != "channel"], stack):
             found = [n for n in srams if re.search(rf"(^|[/.]){instance}([/.]|$)", n)]
             if len(found) != 1:
@@ -394,15 +398,15 @@ def main():
     result.check("utilization/core", overall <= UTILIZATION_MAX,
                  f"{overall:.1%} ({used / 1e6:.3f} mm2 of cells over {free / 1e6:.3f} mm2), limit {UTILIZATION_MAX:.0%}")
 
-    spine = (core[0] + macro_width, core[2] - macro_width)
+    spine = (west_x + macro_width, east_x)
     channel_tops = [slot_top["S1"] - macro_height - (shift or 0.0), slot_top["S3"] - macro_height - (shift or 0.0)]
     spine_split = channel_tops[1]
     regions = [
-        ("spine north", [(spine[0], spine_split, spine[1], core[3])], 0.53),
+        ("spine north", [(spine[0], spine_split, spine[1], core[3])], 0.78),
         ("spine south and south band", [(spine[0], stack_bottom, spine[1], spine_split),
-                                        (core[0], core[1], core[2], stack_bottom)], 0.64),
+                                        (core[0], core[1], core[2], stack_bottom)], 0.72),
         ("channels", [(x0, top - CHANNEL, x1, top) for top in channel_tops
-                      for x0, x1 in ((core[0], core[0] + macro_width), (core[2] - macro_width, core[2]))], 0.20),
+                      for x0, x1 in ((west_x, west_x + macro_width), (east_x, east_x + macro_width))], 0.31),
     ]
     print(f"{'region':30} {'cells mm2':>10} {'free mm2':>10} {'util':>7} {'plan':>6}")
     for name, boxes, plan in regions:

@@ -5,7 +5,7 @@ endif
 # PROJECT CHECKS
 BUILD ?= build
 FLOW_DIR ?= $(BUILD)/flow
-FLOW_FILES ?= 1_floorplan 2_pdn 3_scan 4_place 5_cts 6_route
+FLOW_FILES ?= 1_floorplan 2_pdn 3_scan 4_place 5_cts 6_route 6_eco
 SDC_FUNC ?= constraints/pauillac_isp_func.sdc
 SDC_SHIFT ?= constraints/pauillac_isp_shift.sdc
 RTL ?= $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
@@ -14,9 +14,9 @@ CHECK_DIR := $(BUILD)/checks
 CHECK_RUN := python3 scripts/run_check.py
 # The last layout stage that was built, unless given (make check-stall-slack CHECK_DB=...).
 CHECK_DB ?= $(lastword $(wildcard $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(FLOW_FILES)))))
-# The routed stage's own extraction, read by the sign-off's timing too within a few percent; a fresh extraction in
+# The ECO stage's own extraction, read by the sign-off's timing too within a few percent; a fresh extraction in
 # the check's session read the clock tree about 0.5 ns short at the slow corner.
-CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/6_route.spef)
+CHECK_SPEF ?= $(wildcard $(FLOW_DIR)/6_eco.spef)
 export CHECK_SPEF
 CHECK_CHAINS ?= $(FLOW_DIR)/reports/3_scan_chains.txt
 CHECK_NETLIST ?= $(wildcard $(FLOW_DIR)/final.v)
