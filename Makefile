@@ -146,9 +146,10 @@ signoff-function:
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
-signoff: flow views
+# The feed points of the IR analysis are regenerated from the layout first; a rebuilt layout leaves them unchanged.
+signoff: flow views power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
-	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory checks views-check picture
 
 # CONTINUOUS INTEGRATION
 ci:

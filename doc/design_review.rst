@@ -172,8 +172,11 @@ Second review
        plane line and moves the step entry on. Constant hue reads the raw
        line in window row 4, so its other-colour plane needs three MACs and
        one step a quad, and those pixels change by at most one. Its plane
-       pass still runs between image lines. Trial synthesis gave 118,193
-       cells, 537 more than before.
+       pass still runs between image lines, because writing the plane in an
+       output step needs four MACs at some pixels, one more than the three
+       lanes a pixel has, so over a frame constant hue gives 2.768 pixels a
+       cycle. That part stays open (signoff/pending). Trial synthesis gave
+       118,193 cells, 537 more than before.
      - bench run ``test=rates`` on 2,048-pixel lines: 4.000 pixels a cycle
        for bilinear, constant hue and median, line set-up 962 cycles for
        constant hue

@@ -316,17 +316,18 @@ on the 0.48 um vertical tracks. The main sizes follow from the macro
   takes 1.77 mm2 (62.8%), and design repair at placement brings it to about
   1.94 mm2 (69%).
 
-======================== ========= ================================================ ====== ===========
-region                   free mm2  contents                                          placed util.
-======================== ========= ================================================ ====== ===========
-spine north (y > 1203.5) 0.53      core, host port, control, window and coefficient  0.42   78%
-                                   units' northern part, line-buffer hold registers
-spine south, south band  1.97      window, operand selects, coefficients, lanes,     1.43   72%
-                                   median, reduction, address generators, streams
-channels A and B (four)  0.31      capture and write registers, their buffers        0.10   31%
-======================== ========= ================================================ ====== ===========
+========================== ======== ================================================== ====== =====
+region                     free mm2 contents                                           placed util.
+========================== ======== ================================================== ====== =====
+spine north (y > 1203.5)   0.53     core, host port, control, the northern part of     0.42   78%
+                                    the window and coefficient units, line-buffer
+                                    hold registers
+spine south and south band 1.97     window, operand selects, coefficients, lanes,      1.43   72%
+                                    median, reduction, address generators, streams
+channels A and B (four)    0.31     capture and write registers, their buffers         0.10   31%
+========================== ======== ================================================== ====== =====
 
-The placed figures are those of layout run O16 (runs/README.rst). The
+The placed figures (mm2 of cells) are those of layout run O21 (runs/README.rst). The
 floorplan check holds the core to 70% and each region to 80% after placement,
 since the tree and hold buffers add about 3 points later.
 

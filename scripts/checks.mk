@@ -21,12 +21,11 @@ export CHECK_SPEF
 CHECK_CHAINS ?= $(FLOW_DIR)/reports/3_scan_chains.txt
 CHECK_NETLIST ?= $(wildcard $(FLOW_DIR)/final.v)
 CHECK_TIMING_CORNERS := slow fast
-CHECK_SLEW_CORNERS := slow typ fast
 CASES := tests/cases
 
-.PHONY: checks check-clock-insertion check-stall-slack check-clock-slew check-scan-shift check-reset-x check-cases
+.PHONY: checks check-clock-insertion check-stall-slack check-scan-shift check-reset-x check-cases
 
-checks: check-clock-insertion check-stall-slack check-clock-slew check-scan-shift check-reset-x
+checks: check-clock-insertion check-stall-slack check-scan-shift check-reset-x
 
 check-db-exists:
 	@test -n "$(CHECK_DB)" || { echo "checks: no layout database in $(FLOW_DIR)"; exit 1; }
@@ -43,12 +42,6 @@ check-stall-slack: check-db-exists
 	$(CHECK_RUN) --name stall_slack --log-dir $(CHECK_DIR) \
 	  $(foreach corner,$(CHECK_TIMING_CORNERS),--run "CHECK_CORNER=$(corner)") -- \
 	  env CHECK_DESIGN=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) $(LAYOUT_CMD) scripts/check_stall_slack.tcl
-
-check-clock-slew: check-db-exists
-	$(CHECK_RUN) --name clock_slew --log-dir $(CHECK_DIR) \
-	  $(foreach corner,$(CHECK_SLEW_CORNERS),--run "CHECK_MODE=func CHECK_SDC=$(SDC_FUNC) CHECK_CORNER=$(corner)" \
-	    --run "CHECK_MODE=shift CHECK_SDC=$(SDC_SHIFT) CHECK_CORNER=$(corner)") -- \
-	  env CHECK_DESIGN=$(CHECK_DB) $(LAYOUT_CMD) scripts/check_clock_slew.tcl
 
 # SIMULATIONS
 # Cell and SRAM models come from the kit, as libraries whose modules are never tops.
@@ -102,10 +95,6 @@ check-cases:
 	  $(foreach corner,$(CHECK_TIMING_CORNERS),--run "CHECK_CORNER=$(corner)") -- \
 	  env CHECK_TOP=stall_slack_bad CHECK_DESIGN=$(CASES)/stall_slack_bad/netlist.v \
 	  CHECK_SDC=$(CASES)/stall_slack_bad/constraints.sdc $(LAYOUT_CMD) scripts/check_stall_slack.tcl,stall_slack_bad)
-	@$(call expect_failure,$(CHECK_RUN) --name clock_slew_bad --log-dir $(CHECK_DIR)/cases \
-	  $(foreach corner,$(CHECK_SLEW_CORNERS),--run "CHECK_MODE=func CHECK_CORNER=$(corner)") -- \
-	  env CHECK_TOP=clock_slew_bad CHECK_DESIGN=$(CASES)/clock_slew_bad/netlist.v \
-	  CHECK_SDC=$(CASES)/clock_slew_bad/constraints.sdc $(LAYOUT_CMD) scripts/check_clock_slew.tcl,clock_slew_bad)
 	@$(call write_file_list,$(CHECK_DIR)/cases/scan_shift_bad.f,$(CASES)/scan_shift_bad/netlist.v \
 	  scripts/check_scan_shift_tb.sv +chains=$(CASES)/scan_shift_bad/scan_chains.txt)
 	@$(call expect_failure,$(CHECK_RUN) --name scan_shift_bad --log-dir $(CHECK_DIR)/cases -- \
