@@ -473,6 +473,37 @@ module pauillac_isp_tb;
     case_finish(40000);
   endtask
 
+  // PACED SINK
+  // The sink takes a beat only in every period-th cycle. Within a line the output buffer then
+  // stays full, so every beat taken lets the pipeline advance for exactly one cycle, and output
+  // full stalls it again while the step that has just read the line buffers is in M.
+  bit pacing = 0;
+
+  task automatic run_case_paced(string name, int period);
+    read_case(name);
+    if (case_meta[4] == 32'hFFFF_FFFF) return;
+    case_setup();
+    case_go(0, 0, SENSOR_DELAY, 1);
+    pacing = 1;
+    fork
+      while (pacing) begin
+        @(negedge clk);
+        if (pacing) u_scaler.ready_percent = cycle % period == 0 ? 100 : 0;
+      end
+    join_none
+    case_finish(40000);
+    pacing = 0;
+    u_scaler.ready_percent = 100;
+
+    // a line that leaves slower than the sink allows has let the buffer run dry
+    for (int i = 0; i < u_scaler.received / u_scaler.per_line && i < 512; i++) begin
+      longint span = u_scaler.line_last[i] - u_scaler.line_first[i];
+      if (span != longint'(period) * (u_scaler.per_line - 1))
+        fail($sformatf("case %s: line %0d took %0d cycles under the paced sink, expected %0d", name, i, span,
+                       period * (u_scaler.per_line - 1)));
+    end
+  endtask
+
   // THROUGHPUT FIGURES
   // An image line leaves as one or more plane lines. Its rate is its output pixels over the clk
   // cycles from the first beat of its first plane to the last beat of its last, both counted, so
@@ -1020,6 +1051,7 @@ module pauillac_isp_tb;
     load_firmware();
     run_case("median", 35, 40, SENSOR_DELAY);
     run_case("dpc", 60, 25, SENSOR_DELAY);
+    run_case_paced("median_w128", 4);
 
     // the sensor starts long after reset and RUN, then stays idle after the frame
     pulse_rst_n(80.0);
