@@ -62,6 +62,13 @@ each step.
 * `Sign-off timing of the routed layout <signoff_timing.rst>`_ (R2, R3)
 * `Closing the routed timing <route_closing.rst>`_ (R5 to R12)
 
+Runs O1 to O21 lay out the frozen outline, 2400 x 1920 um: O1 to O15 on netlist J (``f28c9d458b1c``), O16 to O21 on netlist K, the
+RTL with the step-issue change of review case S6 (``4d18542dac4a``, 118,193 cells and 14,041 flops). O21 is the
+flow as committed, with the ECO stage, and sign-off runs S4 and S5 read its layout.
+
+* `Frozen outline and global-route overflow <outline_congestion.rst>`_ (O1 to O21)
+* `ECO stage on the routed layout <eco_closure.rst>`_ (O21)
+
 Sign-off runs
 -------------
 
@@ -71,6 +78,8 @@ run       layout   verdict           failed checks                              
 S1        R11      SIGNOFF FAIL      structure, slack (-0.009 ns), mutants 76.7% `S1 <signoff_s1.rst>`_
 S2        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_
 S3        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_ (clean)
+S4        O21      SIGNOFF FAIL      record (figures of R12)                     `S4 <signoff_s4.rst>`_
+S5        O21      SIGNOFF PASS      none (figures recorded)                     `S4 <signoff_s4.rst>`_
 ========= ======== ================= =========================================== ==================================
 
 S3 is ``make signoff`` in a clean clone of commit 320df2e: synthesis, the flow and the views were rebuilt from the

@@ -14,7 +14,11 @@ which has no entry yet for the new line-rate figures::
     FAIL  record       14 of 19 items passed
     SIGNOFF FAIL pauillac_isp (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-S5 is the same layout with ``--record``, which writes runs/signoff.csv from the run's figures.
+S5 is the same layout with ``--record``, which wrote runs/signoff.csv from the run's 25 main figures. It took 21
+minutes and gave::
+
+    N/A   record       25 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS pauillac_isp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Timing and clocks
 -----------------
