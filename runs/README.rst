@@ -80,6 +80,10 @@ S2        R12      SIGNOFF PASS      none                                       
 S3        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_ (clean)
 S4        O21      SIGNOFF FAIL      record (figures of R12)                     `S4 <signoff_s4.rst>`_
 S5        O21      SIGNOFF PASS      none (figures recorded)                     `S4 <signoff_s4.rst>`_
+S6        O21      SIGNOFF PASS      none                                        `release 1.0 <release_1_0.rst>`_
+S7        O21      SIGNOFF PASS      none (--release)                            `release 1.0 <release_1_0.rst>`_
+S8        O21      SIGNOFF PASS      none                                        `release 1.0 <release_1_0.rst>`_
+S9        O21      SIGNOFF PASS      none (--release)                            `release 1.0 <release_1_0.rst>`_
 ========= ======== ================= =========================================== ==================================
 
 S3 is ``make signoff`` in a clean clone of commit 320df2e: synthesis, the flow and the views were rebuilt from the
