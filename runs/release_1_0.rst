@@ -21,8 +21,8 @@ S8     ef918d7  ``make signoff``                                SIGNOFF PASS, 29
                                                                 and views read-back passed
 S9     ef918d7  ``signoff run signoff/pauillac_isp.toml         SIGNOFF PASS, 29 passed               33 min
                 --release``
-C2     ef918d7  ``.ci/run`` (``make ci``), empty home folder    13 passed, 0 failed (flow/route      19 min
-                                                                failed and is listed)
+C2     ef918d7  ``.ci/run`` (``make ci``), empty home folder    13 passed, 0 failed                   19 min
+                                                                (flow/route failed, listed)
 ====== ======== =============================================== ===================================== =========
 
 C1 failed on the ECO stage's own figures: it carried the zero-overflow bound of the route stage a second time, and
