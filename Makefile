@@ -19,7 +19,7 @@ STAMP := scripts/stamp
 LANES ?=
 LANES_WORD := $(if $(LANES),LANES=$(LANES))
 
-.PHONY: all rtl lint synth eq eq-flow views signoff signoff-function early ci clean FORCE
+.PHONY: all rtl lint synth eq eq-flow views signoff signoff-function signoff-function-eco1 early ci clean FORCE
 all: synth
 
 # RTL CHECKS
@@ -142,21 +142,30 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
+signoff-function-eco1: eco1-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/function_eco1
+
 # Constraints and taps on the placed design.
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
-# The feed points of the IR analysis are regenerated from the layout first; a rebuilt layout leaves them unchanged.
-signoff: flow views power-sources
+# Release 1.0 is rebuilt and signed off, then ECO 1 is made on its routed database and signed off, one run after
+# the other. The feed points of the IR analysis are regenerated from each layout first; a rebuilt layout leaves them
+# unchanged. The own checks run on both layouts, and the views, taken from the ECO's layout, are read back.
+signoff: flow eco1 views power-sources power-sources-eco1
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
-	$(MAKE) --no-print-directory checks views-check picture
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/pauillac_isp_eco1
+	$(MAKE) --no-print-directory checks checks-eco1 views-check picture
 
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/eq $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/eq $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff $(BUILD)/eco1
 
 # OWN CHECKS
 include scripts/checks.mk
+
+# ECO 1
+include eco/eco.mk

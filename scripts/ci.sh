@@ -53,6 +53,18 @@ else
   step eq make --no-print-directory eq
 fi
 
+# ECO 1 ON THE ROUTED DATABASE
+# Its bench on the patched RTL, its layout from the flow's routed database, and its netlist against the patched RTL.
+step signoff-function-eco1 make --no-print-directory signoff-function-eco1
+if [ -f build/flow/final.odb ]; then
+  step eco1 make --no-print-directory eco1-layout
+  step eq-eco1 make --no-print-directory eq-eco1
+else
+  echo
+  echo "ci: the flow wrote no routed database, so ECO 1 cannot be made"
+  step eco1 false
+fi
+
 # EARLY SIGN-OFF AND FLOORPLAN TARGETS
 step early make --no-print-directory early
 step check_floorplan make --no-print-directory check-floorplan
