@@ -83,7 +83,17 @@ not process it, but the input takes it like any other line. The input writer
 stores the beat in word 0 of the next ring slot once that slot is free, marks
 the slot full and records the beat's ``s_axis_tuser`` in SOF. This holds as
 well for a beat that has waited in the input skid buffer while the ring was
-full. No ERROR bit is set.
+full.
+
+Release 1.1 flags such a line in ERROR bit 5. The bit is set at the rising
+``clk`` edge at which the input accepts a beat with ``s_axis_tlast`` high that
+is the first beat of its line. The first beat of a line is the first beat
+accepted after ``rst_n``, or the first after an accepted beat with
+``s_axis_tlast``. A RING write does not change which beat is first. The bit
+is set when the beat is accepted at the port, also when the beat then waits
+in the skid buffer. Like every ERROR bit it sets IRQ_STATUS.ERROR, and
+``irq`` when that bit is enabled. The line is taken and stored exactly as in
+release 1.0, which sets no ERROR bit for it.
 
 Host port
 ---------
@@ -149,7 +159,9 @@ address   name           access fields
 0x3014    ERROR          rw1c   bit 0 illegal instruction, bit 1 line-buffer port
                                 conflict, bit 2 window read of an incomplete result
                                 line, bit 3 input line longer than 2,048 pixels,
-                                bit 4 free of a slot that the input writer is filling.
+                                bit 4 free of a slot that the input writer is filling,
+                                bit 5 input line below the minimum width (added in
+                                release 1.1, reads 0 in release 1.0).
 0x3018    ID             ro     0x5049_0000 + ``LANES``.
 0x301C    CYCLES         ro     free-running ``clk`` cycle count since reset, 32 bits.
 0x303C    HOST_STATUS    ro     ``hclk`` domain. bit 0: the compute domain is in reset,
@@ -188,7 +200,23 @@ pixel side reads                      raises core hold for one cycle so that the
                                       conditions are recomputed from the new value.
 PTAB or PCOEF while steps are in      The core first waits until the pixel pipeline is
 flight                                empty, so earlier steps use the old entries.
+host writes 1 to an ERROR bit in the  The new event wins over the clear, so the bit
+cycle in which its event occurs       stays set. This holds for every ERROR bit, and
+                                      for IRQ_STATUS DONE and SOFT. A one-beat line
+                                      accepted in the cycle of a write that clears
+                                      bit 5 leaves bit 5 set.
+host reads ERROR in the cycle in      The read returns ERROR as it stands after that
+which a one-beat line is accepted     cycle, so bit 5 is set. An event in a later
+                                      cycle is not in the value read.
 ===================================== ==================================================
+
+The compute side performs each host access in one ``clk`` cycle, and that is
+the cycle meant in the table above. A register write takes effect at the end
+of it, and a read returns the registers as they stand after it. A host read
+and a host write whose address phases start at the same phase of ``hclk``
+against ``clk``, each with the bridge idle, are performed the same number of
+``clk`` cycles after the address phase, because both take the same request
+path through the bridge.
 
 Core
 ----

@@ -259,9 +259,9 @@ coefficient unit (21,600) are far above the plan's estimates for that reason.
 ``LANES`` is 12. Eight lanes would come nearest 105,000 placed cells, but a
 nine-MAC kernel then takes ceil(36 / 8) = 5 cycles a quad, above the
 specification's three. Twelve is the smallest count that keeps three cycles a
-quad (ceil(36 / 12) = 3) and every other throughput target, and it fits the
-sign-off machine's limit of about 150,000 cells at this node. Sixteen lanes
-would match the planned cell area (1.9 mm2) but not the planned count.
+quad (ceil(36 / 12) = 3), and it fits the sign-off machine's limit of about
+150,000 cells at this node. Sixteen lanes would match the planned cell area
+(1.9 mm2) but not the planned count.
 
 The plan's estimate of about 105,000 placed cells therefore does not hold.
 The corrected planned size, from trial synthesis and the scan-inserted
@@ -277,6 +277,33 @@ LANES  synthesized  scan-inserted  placed           die at 62%
 The 12-lane row is the RTL as frozen (118,193 cells after the step-issue
 change of review case S6, 1.67 mm2 of cells and 1.77 mm2 once scan flops are
 swapped in). The 16-lane row scales the scan cost of 12 lanes.
+
+At 12 lanes the demosaic programs and the median give four output pixels a
+cycle within a line, but less over a frame, because every image line is
+followed by a line set-up that sends no beat. Constant hue also runs pass 1
+of the next line's colour-difference plane in its set-up. Writing that plane
+in an output step would need four MACs at some pixels, and a pixel has three
+lanes. Bench run ``test=rates`` measures one frame of six 2,048-pixel lines
+for each program. Release 1.0 sign-off run S8 gave:
+
+============== ============= ============= ==============
+program        within a line line set-up   six-line frame
+============== ============= ============= ==============
+bilinear       4.000         227 cycles    3.563
+median         4.000         218 cycles    2.957
+constant hue   4.000         962 cycles    2.768
+============== ============= ============= ==============
+
+Rates are output pixels a cycle. A line's rate is its output pixels over the
+cycles from the first beat of its first plane to the last beat of its last
+plane, and the table gives the lowest in the frame. The set-up is the number
+of cycles without an output beat between one image line and the next, the
+longest in the frame. The frame rate counts every output pixel over the cycles
+from the frame's first output beat to its last. Six lines hold only five
+set-ups, and the set-up before constant hue's last line has no plane pass, so
+a taller frame comes out lower (3.485, 2.805 and 2.460 pixels a cycle, derived
+in the integration notes, Line rate). Constant hue's shortfall is listed as
+open in signoff/pending.
 
 Floorplan
 ---------

@@ -1,59 +1,150 @@
-Layout runs
-===========
+Runs
+====
 
-Each run starts from a synthesized netlist and the functional constraints. Runs P1 to P13 stop after detailed
-placement, runs R1 to R4 go on to the routed layout, R2 and R3 to fill and GDS. Netlist A (sha256 ``ac024cf3c5bd``)
-has 140,956 cells and 16,123 flops, netlist B (``8b1d9350d3c7``) 136,493 cells and 15,245 flops, both at ``LANES`` =
-16. Netlist C (``277482e22e0b``) is the trial synthesis at ``LANES`` = 12, 115,367 cells and 13,569 flops, from an
-earlier state of the RTL. Netlist D (``e72abd9da7c7``) is the RTL at 12 lanes with the output framing registers reset,
-116,982 cells and 13,926 flops. Timing of the placed runs is at the slow corner (``slow_1p08V_125C``) with the 5%
-derates, the 0.231 ns setup uncertainty and ideal clocks, and hold is read with ideal clocks. The routed runs give
-setup at the slow corner and hold at the fast corner (``fast_1p32V_m40C``, SRAM at -55 C), with propagated clocks on
-the flow's extraction. Overflow is that of a global route (for R1 to R4 the one left after repair on the global
-routes), in tracks over the adjusted capacity, summed over gcell edges. DRC is the router's count of violations. Area
-counts every cell but fill, the ten SRAMs included.
+Every numbered run of the layout flow, of the sign-off and of CI stands in the table below, in the order of its
+series. Runs P1 to P13 stop after detailed placement. Runs R1 to R12 go on through the clock tree and routing on the
+first outline, and all but R1 and R4 through fill and GDS. Runs O1 to O21 lay out the frozen outline, 2400 x 1920 um,
+each as the whole flow to GDS on 8 threads unless its row says otherwise. Sign-off runs S1 to S9 read a routed
+layout, and C1 and C2 are the CI command in clean clones. A row whose figures no record gives says "not recorded".
 
-===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
-run   netlist stage reached WNS (ns)  TNS (ns)  hold (ns) overflow  DRC       area mm2 change
-===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
-P1    A       detailed      -1.147    -88.571   -0.344    not run   no route  3.811    first floorplan
-P2    A       detailed      -0.748    -89.778   -0.344    not run   no route  3.812    second repair after legalizing
-P3    A       detailed      -0.118    -0.805    -0.680    not run   no route  not read SRAM interface regions
-P4    A       detailed      -0.466    -3.476    -0.587    not run   no route  not read platform views
-P5    A       detailed      -0.491    -2.563    -0.631    23,351    no route  3.793    SRAM load limit mended in a copy
-P6    A       detailed      -0.252    -2.283    -0.656    30,246    no route  3.793    soft blockages at channel mouths
-P7    A       detailed      +0.140    0.000     -0.631    20,625    no route  3.785    setup repair after placement
-P8    B       detailed      -2.768    -343.639  not read  421,552   no route  not read partial blockage over spine north
-P9    B       detailed      +0.173    0.000     -0.530    9,614     no route  3.698    P7 on netlist B
-P10   B       detailed      -0.141    -1.258    -0.530    9,412     no route  3.714    P9 without setup repair
-P11   B       detailed      +0.016    0.000     -0.638    9,287     no route  3.694    kit views again
-P12   B       detailed      -0.067    -0.084    -0.646    not read  no route  3.715    window registers in a region
-P13   C       detailed      +0.152    0.000     -0.589    5,119     no route  3.396    P11's flow at 12 lanes
-R1    D       routed        +0.183    0.000     +0.070    5,111     0         3.566    clock tree, route, fill
-R2    D       filled        +0.193    0.000     +0.069    5,839     0         3.549    tree buffers 300 um apart
-R3    D       filled        +0.197    0.000     +0.070    5,839     0         3.550    slew and load margin in repair
-R4    D       routed        +0.209    0.000     +0.059    100       0         3.533    lower global-route adjustments
-R5    E       filled        -0.064    not read  +0.053    53        0         not read R4's adjustments on netlist E
-R6    F       filled        -0.565    not read  +0.038    44        0         not read accumulate flag kept at the lane
-R7    G       filled        -0.058    not read  +0.043    33        0         not read coefficient selected at W again
-R8    H       filled        +0.126    0.000     +0.058    38        0         not read coefficient writes registered
-R9    H       filled        +0.190    0.000     -0.007    24        0         not read Metal1 0.6 and Metal3 0.1
-R10   I       filled        -0.354    not read  +0.073    65        0         not read scan outputs gated by test_mode
-R11   J       filled        +0.176    0.000     +0.074    50        0         3.527    load kept out of the branch decision
-R12   J       filled        +0.184    0.000     +0.073    77        0         3.55     setup repaired to a 0.2 ns margin
-===== ======= ============= ========= ========= ========= ========= ========= ======== ==================================
+Netlists
+--------
 
-Netlists E to H follow the RTL commits of the same day: E adds the lane's prefix subtractor and gated core capture
-registers, F keeps the accumulate flag at the lane, G selects the coefficient at W again and H registers coefficient
-writes, I gates m_axis_tvalid with the reset (R10 also gates each scan output in the flow) and J keeps load data out
-of the core's branch decision. For R5 to R11 the columns give the flow's own figures after routing (setup at the slow corner, hold at the fast
-one) and the cell count is in the record.
+======= ============ ===== ============ ============ ====================================================
+netlist sha256       LANES cells        flops        RTL change
+======= ============ ===== ============ ============ ====================================================
+A       ac024cf3c5bd 16    140,956      16,123
+B       8b1d9350d3c7 16    136,493      15,245
+C       277482e22e0b 12    115,367      13,569       trial synthesis, from an earlier state of the RTL
+D       e72abd9da7c7 12    116,982      13,926       output framing registers reset
+E       not recorded 12    not recorded not recorded lane prefix subtractor and gated core capture registers
+F       not recorded 12    not recorded not recorded accumulate flag kept at the lane
+G       not recorded 12    not recorded not recorded coefficient selected at W again
+H       not recorded 12    not recorded not recorded coefficient writes registered
+I       not recorded 12    not recorded not recorded ``m_axis_tvalid`` gated with the reset
+J       f28c9d458b1c 12    117,656      not recorded load data kept out of the branch decision (R12's RTL)
+K       4d18542dac4a 12    118,193      14,041       step issue of review case S6
+======= ============ ===== ============ ============ ====================================================
 
-P6, P8, P12, R4 and R9 were not kept. R12 is the flow as committed, and sign-off run S2 reads its layout. R3 was the first flow through fill and GDS, and the floorplan check passes on
-its placement in full (41 checks). An earlier early sign-off run (SIGNOFF PARTIAL, with lock, sdc, constrained and
-exceptions passed) read the placement of P11. P13 previews the lane count that
-the specification now gives: the floorplan check passes on it in full. The records below give the cause and fix of
-each step.
+R10 on netlist I also gates each scan output in the flow.
+
+Table of runs
+-------------
+
+Placed runs are timed at the slow corner (``slow_1p08V_125C``) with the 5% derates, the 0.231 ns setup uncertainty
+and ideal clocks, and their hold is read with ideal clocks. From R1 on, the flow gives setup at the slow corner and
+hold at the fast corner (``fast_1p32V_m40C``, SRAM at -55 C), with propagated clocks on its own extraction. Where a
+run has the ECO stage, WNS and hold are those after it, and the change column gives the route stage's. Overflow is
+what global routing leaves over the adjusted capacity, in tracks summed over gcell edges, and for R1 to R4 and the O
+runs it is the figure after repair on the global routes. DRC is the router's count of violations, and area counts
+every cell but fill, the ten SRAMs included.
+
+A sign-off row gives the sign-off's own figures: setup in the functional mode at the slow corner, hold in the
+functional mode at the fast corner, the DRC markers of the kit's decks and the cell area that the sign-off writes to
+runs/signoff.csv. The sign-off does not judge overflow, so its rows give it only where the same run rebuilt the
+layout. The verdict stands in the change column. A CI row names the commit that it checked out.
+
+=== ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
+run netlist stage reached       WNS (ns)     TNS (ns)     hold (ns)    overflow (tracks) DRC          area (mm2)   change or verdict
+=== ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
+Placement on the first outline (5.0 mm2 die)
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+P1  A       placed              -1.147       -88.571      -0.344       not run           no route     3.811        first floorplan
+P2  A       placed              -0.748       -89.778      -0.344       not run           no route     3.812        second repair after legalizing
+P3  A       placed              -0.118       -0.805       -0.680       not run           no route     not recorded SRAM interface regions
+P4  A       placed              -0.466       -3.476       -0.587       not run           no route     not recorded platform views
+P5  A       placed              -0.491       -2.563       -0.631       23,351            no route     3.793        SRAM load limit mended in a copy
+P6  A       placed              -0.252       -2.283       -0.656       30,246            no route     3.793        soft blockages at channel mouths
+P7  A       placed              +0.140       0.000        -0.631       20,625            no route     3.785        setup repair after placement
+P8  B       placed              -2.768       -343.639     not recorded 421,552           no route     not recorded partial blockage over spine north
+P9  B       placed              +0.173       0.000        -0.530       9,614             no route     3.698        P7 on netlist B
+P10 B       placed              -0.141       -1.258       -0.530       9,412             no route     3.714        P9 without setup repair
+P11 B       placed              +0.016       0.000        -0.638       9,287             no route     3.694        kit views again
+P12 B       placed              -0.067       -0.084       -0.646       not recorded      no route     3.715        window registers in a region
+P13 C       placed              +0.152       0.000        -0.589       5,119             no route     3.396        P11's flow at 12 lanes
+Routing on the first outline
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+R1  D       routed              +0.183       0.000        +0.070       5,111             0            3.566        clock tree, route, fill
+R2  D       filled              +0.193       0.000        +0.069       5,839             0            3.549        tree buffers 300 um apart
+R3  D       filled              +0.197       0.000        +0.070       5,839             0            3.550        slew and load margin in repair
+R4  D       routed              +0.209       0.000        +0.059       100               0            3.533        lower global-route adjustments
+R5  E       filled              -0.064       not recorded +0.053       53                0            not recorded R4's adjustments on netlist E
+R6  F       filled              -0.565       not recorded +0.038       44                0            not recorded accumulate flag kept at the lane
+R7  G       filled              -0.058       not recorded +0.043       33                0            not recorded coefficient selected at W again
+R8  H       filled              +0.126       0.000        +0.058       38                0            not recorded coefficient writes registered
+R9  H       filled              +0.190       0.000        +0.012       24                0            not recorded Metal1 0.6 and Metal3 0.1, hold -0.007 ns at the slow corner
+R10 I       filled              -0.354       not recorded +0.073       65                0            not recorded scan outputs gated by test_mode
+R11 J       filled              +0.176       0.000        +0.074       50                0            3.527        load kept out of the branch decision
+R12 J       filled              +0.184       0.000        +0.073       77                0            3.55         setup repaired to a 0.2 ns margin, the layout at RTL freeze
+Frozen outline, 2400 x 1920 um
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+O1  J       filled              +0.182       not recorded +0.052       56                0            not recorded R12's flow on the new die
+O2  J       filled              not recorded not recorded not recorded 57                not recorded not recorded routability-driven placement, changed nothing
+O3  J       global route        not recorded not recorded not recorded 627 (a)           no route     not recorded TopMetal1 obstruction over both stacks, stopped
+O4  J       placement failed    not recorded not recorded not recorded not run           no route     not recorded soft blockages over the channels left the interface regions without rows
+O5  J       placement failed    not recorded not recorded not recorded not run           no route     not recorded stall and port regions as large as the floorplan regions overfilled the core
+O6  J       filled              +0.191       not recorded +0.042       24                not recorded not recorded stall copies in 20 um boxes, rows emptied below each inner corner, 9 tracks with no TopMetal1 cut (b)
+O7  J       filled              not recorded not recorded not recorded 65                not recorded not recorded channels 121.68 and 121.32 um tall, pin edges inside a gcell
+O8  J       not recorded        not recorded not recorded not recorded not recorded      not recorded not recorded not recorded
+O9  J       not recorded        not recorded not recorded not recorded not recorded      not recorded not recorded not recorded
+O10 J       not recorded        not recorded not recorded not recorded not recorded      not recorded not recorded not recorded
+O11 J       filled              +0.115       not recorded +0.075       28                not recorded not recorded stack inner edges on gcell lines
+O12 J       not recorded        not recorded not recorded not recorded not recorded      not recorded not recorded not recorded
+O13 J       not recorded        not recorded not recorded not recorded not recorded      not recorded not recorded not recorded
+O14 J       tree, global route  not recorded not recorded not recorded 8 (b)             no route     not recorded TopMetal1 straps 201.6 um apart instead of 100.8 um, 28 tracks before on the same placement
+O15 J       not recorded        not recorded not recorded not recorded not recorded      not recorded not recorded SRAM grid straps end at the macro edge
+O16 K       filled              +0.055       not recorded +0.058       16                not recorded not recorded O6, O11, O14 and O15 together on netlist K
+O17 K       ECO, filled         -0.012       not recorded +0.120       9                 not recorded not recorded 80 um of spine emptied beside each corner, route stage -0.586 and +0.049 ns, sign-off ir check 0.485% VDD and 0.264% VSS
+O18 K       not recorded        not recorded not recorded not recorded not recorded      not recorded not recorded not recorded
+O19 K       ECO, filled         +0.129       not recorded +0.114       23                not recorded not recorded TopMetal1 straps at 403.2 um on O17, route stage +0.093 and +0.070 ns
+O20 K       ECO, filled         +0.201       not recorded +0.120       34                not recorded not recorded TopMetal1 straps at 403.2 um on O16, route stage -0.040 and +0.030 ns
+O21 K       ECO, filled         +0.140       not recorded +0.124       16                0            3.567        O16 as committed with the ECO stage, route stage +0.055 and +0.058 ns, layout of release 1.0
+Sign-off
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+S1  R11     sign-off            -0.009       -0.009       +0.088       not recorded      0            2.026 (c)    SIGNOFF FAIL, 26 passed, failed structure, slack and mutants (76.7%), commit 45675bc
+S2  R12     sign-off            +0.111       not recorded +0.069       not recorded      0            2.039 (c)    SIGNOFF PASS, 29 passed, commit 11cad85
+S3  R12     make signoff        not recorded not recorded not recorded 77                not recorded not recorded SIGNOFF PASS, 30 passed with the record, clean clone of 320df2e rebuilt R12 exactly (flow setup +0.184 ns)
+S4  O21     make signoff        +0.142       not recorded +0.128       16                0            not recorded SIGNOFF FAIL, 29 passed, failed record (the figures were R12's), commit b0bf3a4
+S5  O21     sign-off, --record  +0.142 (c)   not recorded +0.075 (d)   not recorded      not recorded 2.066 (c)    SIGNOFF PASS, 29 passed, wrote runs/signoff.csv
+S6  O21     make signoff        not recorded not recorded not recorded 16                not recorded not recorded SIGNOFF PASS, 29 passed, own checks and views read-back passed, clean clone of 5b9cd58 rebuilt O21 exactly
+S7  O21     sign-off, --release not recorded not recorded not recorded not recorded      not recorded not recorded SIGNOFF PASS, 29 passed, commit 5b9cd58
+S8  O21     make signoff        +0.142       not recorded +0.128       16                0            not recorded SIGNOFF PASS, 29 passed, own checks and views read-back passed, clean clone of ef918d7 (tag v1.0) rebuilt O21 exactly
+S9  O21     sign-off, --release not recorded not recorded not recorded not recorded      not recorded not recorded SIGNOFF PASS, 29 passed (drc 3 of 3 items), commit ef918d7, the release run
+CI
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+C1  5b9cd58 CI                  not recorded not recorded not recorded not recorded      not recorded not recorded 12 passed, 1 failed (the ECO stage repeated the route stage's zero-overflow bound)
+C2  ef918d7 CI                  not recorded not recorded not recorded not recorded      not recorded not recorded 13 passed, 0 failed, the route stage's overflow miss listed
+Release 1.1, ECO 1 on layout O21
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+=== ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
+
+(a) In the first rounds of a global route that was stopped.
+
+(b) A global route alone on the tree stage's database, which holds the placement fixed. O14 was not routed.
+
+(c) From runs/signoff.csv as committed with the run (fa0f172 for S1, 320df2e for S2, 5b9cd58 for S5). The sign-off's
+cell area is counted otherwise than the flow's area column, which reads 3.527 mm2 for R11 against 2.026 mm2 in S1.
+
+(d) The ``hold_slack_ns`` figure of runs/signoff.csv, whose mode the record does not give. S4 on the same layout
+reads +0.128 ns in the functional mode and +0.075 ns in the shift mode at the fast corner.
+
+P6, P8, P12, R4 and R9 were not kept, nor were O17, O19 and O20. R12 was the flow at RTL freeze, and O21 is the flow
+as committed and the layout of release 1.0. R3 was the first flow through fill and GDS, and the floorplan check passes
+on its placement in full (41 checks). An early sign-off run (SIGNOFF PARTIAL, with lock, sdc, constrained and
+exceptions passed) read the placement of P11. P13 previewed the lane count that the specification now gives, and the
+floorplan check passes on it in full. The sign-off's timing groups alone also ran on R2 (SIGNOFF FAIL on the slew of
+one net) and on R3 (SIGNOFF PARTIAL, 3 passed), and these runs have no S number.
+
+S3 is ``make signoff`` in a clean clone of commit 320df2e. Synthesis, the flow and the views were rebuilt from the
+committed files and the layout came out identical to R12. The sign-off gave SIGNOFF PASS with 30 checks passed, the
+record included (every figure within 2% of runs/signoff.csv), and the own checks passed (clock insertion, stall
+slack, scan shift through 17 chains, reset unknowns in the RTL and the final netlist). It took 32 minutes.
+
+The runs of release 1.1 go in the last group of the table. Its ECO runs on layout O21 are named E1, E2 and so on, and
+the sign-off runs of the ECO continue the S numbering from S10.
+
+Records
+-------
 
 * `SRAM interface registers and views <place_sram_interface.rst>`_ (P1 to P5, P11)
 * `Blockages and regions <place_blockages.rst>`_ (P6, P8, P12)
@@ -61,33 +152,9 @@ each step.
 * `Clock tree and routing <clock_tree_route.rst>`_ (R1, R2, R4)
 * `Sign-off timing of the routed layout <signoff_timing.rst>`_ (R2, R3)
 * `Closing the routed timing <route_closing.rst>`_ (R5 to R12)
-
-Runs O1 to O21 lay out the frozen outline, 2400 x 1920 um: O1 to O15 on netlist J (``f28c9d458b1c``), O16 to O21 on netlist K, the
-RTL with the step-issue change of review case S6 (``4d18542dac4a``, 118,193 cells and 14,041 flops). O21 is the
-flow as committed, with the ECO stage, and sign-off runs S4 and S5 read its layout.
-
 * `Frozen outline and global-route overflow <outline_congestion.rst>`_ (O1 to O21)
 * `ECO stage on the routed layout <eco_closure.rst>`_ (O21)
-
-Sign-off runs
--------------
-
-========= ======== ================= =========================================== ==================================
-run       layout   verdict           failed checks                               record
-========= ======== ================= =========================================== ==================================
-S1        R11      SIGNOFF FAIL      structure, slack (-0.009 ns), mutants 76.7% `S1 <signoff_s1.rst>`_
-S2        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_
-S3        R12      SIGNOFF PASS      none                                        `S2 <signoff_s2.rst>`_ (clean)
-S4        O21      SIGNOFF FAIL      record (figures of R12)                     `S4 <signoff_s4.rst>`_
-S5        O21      SIGNOFF PASS      none (figures recorded)                     `S4 <signoff_s4.rst>`_
-S6        O21      SIGNOFF PASS      none                                        `release 1.0 <release_1_0.rst>`_
-S7        O21      SIGNOFF PASS      none (--release)                            `release 1.0 <release_1_0.rst>`_
-S8        O21      SIGNOFF PASS      none                                        `release 1.0 <release_1_0.rst>`_
-S9        O21      SIGNOFF PASS      none (--release)                            `release 1.0 <release_1_0.rst>`_
-========= ======== ================= =========================================== ==================================
-
-S3 is ``make signoff`` in a clean clone of commit 320df2e: synthesis, the flow and the views were rebuilt from the
-committed files, the layout came out identical to R12 (setup +0.184 ns and 77 tracks of overflow in the flow's own
-figures), the sign-off gave SIGNOFF PASS with 30 checks passed (record included: every figure within 2% of
-runs/signoff.csv), and the own checks passed (clock insertion, stall slack, scan shift through 17 chains, reset
-unknowns in the RTL and the final netlist). It took 32 minutes.
+* `Whole sign-off run S1 <signoff_s1.rst>`_ (S1)
+* `Whole sign-off run S2 <signoff_s2.rst>`_ (S2, and S3 above)
+* `Sign-off runs S4 and S5 on the frozen outline <signoff_s4.rst>`_ (S4, S5)
+* `Release 1.0 <release_1_0.rst>`_ (S6 to S9, C1, C2)

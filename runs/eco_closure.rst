@@ -6,7 +6,8 @@ is left by class, in this order: slew, load and fanout, then setup to the 0.2 ns
 margin, with both corners loaded. Only new and resized cells are legalized (every other cell is locked around the
 detailed placement), the wires of each net whose pins changed are taken off, the incremental global route plans
 those nets, and the detailed router wires them again. A fresh extraction then gives the stage's figures. Layout run
-O21 is the first that runs it.
+O21 is the first committed layout that runs it. The trial runs O17, O19 and O20 (see Frozen outline and
+global-route overflow) ran it before it was committed.
 
 Before it, the route stage had met setup and hold on its own extraction, but by less than the margins, and two
 SRAM inputs broke the 0.6 ns slew limit of their pins::
