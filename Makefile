@@ -74,42 +74,64 @@ FLOW_SDC_SHIFT := $(SDC_SHIFT)
 include flow/stages.mk
 
 # HAND-OFF VIEWS
+# The views of release 1.1 are taken from the layout of ECO 1 (final.odb, final.def, final.gds) and its extraction.
+# The folder is named here rather than in the ECO's include, since the rules below read it where they stand.
+VIEWS_FLOW_DIR ?= $(BUILD)/eco1/layout
+VIEWS_DB = $(VIEWS_FLOW_DIR)/final.odb
+VIEWS_SPEF ?= $(VIEWS_FLOW_DIR)/final.spef
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_CORNERS := slow fast
-VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(TOP)_func.sdc $(TOP)_shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_SOURCE_func := $(SDC_FUNC)
+VIEW_SOURCE_shift := $(SDC_SHIFT)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(VIEW_SDCS) $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
 # The timing models are written without the port drivers, which would otherwise be counted into every arc.
 VIEW_SDC := $(VIEWS_RUN)/$(TOP)_func_no_drivers.sdc
+# The standalone SDC takes its clock arrivals in the sign-off's own timer. The layout tool's timer puts the mean clock
+# arrival up to 0.7 ps elsewhere, so the source SDC picks another register there and the delays move by up to 2.5 ps.
+VIEW_SDC_TIMER := openroad -no_init -no_splash -exit
 READBACK_LAYOUT := openroad -no_init -no_splash -exit
 READBACK_TIMER := sta -no_init -no_splash -exit
 
-.PHONY: views-check views-check-case pin-map power-sources
+.PHONY: views-check views-check-case views-check-sdc-case pin-map power-sources
 views: $(VIEWS_DIR)/views.sum
 
-$(VIEWS_DIR)/inputs.sum: FORCE | $(FINAL_DB)
+$(VIEWS_DIR)/inputs.sum: FORCE | $(VIEWS_FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
-	@$(STAMP) $@ $(FINAL_DB) $(FLOW_DIR)/final.gds scripts/views.tcl $(SDC_FUNC) $(SDC_SHIFT) "=$(LAYOUT_VERSION)"
+	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_FLOW_DIR)/final.def $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_SPEF) scripts/views.tcl \
+	  scripts/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) "=$(LAYOUT_VERSION)"
 
 # One session for each corner, since a session with several corners loaded writes the slow figures into all.
-$(VIEWS_DIR)/views.sum: $(VIEWS_DIR)/inputs.sum
+$(VIEWS_DIR)/views.sum: $(VIEWS_DIR)/inputs.sum $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS))
 	mkdir -p $(VIEWS_RUN)
-	cp $(FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
-	cp $(SDC_FUNC) $(VIEWS_DIR)/$(TOP)_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS_DIR)/$(TOP)_shift.sdc
+	cp $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
 	grep -v '^[[:space:]]*set_driving_cell' $(SDC_FUNC) > $(VIEW_SDC)
-	VIEW=abstract VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_CMD) -log $(VIEWS_RUN)/abstract.log scripts/views.tcl > /dev/null
+	VIEW=abstract VIEW_DB=$(VIEWS_DB) VIEW_DIR=$(VIEWS_DIR) $(LAYOUT_CMD) -log $(VIEWS_RUN)/abstract.log scripts/views.tcl > /dev/null
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW=timing VIEW_CORNER=$$corner VIEW_DB=$(FINAL_DB) VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
+	  VIEW=timing VIEW_CORNER=$$corner VIEW_DB=$(VIEWS_DB) VIEW_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEW_SDC) \
 	    $(LAYOUT_CMD) -log $(VIEWS_RUN)/timing_$$corner.log scripts/views.tcl > /dev/null; \
 	done
 	$(STAMP) $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
+# The SDC of each mode and corner, standing alone: the source with every port delay resolved against the clock
+# arrivals of this layout at that corner.
+$(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS)): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs.sum
+	@mkdir -p $(VIEWS_RUN)
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
+	  VIEW_SOURCE_SDC=$(VIEW_SOURCE_$(firstword $(subst _, ,$*))) VIEW_DEF=$(VIEWS_FLOW_DIR)/final.def \
+	  VIEW_SPEF=$(VIEWS_SPEF) VIEW_DIR=$(VIEWS_DIR) $(VIEW_SDC_TIMER) scripts/views_sdc.tcl > $(VIEWS_RUN)/sdc_$*.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_RUN)/sdc_$*.log; exit 1; }
+	@grep '^ARRIVAL' $(VIEWS_RUN)/sdc_$*.log
+
 # The views read back with the open tools, as the chip reads them: the abstract and each timing model around a
-# wrapper of kit flops, and the netlist with its SPEF under each mode's constraints.
+# wrapper of kit flops, and the netlist with its SPEF under each standalone SDC, whose port paths must time as under
+# the source SDC.
 views-check: $(VIEWS_DIR)/views.sum
 	python3 scripts/views_check.py --views $(VIEWS_DIR) --log $(VIEWS_DIR)/readback.log \
-	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs 4
+	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs 4 \
+	  $(foreach mode,$(VIEW_MODES),--source $(mode)=$(VIEW_SOURCE_$(mode)))
 
 # A copy of the abstract with a pin moved to the wrong edge, a signal pin on TopMetal2 and Metal2 left open must
 # fail the abstract checks on exactly those three items.
@@ -123,10 +145,27 @@ views-check-case: $(VIEWS_DIR)/views.sum
 	  || { echo "views-check-case: expected exactly the three planted failures"; cat $(VIEWS_DIR)/case/readback.log; exit 1; }
 	@echo "views-check-case: the abstract check fails on all three planted faults"
 
+# Copies of the standalone SDC with a pixel output delay 50 ps off (func, slow), a sensor input delay left on the
+# sign-off's helper (func, fast), a delay on a port that does not exist (shift, slow) and the output delays of hclk
+# dropped (shift, fast) must fail on exactly the items that each fault reaches.
+VIEWS_SDC_CASE_FAILURES := sdc/constrained/shift/fast sdc/ports/func/fast sdc/ports/func/slow sdc/ports/shift/fast \
+  sdc/read/shift/slow sdc/text/func/fast
+views-check-sdc-case: $(VIEWS_DIR)/views.sum
+	rm -rf $(VIEWS_DIR)/sdc_case && mkdir -p $(VIEWS_DIR)/sdc_case
+	python3 scripts/views_check.py --plant-sdc $(VIEWS_DIR) $(VIEWS_DIR)/sdc_case
+	if python3 scripts/views_check.py --sdc-only --views $(VIEWS_DIR)/sdc_case --log $(VIEWS_DIR)/sdc_case/readback.log \
+	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs 4 \
+	  $(foreach mode,$(VIEW_MODES),--source $(mode)=$(VIEW_SOURCE_$(mode))) > /dev/null; then \
+	  echo "views-check-sdc-case: the planted SDC passed"; exit 1; fi
+	sed -n 's/^FAIL  \([^:]*\):.*/\1/p' $(VIEWS_DIR)/sdc_case/readback.log | sort | tr '\n' ' ' \
+	  | grep -qx '$(VIEWS_SDC_CASE_FAILURES) ' \
+	  || { echo "views-check-sdc-case: expected exactly $(VIEWS_SDC_CASE_FAILURES)"; cat $(VIEWS_DIR)/sdc_case/readback.log; exit 1; }
+	@echo "views-check-sdc-case: the SDC checks fail on all four planted faults"
+
 # The pin table of the integration notes, from the routed layout.
-pin-map: $(FLOW_DIR)/final.def
+pin-map: $(VIEWS_FLOW_DIR)/final.def
 	@mkdir -p $(VIEWS_DIR)
-	python3 scripts/pin_map.py $(FLOW_DIR)/final.def -o $(VIEWS_DIR)/pin_map.rst
+	python3 scripts/pin_map.py $(VIEWS_FLOW_DIR)/final.def -o $(VIEWS_DIR)/pin_map.rst
 
 # IR-drop feed points of the sign-off, where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
 CHIP_STRAP_PITCH := 100

@@ -48,21 +48,90 @@ switch $check {
     set_clock_latency 0 [get_pins -hierarchical */CLK]
     worst_slacks unbalanced
   }
-  netlist {
-    # The routed netlist with its SPEF under a mode's constraints, as the chip's flat timing reads it.
+  netlist - reference {
+    # The routed netlist with its SPEF under a mode's standalone SDC, as the chip's flat timing reads it. The reference
+    # is the same netlist under the source SDC, read as the sign-off reads it: the tree is flagged as built, so the
+    # source takes its clock arrivals from it, and the LEFs are loaded, so the SRAMs are known as macros.
     set mode $::env(READBACK_MODE)
+    set session $check
     read_liberty $kit/sg13g2_sram/lib/$sram_lib.lib
+    if {$session eq "reference"} {
+      read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+      read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+      read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+    }
     read_verilog $views/$top.v
     link_design $top
-    set ::clock_tree_built 1
-    read_sdc $views/${top}_$mode.sdc
-    set_propagated_clock [all_clocks]
     read_spef $views/$top.spef
     report_parasitic_annotation
     set ::check "$check $mode"
-    worst_slacks worst
-    report_checks -path_delay max -format full_clock_expanded
-    report_checks -path_delay min -format full_clock_expanded
+    if {$session eq "reference"} {
+      set ::clock_tree_built 1
+    }
+    puts "READBACK sdc begin"
+    if {[catch {read_sdc $::env(READBACK_SDC)} message]} {
+      puts "READBACK sdc error $message"
+    }
+    puts "READBACK sdc end"
+    set_propagated_clock [all_clocks]
+    if {$session eq "reference"} {
+      foreach clock {clk hclk} {
+        set register [lindex [at_mean_arrival $clock] 3]
+        result arrival/$clock/late [format %.4f [get_property $register arrival_max_rise]]
+        result arrival/$clock/early [format %.4f [get_property $register arrival_min_rise]]
+      }
+    }
+
+    if {$session eq "netlist"} {
+      puts "READBACK unconstrained begin"
+      check_setup -verbose -unconstrained_endpoints
+      puts "READBACK unconstrained end"
+      worst_slacks worst
+      report_checks -path_delay max -format full_clock_expanded
+      report_checks -path_delay min -format full_clock_expanded
+    }
+
+    # PORT PATHS
+    # Chains 0 to 15 shift on clk and chain 16 on hclk, so chain 16 is a group of its own.
+    set port_groups {}
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      switch -regexp -matchvar match -- $name {
+        {^s_axis_} { set group sensor }
+        {^m_axis_} { set group pixel }
+        {^(ahb_|irq$)} { set group host }
+        {^(test_mode|scan_en)$} { set group test }
+        {^scan_(in|out)\[(\d+)\]$} { set group [expr {[lindex $match 2] < 16 ? "test" : "chain16"}] }
+        {^rst_n$} { set group compute_reset }
+        {^hresetn$} { set group host_reset }
+        {^(clk|hclk)$} { continue }
+        default { set group other }
+      }
+      dict lappend port_groups $group $port
+    }
+    dict for {group ports} $port_groups {
+      foreach direction {input output} {
+        set members {}
+        foreach port $ports {
+          if {[get_property $port direction] eq $direction} {
+            lappend members $port
+          }
+        }
+        if {![llength $members]} continue
+        foreach {side label} {max setup min hold} {
+          if {$direction eq "input"} {
+            set ends [find_timing_paths -from $members -path_delay $side -sort_by_slack]
+          } else {
+            set ends [find_timing_paths -to $members -path_delay $side -sort_by_slack]
+          }
+          set slack none
+          if {[llength $ends]} {
+            set slack [format %.4f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+          }
+          result port/$group/$direction/$label $slack
+        }
+      }
+    }
   }
   default {
     error "views_readback: unknown READBACK $check"
