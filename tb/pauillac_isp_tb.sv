@@ -1051,6 +1051,7 @@ module pauillac_isp_tb;
     load_firmware();
     run_case("median", 35, 40, SENSOR_DELAY);
     run_case("dpc", 60, 25, SENSOR_DELAY);
+    run_case("kernel", 10, 30, SENSOR_DELAY);
     run_case_paced("median_w128", 4);
 
     // the sensor starts long after reset and RUN, then stays idle after the frame
@@ -1126,6 +1127,7 @@ module pauillac_isp_tb;
 
     test_load_use_timing();
     test_shared_loop_end();
+    test_wait_operands();
   endtask
 
   // LOAD-USE TIMING
@@ -1216,6 +1218,109 @@ module pauillac_isp_tb;
     host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "shared loop end IRQ_STATUS");
     host_expect(16'h1360, 32'd5, '1, "shared loop end: runs of the shared end");
     host_expect(16'h1364, 32'd2, '1, "shared loop end: runs of the outer body");
+  endtask
+
+  // OPERANDS OF A WAITING INSTRUCTION
+  // PCOEF and PTAB wait in EX for an empty pixel pipeline while the instructions that they forward
+  // from retire. PCOEF 1 to 4 take rs1 from MEM1 (behind 20 pushed beats), MEM2, WB and a load, and
+  // the PTAB takes rs1 from WB and rs2 from MEM1 for the step 1 entry of lanes 0 to 3, which the
+  // last beat shows. The second pass paces the sink, so that the first wait starts under an
+  // output-full stall and MEM1 must be held until it ends.
+  task automatic test_wait_operands();
+    logic [15:0]  value [4] = '{16'h0123, 16'h0456, 16'h0789, 16'hABCD};
+    logic [15:0]  k0 = 16'd5;
+    int           fillers = 20;
+    int           period = 8;
+    int           beats = fillers + 5;
+    step_fields_t zero_beat = '{step: 0, ld: 0, func: 0, agu: 0, acc: 0, push: 1, dst: 1, eol: 1, sof: 0, shift: 0,
+                                sat: 0};
+    step_fields_t last_beat = zero_beat;
+    logic [15:0]  pixel;
+
+    // stale registers, K0 and zero entries at steps 0 and 1
+    asm_begin();
+    for (int r = 1; r <= 6; r++) asm(addi(r, 0, 12'h0B0 + r));
+    asm(addi(10, 0, 12'h200));
+    asm(addi(7, 0, int'(k0)));
+    asm(pcfg(CFG_K0, 7));
+    asm_li(12, 32'(entry(31, 31, 7, 0, 0)));
+    asm_li(11, 32'hF_FFFF);
+    asm(ptab(11, 12));
+    asm_li(11, 32'h1F_FFFF);
+    asm(ptab(11, 12));
+
+    // from MEM1 behind the fillers
+    for (int i = 0; i < fillers; i++) begin
+      step_fields_t filler = zero_beat;
+      filler.sof = i == 0;
+      asm(pstep(filler));
+    end
+    asm(addi(1, 0, int'(value[0])));
+    asm(pcoef(1, 1));
+
+    // from MEM2
+    asm(pstep(zero_beat));
+    asm(addi(2, 0, int'(value[1])));
+    asm(addi(9, 9, 1));
+    asm(pcoef(2, 2));
+
+    // from WB
+    asm(pstep(zero_beat));
+    asm(addi(3, 0, int'(value[2])));
+    asm(NOP);
+    asm(NOP);
+    asm(pcoef(3, 3));
+
+    // from a load, after the load-use wait
+    asm(pstep(zero_beat));
+    asm(lw(4, 10, 8));
+    asm(pcoef(4, 4));
+
+    // PTAB with both operands forwarded
+    asm(pstep(zero_beat));
+    asm_li(5, 32'h10_000F);
+    asm_li(6, 32'(entry(31, 25, 6, 1, 0)));
+    asm(ptab(5, 6));
+    last_beat.step = 1;
+    asm(pstep(last_beat));
+    asm(psync());
+    asm(EBREAK);
+
+    // every beat is zero but the last: K0 through PASSB times coefficient 1, one lane a pixel
+    pixel = round_saturate(longint'(k0) * coef_value(value[0], 0), 0, 0);
+    for (int i = 0; i < beats - 1; i++) u_scaler.expected[i] = 0;
+    u_scaler.expected[beats - 1] = {4{pixel}};
+
+    load_program(0);
+    host_write(16'h1208, 32'(value[3]));
+    for (int pass = 0; pass < 2; pass++) begin
+      string what = pass == 0 ? "waiting operands" : "waiting operands under stalls";
+      for (int c = 1; c <= 4; c++) host_write(COEF_BASE + 16'(4 * c), 32'hFFFF);
+      host_write(ERROR, 32'h1F);
+      host_write(IRQ_STATUS, 32'h7);
+      host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
+      u_scaler.start(beats, 1, beats, 100, 1);
+      if (pass == 1) begin
+        pacing = 1;
+        fork
+          while (pacing) begin
+            @(negedge clk);
+            if (pacing) u_scaler.ready_percent = cycle % period == 0 ? 100 : 0;
+          end
+        join_none
+      end
+      start_core();
+      wait_done(4000, what);
+      for (int i = 0; i < 4000 && !u_scaler.done(); i++) @(posedge clk);
+      pacing = 0;
+      u_scaler.ready_percent = 100;
+      host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, {what, " IRQ_STATUS"});
+      host_expect(ERROR, 0, 32'h1F, {what, " ERROR"});
+      for (int c = 1; c <= 4; c++)
+        host_expect(COEF_BASE + 16'(4 * c), 32'(value[c - 1]), '1, $sformatf("%s: coefficient %0d", what, c));
+      repeat (20) @(posedge clk);
+      if (u_scaler.received != beats) fail($sformatf("%s: %0d of %0d beats", what, u_scaler.received, beats));
+    end
   endtask
 
   // ERROR CONDITIONS
