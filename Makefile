@@ -188,13 +188,22 @@ signoff-function-eco1: eco1-sources
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
-# Release 1.0 is rebuilt and signed off, then ECO 1 is made on its routed database and signed off, one run after
-# the other. The feed points of the IR analysis are regenerated from each layout first; a rebuilt layout leaves them
-# unchanged. The own checks run on both layouts, and the views, taken from the ECO's layout, are read back.
+# Release 1.0 is rebuilt, ECO 1 is made on its routed database, and both are signed off. The feed points of the IR
+# analysis are regenerated from each layout first; a rebuilt layout leaves them unchanged. The two sign-offs run side
+# by side, because each spends most of its time in steps of one thread (the netlist simulations), with four threads
+# each, because one run at eight holds about 25 GB while its DRC tiles run. The own checks then run on both layouts,
+# and the views, taken from the ECO's layout, are read back.
+SIGNOFF_SIDE_THREADS := 4
+.PHONY: signoff-1-0 signoff-eco1-only
 signoff: flow eco1 views power-sources power-sources-eco1
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/pauillac_isp_eco1
-	$(MAKE) --no-print-directory checks checks-eco1 views-check picture
+	$(MAKE) --no-print-directory -j2 signoff-1-0 signoff-eco1-only
+	$(MAKE) --no-print-directory checks checks-eco1 views-check picture picture-eco1
+
+signoff-1-0:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
+
+signoff-eco1-only:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_DIR)/pauillac_isp_eco1
 
 # CONTINUOUS INTEGRATION
 ci:

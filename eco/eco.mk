@@ -95,3 +95,12 @@ signoff-eco1: eco1 power-sources-eco1
 checks-eco1: eco1
 	$(MAKE) --no-print-directory checks CHECK_DB=$(ECO_DB) CHECK_SPEF=$(ECO_SPEF) CHECK_CHAINS=$(ECO_CHAINS) \
 	  CHECK_NETLIST=$(ECO_NETLIST) CHECK_DIR=$(ECO_DIR)/checks RTL="$(ECO_RTL)"
+
+# LAYOUT PICTURE
+# The README's picture, drawn from the ECO's DEF as the flow draws release 1.0's.
+.PHONY: picture-eco1
+picture-eco1: $(ECO_LAYOUT_DIR)/layout.png
+
+$(ECO_LAYOUT_DIR)/layout.png: $(ECO_DEF) scripts/layout_picture.py
+	$(GDS_CMD) -r scripts/layout_picture.py -rd def_file=$< -rd png_file=$@ > $(ECO_LAYOUT_DIR)/layout_picture.log 2>&1 || { tail -n 20 $(ECO_LAYOUT_DIR)/layout_picture.log; exit 1; }
+	@tail -n 1 $(ECO_LAYOUT_DIR)/layout_picture.log

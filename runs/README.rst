@@ -116,6 +116,11 @@ C1  5b9cd58 CI                  not recorded not recorded not recorded not recor
 C2  ef918d7 CI                  not recorded not recorded not recorded not recorded      not recorded not recorded 13 passed, 0 failed, the route stage's overflow miss listed
 Release 1.1, ECO 1 on layout O21
 -------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+E1  K+ECO 1 ECO, routed         +0.140       0.000        +0.119       not judged        0            3.567        new flops on a clock-gate leaf of the tree, clk skew 1.132 ns over the cap (runs/eco1.rst)
+E2  K+ECO 1 ECO, routed         +0.140       0.000        -0.077       not judged        not recorded 3.567        leaves of scan flops only, clk skew 0.522 ns, a new scan input held on a 1.0 net misses hold
+E3  K+ECO 1 ECO, routed         +0.140       0.000        +0.126       not judged        0            3.567        clock net by arrival, own scan buffers, the layout of release 1.1
+S10 E3      sign-off, partial   +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF FAIL: 23 checks passed, goals unmeasured without the bench (layout, timing and decks only)
+S11 E3      sign-off, --record  +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed, wrote the rows of pauillac_isp_eco1 in runs/signoff.csv (development checkout)
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -158,3 +163,4 @@ Records
 * `Whole sign-off run S2 <signoff_s2.rst>`_ (S2, and S3 above)
 * `Sign-off runs S4 and S5 on the frozen outline <signoff_s4.rst>`_ (S4, S5)
 * `Release 1.0 <release_1_0.rst>`_ (S6 to S9, C1, C2)
+* `ECO 1, input lines below the minimum width <eco1.rst>`_ (E1 to E3, S10 onwards)

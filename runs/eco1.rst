@@ -1,0 +1,156 @@
+ECO 1: input lines below the minimum width
+==========================================
+
+Release 1.0 took an input line of one beat, below the interface's minimum of 8 pixels, without any sign. A
+sensor-receiver fault that cuts a line short must reach the host, so ECO 1 adds ERROR bit 5 (interface, Lines of
+four pixels): it is set when the input accepts a beat with ``s_axis_tlast`` high that is the first beat of its
+line, it is rw1c like the other ERROR bits, and IRQ_STATUS.ERROR and ``irq`` follow it. The line is still taken
+and stored as in 1.0. The change is made on the routed database of release 1.0 (layout O21), not by a new
+implementation, and release 1.1 is 1.0 with ECO 1.
+
+The change
+----------
+
+* RTL (eco/rtl.patch, applied by ``make eco1-sources`` to a copy in build/eco1/): ``u_axis_in`` gains the
+  register ``mid_line`` (set by an accepted beat without ``tlast``, cleared by one with it, reset by ``rst_n``) and
+  the output ``short_line``; ``u_ctrl`` widens ``error_bits`` to six bits, with bit 5 set by ``short_line``.
+* Bench (eco/tb.patch): run ``test=short_lines``, and ERROR checked with bit 5 in every other run. The sign-off
+  allows twelve runs, so the patched bench runs ``errors`` and ``reset_hclk`` in one entry.
+* Layout (eco/eco1.tcl, ``make eco1``): 16 gates and 2 scan flops written by hand into the netlist, found and
+  joined by query, each placed in the fill nearest its place.
+
+The gates take every input from the released netlist by query: the register outputs of ``c_addr``, ``c_write``,
+``c_start``, ``c_wdata[5]`` and ``c_done``, the input ports' buffered nets, and the internal ``s_axis_tready``
+behind its port buffer. Bit 5 joins the OR of the other bits at the input of the gate behind bit 0 whose output
+reaches the ``irq`` register, so both the interrupt and the IRQ_STATUS read see it, and the ERROR read is ORed in
+at the input of the bridge's read register ``comp_rdata[5]``, which takes the register read while ``c_done`` is
+high. Equivalence proves each of these choices: the layout netlist against the patched RTL (``make eq-eco1``) and,
+in the sign-off, against the synthesis of the patched RTL.
+
+Each new flop takes reset and scan enable from the trees of its neighbour in the same unit, on a net with a free
+load. The clock leaves near both units were full (the tree was built to the fanout limit of 8), so each flop takes
+the net of the clk tree, within 500 um, whose arrival at the slow corner is nearest its neighbour's, and is placed
+among that net's loads. Each flop enters the clk chain of its nearest scan flop just ahead of it, through a buffer
+of its own, so that hold repair can lengthen that path without touching a net of 1.0: ``mid_line`` in chain 13 and
+``error_bits[5]`` in chain 14, each now 872 flops long.
+
+Repair ran with every cell and net of release 1.0 held (dont touch) and the margins of the flow's ECO stage (setup
+0.2 ns, hold 0.1 ns). It added 5 buffers, on the new flops' scan and data inputs. Only the 47 nets whose pins
+changed lost their wires, and the incremental global route and the detailed router wired them again. Fill cells
+(``FILLER_*``) in the way of a new cell were taken out and the rest of their span filled again (``ECO1_FILL_*``):
+45 taken out and 25 added. No other cell of release 1.0 was moved, resized or removed.
+
+Layers: the new cells change the base layers (Activ, GatPoly, Cont and the cells' Metal1) at 23 places, and the
+rerouted nets use Metal1 to TopMetal1 with their vias (TopMetal1 only for the two long nets between the input
+port logic, the control registers and the bridge). Nothing is drawn on TopMetal2. It is an all-layer ECO, because
+release 1.0 has no spare cells. The integration notes (ECO 1) say what a metal-only ECO would have needed.
+
+Runs
+----
+
+The script was run on build/flow/final.odb, the layout of release 1.0 rebuilt exactly from commit ef918d7, with the
+extraction of its ECO stage. Runs that stopped on an error of the script itself are not numbered.
+
+==== ========================================================== ======== ======== ======== ======== ======================
+run  clock of the new flops                                     setup    hold     clk skew clk ins. result
+                                                                slow     fast     slow     slow
+==== ========================================================== ======== ======== ======== ======== ======================
+E1   nearest net with a free load whose loads are no repeaters  +0.140   +0.119   1.132    2.566    skew over the cap
+E2   nearest leaf net with a free load that clocks flops alone  +0.140   -0.077   0.522    2.696    hold missed
+E3   tree net with the nearest arrival, flop among its loads    +0.140   +0.126   0.398    2.566    met, as committed
+==== ========================================================== ======== ======== ======== ======== ======================
+
+Figures are the ECO script's own, on its fresh extraction (the ECO stage's figures of release 1.0 on the same
+extraction: setup +0.140 ns, hold +0.124 ns, clk skew 0.398 ns, insertion 2.566 ns).
+
+* E1 hung each flop on the nearest net of the clk tree with a free load and no repeater among its loads. Near both
+  units that was a leaf of clock gates, which the tree clocks early, so the new flops sat 0.73 ns ahead of every
+  other sink and the skew by the flow's measure rose from 0.398 to 1.132 ns.
+* E2 took only leaves that clock scan flops alone. The nearest free ones clocked later than the neighbours,
+  which raised the insertion to 2.696 ns and the skew to 0.522 ns, and the scan input of ``error_bits[5]``, joined straight to a net of release
+  1.0 that repair could not touch, missed hold by 0.077 ns at the fast corner.
+* E3 chooses the clock net by arrival and places the flop among its loads, and feeds each scan input through a
+  buffer of its own. Clock figures equal those of release 1.0, every new path has margin (below), and the
+  rebuilt ECO is bit-identical (the same DEF and netlist from two runs).
+
+New paths of E3, read on its extraction with both corners loaded:
+
+================================= ============ ============ ============ ============
+endpoint                          setup slow   setup fast   hold slow    hold fast
+================================= ============ ============ ============ ============
+``u_ctrl.error_bits[5]`` D        +1.66        +3.25        +0.89        +0.33
+``u_axis_in.mid_line`` D          +2.52        +3.60        +0.87        +0.35
+``u_bridge.comp_rdata[5]`` D      +1.03        +4.84        +1.29        +0.49
+``u_ctrl.irq`` D                  +5.79        +6.79        +0.68        +0.25
+================================= ============ ============ ============ ============
+
+In the shift mode the new chain links (the scan inputs of both new flops and of the two flops after them) hold by
++0.21 ns at worst at the fast corner.
+
+Equivalence
+-----------
+
+``make eq-eco1`` proves the netlist of E3, with scan held off, equal to the patched RTL in 9 s. A copy of that
+netlist with the gate in front of ``error_bits[5]`` inverted (``a21oi`` in place of ``a21o``) fails the same job
+as not equivalent, so the job sees a fault in the new logic.
+
+Sign-off
+--------
+
+signoff/pauillac_isp_eco1.toml includes the locked limits of its name, reads the patched RTL and bench
+(designs/pauillac_isp_eco1.json), and takes the synthesis of the patched RTL as ``files.synth``, so that ``equiv``
+proves the ECO's netlist against it. Its ``[frozen]`` table starts from the DEF of release 1.0 and keeps ports,
+pins, pin order, outline, placement and the clock tree, except the two new flops, which the clock tree gains as
+sinks. Its targets on the frozen figures were set from the script's own count before the whole run: a partial run
+(S10) had read 95 rerouted nets against the script's 47, and the bound was set at 120.
+
+S10 ran every check of the layout, timing and decks groups on E3 (goals could not be judged without the bench).
+S11 was the whole run in the development checkout, with ``--record``::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS pauillac_isp_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+========================= ============ =========== ============================
+frozen figure (S11)       target       measured    note
+========================= ============ =========== ============================
+cells added               at most 28   23          fill is not counted
+cells removed             0            0           45 fill cells taken out
+cells resized             0            0
+cells moved               0            0
+nets rerouted             at most 120  95          47 by the script
+========================= ============ =========== ============================
+
+================================== ================ ================
+figure                             release 1.0 (S8) ECO 1 (S11)
+================================== ================ ================
+setup, func, slow / typical / fast +0.142 / +1.607  +0.142 / +1.606
+                                   / +2.299 ns      / +2.299 ns
+hold, func, fast / typical / slow  +0.128 / +0.237  +0.128 / +0.239
+                                   / +0.404 ns      / +0.408 ns
+shift, setup slow / hold fast      +4.932 / +0.075  +4.932 / +0.075
+clock-pin slew, typical            66 ps            71 ps
+static IR drop, VDD                0.446%           0.446%
+power, workload                    66.6 mW          66.6 mW
+placed cells                       139,685          139,708
+synthesized cells                  118,193          118,244
+================================== ================ ================
+
+The worst clock-pin slew is now at ``u_axis_in.mid_line``, which hangs on a net of the tree above the leaves with a
+longer wire than a leaf's; it stays within the 150 ps limit. The own checks passed on E3 (clock insertion and skew
+as in release 1.0, stall slack as in release 1.0, scan shift through 17 chains with chains 13 and 14 at 872 flops,
+no unknown control output after reset in the patched RTL and the netlist of E3).
+
+Not checked
+-----------
+
+* The kit's extra DRC rules, as for release 1.0 (the sign-off leaves them out at this size).
+* A metal-only form of the ECO: 1.0 has no spare cells, so the base layers changed at the 23 new cells.
+* The two surviving control mutants of release 1.0 survive in the ECO's draw too (no mutant was drawn in the new
+  code); they change no output, as traces of every
+  port in all twelve bench runs of release 1.0 show.
