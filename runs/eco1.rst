@@ -154,3 +154,30 @@ Not checked
 * The two surviving control mutants of release 1.0 survive in the ECO's draw too (no mutant was drawn in the new
   code); they change no output, as traces of every
   port in all twelve bench runs of release 1.0 show.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 6ff098d (tag ``v1.1``). The runs below started from a clean clone of that commit with an
+empty ``build/`` folder. ``make signoff`` rebuilt synthesis, layout O21, the patched sources, their synthesis and
+layout E3, each bit-identical to the development builds (the same DEF and netlists), and ran the two sign-offs
+side by side at four threads each. S14 ran in the same clone beside them once E3 was built, and C3 ran ``.ci/run``
+in a clone of its own with an empty home folder, at the same time, so every run took longer than alone.
+
+====== ================================================ ====================================== =========
+run    command                                          verdict                                time
+====== ================================================ ====================================== =========
+S12    ``make signoff``, ``pauillac_isp``               SIGNOFF PASS, 29 passed, record within 72 min 
+                                                        2% of runs/signoff.csv
+S13    ``make signoff``, ``pauillac_isp_eco1``          not finished when written              
+S14    ``signoff run signoff/pauillac_isp_eco1.toml     not finished when written              
+       --release``
+C3     ``.ci/run`` (``make ci``), empty home folder     16 passed, 0 failed (the route         38 min
+                                                        stage's listed miss counted as passed)
+====== ================================================ ====================================== =========
+
+S12 on release 1.0: setup +0.142 ns at the slow corner and +2.299 ns at the fast corner, hold +0.128 ns at the fast
+corner and +0.404 ns at the slow corner in the functional mode, shift mode setup +4.932 ns and hold +0.075 ns, as
+in S8. C3 took 38 minutes, over the 30-minute aim, while it shared the machine with S12 to S14; C2 took 19 alone. Of the
+ECO's steps, its bench check took 939 s in C3 (release 1.0's took 482 s in the same run), and its layout and
+equivalence under a minute each. CI alone on the release was not timed.
