@@ -122,6 +122,8 @@ E3  K+ECO 1 ECO, routed         +0.140       0.000        +0.126       not judge
 S10 E3      sign-off, partial   +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF FAIL: 23 checks passed, goals unmeasured without the bench (layout, timing and decks only)
 S11 E3      sign-off, --record  +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed, wrote the rows of pauillac_isp_eco1 in runs/signoff.csv (development checkout)
 S12 O21     make signoff        +0.142       not recorded +0.128       16                0            2.066        SIGNOFF PASS, 29 passed, clean clone of 6ff098d (tag v1.1) rebuilt O21 exactly, 72 min
+S13 E3      make signoff        +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed, clean clone of 6ff098d rebuilt E3 exactly, beside S12, 136 min
+S14 E3      sign-off, --release not recorded not recorded not recorded not judged        not recorded not recorded no verdict: 9 checks passed and none failed when the session landed, and it ends with the session (open)
 C3  6ff098d CI                  not recorded not recorded not recorded 16                not recorded not recorded 16 passed, 0 failed (the route stage's overflow miss listed), 38 min beside S12 to S14
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 

@@ -167,11 +167,12 @@ in a clone of its own with an empty home folder, at the same time, so every run 
 ====== ================================================ ====================================== =========
 run    command                                          verdict                                time
 ====== ================================================ ====================================== =========
-S12    ``make signoff``, ``pauillac_isp``               SIGNOFF PASS, 29 passed, record within 72 min 
+S12    ``make signoff``, ``pauillac_isp``               SIGNOFF PASS, 29 passed, record within 72 min
                                                         2% of runs/signoff.csv
-S13    ``make signoff``, ``pauillac_isp_eco1``          not finished when written              
-S14    ``signoff run signoff/pauillac_isp_eco1.toml     not finished when written              
-       --release``
+S13    ``make signoff``, ``pauillac_isp_eco1``          SIGNOFF PASS, 30 passed, record within 136 min
+                                                        2% of runs/signoff.csv
+S14    ``signoff run signoff/pauillac_isp_eco1.toml     no verdict: 9 passed, none failed,     over 112
+       --release``                                      ends with the session                  min
 C3     ``.ci/run`` (``make ci``), empty home folder     16 passed, 0 failed (the route         38 min
                                                         stage's listed miss counted as passed)
 ====== ================================================ ====================================== =========
@@ -181,3 +182,14 @@ corner and +0.404 ns at the slow corner in the functional mode, shift mode setup
 in S8. C3 took 38 minutes, over the 30-minute aim, while it shared the machine with S12 to S14; C2 took 19 alone. Of the
 ECO's steps, its bench check took 939 s in C3 (release 1.0's took 482 s in the same run), and its layout and
 equivalence under a minute each. CI alone on the release was not timed.
+
+S13 gave the figures of S11 exactly (setup +0.142 ns slow, +1.606 typical, +2.299 fast; hold +0.128 ns fast,
++0.239 typical, +0.408 slow; shift mode setup +4.932 ns and hold +0.075 ns; frozen figures 23 added, 0 removed,
+resized or moved, 95 nets rerouted; coverage 100% of lines and 99.6% of branches; mutants 30 of 30 and 18 of 20).
+The whole ``make signoff``, with the own checks on both layouts (clock insertion 10, stall slack 16, scan shift 18,
+reset unknowns 9 and 9 passed on each), the views read-back (38 of 38) and both pictures, took 150 minutes; the
+picture of E3 equals doc/layout.png.
+
+S14, the release run of ECO 1, ran beside S12 and S13 and was still in its routing, DRC and simulation checks when
+the session had to land, and it ends with the session. It had passed design, size, structure, equiv, crossings, antenna, frozen, placement and
+grid. Its verdict is open and the run must be repeated; the same checks passed in S11 and S13 on the same files.
