@@ -29,8 +29,34 @@ step() {
   fi
 }
 
-# FUNCTION
-step signoff-function make --no-print-directory signoff-function
+# STEPS IN THE BACKGROUND
+# The two function sign-offs spend most of their time compiling the bench to C++ and building it, over ten minutes a
+# build in one compiler process, so they start first and run beside the layout flow. Each is reported as a step
+# where it is collected, with its whole log. The 1.0 sign-off gets twelve cores (its bench, coverage and mutant
+# builds side by side, four each), the ECO's bench four; the flow places on eight, mostly while the builds are down
+# to one compiler process each.
+background_dir=build/ci
+mkdir -p $background_dir
+declare -A background_pids
+
+background() {
+  local name=$1
+  shift
+  ( "$@" > $background_dir/$name.log 2>&1; echo $? > $background_dir/$name.rc ) &
+  background_pids[$name]=$!
+}
+
+collect() {
+  local name=$1
+  wait "${background_pids[$name]}"
+  cat $background_dir/$name.log
+  [ -f $background_dir/$name.rc ] && [ "$(cat $background_dir/$name.rc)" = 0 ]
+}
+
+# The patched sources of ECO 1 are written once, before anything reads them.
+make --no-print-directory eco1-sources > $background_dir/eco1-sources.log 2>&1 || cat $background_dir/eco1-sources.log
+background signoff-function make --no-print-directory signoff-function SIGNOFF_THREADS=12
+background signoff-function-eco1 make --no-print-directory signoff-function-eco1 SIGNOFF_THREADS=4
 
 # LAYOUT FLOW, AS FAR AS IT GOES
 step synth make --no-print-directory synth
@@ -54,8 +80,7 @@ else
 fi
 
 # ECO 1 ON THE ROUTED DATABASE
-# Its bench on the patched RTL, its layout from the flow's routed database, and its netlist against the patched RTL.
-step signoff-function-eco1 make --no-print-directory signoff-function-eco1
+# Its layout from the flow's routed database, and its netlist against the patched RTL.
 if [ -f build/flow/final.odb ]; then
   step eco1 make --no-print-directory eco1-layout
   step eq-eco1 make --no-print-directory eq-eco1
@@ -68,6 +93,11 @@ fi
 # EARLY SIGN-OFF AND FLOORPLAN TARGETS
 step early make --no-print-directory early
 step check_floorplan make --no-print-directory check-floorplan
+
+# FUNCTION
+# The sign-off lock, design, bench, coverage and mutant checks of release 1.0, and ECO 1's bench on the patched RTL.
+step signoff-function collect signoff-function
+step signoff-function-eco1 collect signoff-function-eco1
 
 echo
 if [ $failed -gt 0 ]; then echo "ci: failed steps: ${failures[*]}"; fi
