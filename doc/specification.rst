@@ -354,7 +354,7 @@ spine south and south band 1.97     window, operand selects, coefficients, lanes
 channels A and B (four)    0.31     capture and write registers, their buffers         0.10   31%
 ========================== ======== ================================================== ====== =====
 
-The placed figures (mm2 of cells) are those of layout run O21 (runs/README.rst). The
+The placed figures (mm2 of cells) are those of layout run O21 (see Runs). The
 floorplan check holds the core to 70% and each region to 80% after placement,
 since the tree and hold buffers add about 3 points later.
 

@@ -116,15 +116,17 @@ C1  5b9cd58 CI                  not recorded not recorded not recorded not recor
 C2  ef918d7 CI                  not recorded not recorded not recorded not recorded      not recorded not recorded 13 passed, 0 failed, the route stage's overflow miss listed
 Release 1.1, ECO 1 on layout O21
 -------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
-E1  K+ECO 1 ECO, routed         +0.140       0.000        +0.119       not judged        0            3.567        new flops on a clock-gate leaf of the tree, clk skew 1.132 ns over the cap (runs/eco1.rst)
+E1  K+ECO 1 ECO, routed         +0.140       0.000        +0.119       not judged        0            3.567        new flops on a clock-gate leaf of the tree, clk skew 1.132 ns over the cap (ECO 1 record)
 E2  K+ECO 1 ECO, routed         +0.140       0.000        -0.077       not judged        not recorded 3.567        leaves of scan flops only, clk skew 0.522 ns, a new scan input held on a 1.0 net misses hold
 E3  K+ECO 1 ECO, routed         +0.140       0.000        +0.126       not judged        0            3.567        clock net by arrival, own scan buffers, the layout of release 1.1
 S10 E3      sign-off, partial   +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF FAIL: 23 checks passed, goals unmeasured without the bench (layout, timing and decks only)
 S11 E3      sign-off, --record  +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed, wrote the rows of pauillac_isp_eco1 in runs/signoff.csv (development checkout)
 S12 O21     make signoff        +0.142       not recorded +0.128       16                0            2.066        SIGNOFF PASS, 29 passed, clean clone of 6ff098d (tag v1.1) rebuilt O21 exactly, 72 min
 S13 E3      make signoff        +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed, clean clone of 6ff098d rebuilt E3 exactly, beside S12, 136 min
-S14 E3      sign-off, --release not recorded not recorded not recorded not judged        not recorded not recorded no verdict: 9 checks passed and none failed when the session landed, and it ends with the session (open)
+S14 E3      sign-off, --release not recorded not recorded not recorded not judged        not recorded not recorded no verdict: 9 checks passed and none failed when the session landed, and it ended with the session
 C3  6ff098d CI                  not recorded not recorded not recorded 16                not recorded not recorded 16 passed, 0 failed (the route stage's overflow miss listed), 38 min beside S12 to S14
+S15 E3      sign-off, --release +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed with the release bars, clean clone of 6ff098d (tag v1.1), the release run, 75 min
+C4  5ce164a CI                  not recorded not recorded not recorded 16                not recorded not recorded 16 passed, 0 failed (the route stage's overflow miss listed), 19 min, the function sign-offs beside the flow
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -150,7 +152,10 @@ record included (every figure within 2% of runs/signoff.csv), and the own checks
 slack, scan shift through 17 chains, reset unknowns in the RTL and the final netlist). It took 32 minutes.
 
 The runs of release 1.1 go in the last group of the table. Its ECO runs on layout O21 are named E1, E2 and so on, and
-the sign-off runs of the ECO continue the S numbering from S10.
+the sign-off runs of the ECO continue the S numbering from S10. S15 repeats the release run S14, which had no
+verdict, in the same clean clone of the release commit; for about 40 of its 75 minutes two partial runs of the
+function checks in the development checkout and then CI run C4 shared the machine with it. C4
+is CI on commit 5ce164a, which changes only the CI script after the release (the order and thread counts of its steps).
 
 Records
 -------

@@ -172,8 +172,12 @@ S12    ``make signoff``, ``pauillac_isp``               SIGNOFF PASS, 29 passed,
 S13    ``make signoff``, ``pauillac_isp_eco1``          SIGNOFF PASS, 30 passed, record within 136 min
                                                         2% of runs/signoff.csv
 S14    ``signoff run signoff/pauillac_isp_eco1.toml     no verdict: 9 passed, none failed,     over 112
-       --release``                                      ends with the session                  min
+       --release``                                      stopped before its end                 min
 C3     ``.ci/run`` (``make ci``), empty home folder     16 passed, 0 failed (the route         38 min
+                                                        stage's listed miss counted as passed)
+S15    ``signoff run signoff/pauillac_isp_eco1.toml     SIGNOFF PASS, 30 passed with the       75 min
+       --release``                                      release bars
+C4     ``.ci/run`` on commit 5ce164a, empty home folder 16 passed, 0 failed (the route         19 min
                                                         stage's listed miss counted as passed)
 ====== ================================================ ====================================== =========
 
@@ -181,7 +185,7 @@ S12 on release 1.0: setup +0.142 ns at the slow corner and +2.299 ns at the fast
 corner and +0.404 ns at the slow corner in the functional mode, shift mode setup +4.932 ns and hold +0.075 ns, as
 in S8. C3 took 38 minutes, over the 30-minute aim, while it shared the machine with S12 to S14; C2 took 19 alone. Of the
 ECO's steps, its bench check took 939 s in C3 (release 1.0's took 482 s in the same run), and its layout and
-equivalence under a minute each. CI alone on the release was not timed.
+equivalence under a minute each. C3 ran its steps one after another; C4 below ran them side by side.
 
 S13 gave the figures of S11 exactly (setup +0.142 ns slow, +1.606 typical, +2.299 fast; hold +0.128 ns fast,
 +0.239 typical, +0.408 slow; shift mode setup +4.932 ns and hold +0.075 ns; frozen figures 23 added, 0 removed,
@@ -190,6 +194,37 @@ The whole ``make signoff``, with the own checks on both layouts (clock insertion
 reset unknowns 9 and 9 passed on each), the views read-back (38 of 38) and both pictures, took 150 minutes; the
 picture of E3 equals doc/layout.png.
 
-S14, the release run of ECO 1, ran beside S12 and S13 and was still in its routing, DRC and simulation checks when
-the session had to land, and it ends with the session. It had passed design, size, structure, equiv, crossings, antenna, frozen, placement and
-grid. Its verdict is open and the run must be repeated; the same checks passed in S11 and S13 on the same files.
+S14, the first release run of ECO 1, ran beside S12 and S13 and was still in its routing, DRC and simulation checks
+when it was stopped, with design, size, structure, equiv, crossings, antenna, frozen, placement and grid passed and
+no verdict.
+
+S15 repeated it in the same clean clone of commit 6ff098d, on the files that ``make signoff`` had built there, and
+gave SIGNOFF PASS with the release bars (``"release": true`` in its report); its lock check had nothing to compare in
+a clone outside the development tree and reads not applicable, as in S12 and S13. Its excerpt::
+
+    PASS  equiv        6 of 6 items passed, 1159 s
+    PASS  frozen       7 of 7 items passed, 1656 s
+    PASS  slack        42 of 42 items passed, 3787 s
+    PASS  lvs          10 of 10 items passed, 3992 s
+    PASS  drc          3 of 3 items passed, 4115 s
+    PASS  gatesim      24 of 24 items passed, 4140 s
+    PASS  mutants      2 of 2 items passed, 4399 s
+    PASS  rtl          7 of 7 items passed, 4466 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS pauillac_isp_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its figures equal S13's: setup +0.142 ns slow, +1.606 typical, +2.299 fast; hold +0.128 ns fast, +0.239 typical,
++0.408 slow in the functional mode; shift mode setup +4.932 ns, and the record's hold figure +0.075 ns; frozen
+figures 23 cells added, 0 removed, resized or moved, 95 nets rerouted, against the goals of 28, 0, 0, 0 and 120; power
+66.6 mW. For about 40 of its 75 minutes it shared the machine with two partial runs of the function checks in the
+development checkout and then with C4.
+
+C4 is CI after the release, on commit 5ce164a, whose only change is the CI script: the two function sign-offs start
+first and run beside the layout flow, release 1.0's at twelve threads so that its bench, coverage and mutant builds
+run at once. Each of them spends its time building the bench in one compiler process, since the bench's main process
+compiles to one C++ function (in the build of the ECO's bench by a partial function run in the development
+checkout, a coroutine of 229,841 lines in a file of 15.7 MB; release 1.0's bench gives 13.4 MB). In C4 the ECO's bench check took 1,133 s and set the time of the
+whole run; release 1.0's function checks took 651 s, and the flow, the ECO layout, both equivalence runs and the early
+sign-off were done 8 minutes in. C4 took 19 minutes, within the 30-minute aim, while S15 was still running beside it
+for its first 17.

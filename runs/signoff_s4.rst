@@ -66,5 +66,5 @@ The project's own checks passed on the same layout: clock insertion and skew (10
 read back with the open tools in 22 items, 0 failed.
 
 Not run: the kit's extra DRC rules (decks.extra_rules = false, as the sign-off does at a release of this size).
-The global route left 16 tracks of overflow before detailed routing (runs/outline_congestion.rst), which the
+The global route left 16 tracks of overflow before detailed routing (`Frozen outline and global-route overflow <outline_congestion.rst>`_), which the
 sign-off does not judge.
