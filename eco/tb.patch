@@ -265,7 +265,7 @@
      for (int i = 0; i < 5; i++) host_expect(16'h1340 + 16'(4 * i), expected[i], '1, {"result walk ", names[i]});
      repeat (40) @(posedge clk);
      if (u_scaler.received != 6) fail($sformatf("result walk: %0d of 6 beats", u_scaler.received));
-@@ -1984,10 +1995,294 @@
+@@ -1984,6 +1995,279 @@
      note($sformatf("%0d reset points swept", points));
    endtask
  
@@ -542,6 +542,28 @@
 +    else note($sformatf("clear and short line in one clk cycle (offset %0d): bit 5 stays set", clear_first));
 +  endtask
 +
+   // TEST PROCESSES
+   // Each test runs in a process of its own, which run_test starts by its number and waits for. The simulator
+   // inlines every task into the process that calls it, so a single process holding all the tests became one C++
+@@ -2005,6 +2289,7 @@
+       "reset_hclk":   return 10;
+       "reset_both":   return 11;
+       "reset_sweep":  return 12;
++      "short_lines":  return 13;
+       default: return 0;
+     endcase
+   endfunction
+@@ -2105,10 +2390,28 @@
+     wait (test_running != 12);
+   end
+ 
++  initial forever begin
++    wait (test_running == 13);
++    test_short_line_error();
++    test_ended = 13;
++    wait (test_running != 13);
++  end
++
    // MAIN
 +  // +test takes one run or a comma-separated list, each from its own power-up.
    initial begin
@@ -561,48 +583,19 @@
      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
      for (int i = 0; i < 32; i++) begin
        scratch_value[i] = 0;
-@@ -1996,23 +2291,29 @@
+@@ -2117,9 +2420,14 @@
      end
      for (int i = 0; i < 512; i++) program_words[i] = 0;
      for (int i = 0; i < 1024; i++) imem_image[i] = 0;
 -    note("start");
 -    power_up();
--    case (test_name)
--      "workload": test_workload();
--      "host": test_host();
--      "backpressure": test_backpressure();
--      "chue": test_chue();
--      "rates": test_rates();
--      "selftest": test_selftest();
--      "errors": test_errors();
--      "arith": test_arith();
--      "reset_clk": test_reset_clk();
--      "reset_hclk": test_reset_hclk();
--      "reset_both": test_reset_both();
--      "reset_sweep": test_reset_sweep();
--      default: fail("no such test");
--    endcase
+-    run_test(test_name);
 +    foreach (tests[i]) begin
 +      test_name = tests[i];
 +      if (i > 0) @(posedge hclk);
 +      note("start");
 +      power_up();
-+      case (test_name)
-+        "workload": test_workload();
-+        "host": test_host();
-+        "backpressure": test_backpressure();
-+        "chue": test_chue();
-+        "rates": test_rates();
-+        "selftest": test_selftest();
-+        "errors": test_errors();
-+        "arith": test_arith();
-+        "reset_clk": test_reset_clk();
-+        "reset_hclk": test_reset_hclk();
-+        "reset_both": test_reset_both();
-+        "reset_sweep": test_reset_sweep();
-+        "short_lines": test_short_line_error();
-+        default: fail("no such test");
-+      endcase
++      run_test(test_name);
 +    end
 +    test_name = list;
      finish_run();

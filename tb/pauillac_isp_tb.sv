@@ -1984,6 +1984,127 @@ module pauillac_isp_tb;
     note($sformatf("%0d reset points swept", points));
   endtask
 
+  // TEST PROCESSES
+  // Each test runs in a process of its own, which run_test starts by its number and waits for. The simulator
+  // inlines every task into the process that calls it, so a single process holding all the tests became one C++
+  // function that took a compiler process several minutes; one process a test compiles in parallel, in seconds.
+  int test_running = 0;                        // the number of the test whose process runs, 0 for none
+  int test_ended = 0;                          // the number of the test that ended last
+
+  function automatic int test_number(string name);
+    case (name)
+      "workload":     return 1;
+      "host":         return 2;
+      "backpressure": return 3;
+      "chue":         return 4;
+      "rates":        return 5;
+      "selftest":     return 6;
+      "errors":       return 7;
+      "arith":        return 8;
+      "reset_clk":    return 9;
+      "reset_hclk":   return 10;
+      "reset_both":   return 11;
+      "reset_sweep":  return 12;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    int number = test_number(name);
+    if (number == 0) begin
+      fail("no such test");
+      return;
+    end
+    test_ended = 0;
+    test_running = number;
+    wait (test_ended == number);
+    test_running = 0;
+  endtask
+
+  initial forever begin
+    wait (test_running == 1);
+    test_workload();
+    test_ended = 1;
+    wait (test_running != 1);
+  end
+
+  initial forever begin
+    wait (test_running == 2);
+    test_host();
+    test_ended = 2;
+    wait (test_running != 2);
+  end
+
+  initial forever begin
+    wait (test_running == 3);
+    test_backpressure();
+    test_ended = 3;
+    wait (test_running != 3);
+  end
+
+  initial forever begin
+    wait (test_running == 4);
+    test_chue();
+    test_ended = 4;
+    wait (test_running != 4);
+  end
+
+  initial forever begin
+    wait (test_running == 5);
+    test_rates();
+    test_ended = 5;
+    wait (test_running != 5);
+  end
+
+  initial forever begin
+    wait (test_running == 6);
+    test_selftest();
+    test_ended = 6;
+    wait (test_running != 6);
+  end
+
+  initial forever begin
+    wait (test_running == 7);
+    test_errors();
+    test_ended = 7;
+    wait (test_running != 7);
+  end
+
+  initial forever begin
+    wait (test_running == 8);
+    test_arith();
+    test_ended = 8;
+    wait (test_running != 8);
+  end
+
+  initial forever begin
+    wait (test_running == 9);
+    test_reset_clk();
+    test_ended = 9;
+    wait (test_running != 9);
+  end
+
+  initial forever begin
+    wait (test_running == 10);
+    test_reset_hclk();
+    test_ended = 10;
+    wait (test_running != 10);
+  end
+
+  initial forever begin
+    wait (test_running == 11);
+    test_reset_both();
+    test_ended = 11;
+    wait (test_running != 11);
+  end
+
+  initial forever begin
+    wait (test_running == 12);
+    test_reset_sweep();
+    test_ended = 12;
+    wait (test_running != 12);
+  end
+
   // MAIN
   initial begin
     int seed;
@@ -1998,21 +2119,7 @@ module pauillac_isp_tb;
     for (int i = 0; i < 1024; i++) imem_image[i] = 0;
     note("start");
     power_up();
-    case (test_name)
-      "workload": test_workload();
-      "host": test_host();
-      "backpressure": test_backpressure();
-      "chue": test_chue();
-      "rates": test_rates();
-      "selftest": test_selftest();
-      "errors": test_errors();
-      "arith": test_arith();
-      "reset_clk": test_reset_clk();
-      "reset_hclk": test_reset_hclk();
-      "reset_both": test_reset_both();
-      "reset_sweep": test_reset_sweep();
-      default: fail("no such test");
-    endcase
+    run_test(test_name);
     finish_run();
   end
 
