@@ -182,7 +182,7 @@ signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
 signoff-function-eco1: eco1-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench --out $(SIGNOFF_DIR)/function_eco1
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function_eco1
 
 # Constraints and taps on the placed design.
 early: $(FLOW_DIR)/4_place.odb

@@ -30,11 +30,9 @@ step() {
 }
 
 # STEPS IN THE BACKGROUND
-# The two function sign-offs spend most of their time compiling the bench to C++ and building it, over ten minutes a
-# build in one compiler process, so they start first and run beside the layout flow. Each is reported as a step
-# where it is collected, with its whole log. The 1.0 sign-off gets twelve cores (its bench, coverage and mutant
-# builds side by side, four each), the ECO's bench four; the flow places on eight, mostly while the builds are down
-# to one compiler process each.
+# The two function sign-offs need no layout (the final netlist simulations are left to make signoff), so they start
+# first and run beside the layout flow, four threads each beside the flow's eight. Each is reported as a step where
+# it is collected, with its whole log.
 background_dir=build/ci
 mkdir -p $background_dir
 declare -A background_pids
@@ -55,7 +53,7 @@ collect() {
 
 # The patched sources of ECO 1 are written once, before anything reads them.
 make --no-print-directory eco1-sources > $background_dir/eco1-sources.log 2>&1 || cat $background_dir/eco1-sources.log
-background signoff-function make --no-print-directory signoff-function SIGNOFF_THREADS=12
+background signoff-function make --no-print-directory signoff-function SIGNOFF_THREADS=4
 background signoff-function-eco1 make --no-print-directory signoff-function-eco1 SIGNOFF_THREADS=4
 
 # LAYOUT FLOW, AS FAR AS IT GOES
@@ -95,7 +93,8 @@ step early make --no-print-directory early
 step check_floorplan make --no-print-directory check-floorplan
 
 # FUNCTION
-# The sign-off lock, design, bench, coverage and mutant checks of release 1.0, and ECO 1's bench on the patched RTL.
+# The sign-off lock, design, bench, coverage and mutant checks of release 1.0, and the same of ECO 1 on the patched
+# RTL and bench.
 step signoff-function collect signoff-function
 step signoff-function-eco1 collect signoff-function-eco1
 
