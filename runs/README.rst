@@ -127,6 +127,13 @@ S14 E3      sign-off, --release not recorded not recorded not recorded not judge
 C3  6ff098d CI                  not recorded not recorded not recorded 16                not recorded not recorded 16 passed, 0 failed (the route stage's overflow miss listed), 38 min beside S12 to S14
 S15 E3      sign-off, --release +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed with the release bars, clean clone of 6ff098d (tag v1.1), the release run, 75 min
 C4  5ce164a CI                  not recorded not recorded not recorded 16                not recorded not recorded 16 passed, 0 failed (the route stage's overflow miss listed), 19 min, the function sign-offs beside the flow
+After release 1.1: the bench in one process a test
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+S16 O21     sign-off, partial   not run      not run      not run      not judged        not run      not run      SIGNOFF PARTIAL, 6 passed (lock, design, bench, gatesim, coverage, mutants), bench of 8ae7cb5, 9 min
+S17 E3      sign-off, partial   not run      not run      not run      not judged        not run      not run      SIGNOFF PARTIAL, 6 passed (the same groups) for pauillac_isp_eco1, beside S16, 9 min
+C5  992c7a5 CI                  not recorded not recorded not recorded 16                not recorded not recorded 16 passed, 0 failed (the route stage's overflow miss listed), 7 min
+S18 O21     make signoff        +0.142       not recorded +0.128       16                0            2.066        SIGNOFF PASS, 29 passed, clean clone of 992c7a5 rebuilt O21 exactly, 53 min for make signoff
+S19 E3      make signoff        +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed, clean clone of 992c7a5 rebuilt E3 exactly, beside S18
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -157,6 +164,11 @@ verdict, in the same clean clone of the release commit; for about 40 of its 75 m
 function checks in the development checkout and then CI run C4 shared the machine with it. C4
 is CI on commit 5ce164a, which changes only the CI script after the release (the order and thread counts of its steps).
 
+S16 to S19 and C5 follow the release: commit 8ae7cb5 runs each test of the bench in a process of its own, which
+cuts each build of the bench from over seven minutes to about one, and 992c7a5 sets CI's threads for it. S16 and S17
+are the function groups alone in the development checkout; S18 and S19 are ``make signoff`` in a clean clone of
+992c7a5, and C5 is CI in another.
+
 Records
 -------
 
@@ -172,4 +184,5 @@ Records
 * `Whole sign-off run S2 <signoff_s2.rst>`_ (S2, and S3 above)
 * `Sign-off runs S4 and S5 on the frozen outline <signoff_s4.rst>`_ (S4, S5)
 * `Release 1.0 <release_1_0.rst>`_ (S6 to S9, C1, C2)
-* `ECO 1, input lines below the minimum width <eco1.rst>`_ (E1 to E3, S10 onwards)
+* `ECO 1, input lines below the minimum width <eco1.rst>`_ (E1 to E3, S10 to S15, C3, C4)
+* `Bench build time after release 1.1 <bench_build.rst>`_ (S16 to S19, C5)
