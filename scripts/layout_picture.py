@@ -24,6 +24,7 @@ UNITS = [
     ("clock tree", "#404040", ["clkbuf"]),
 ]
 OTHER = ("unattributed", "#c8c8c8")
+SPARE = ("spare cells", "#ff00ff")
 SRAM = ("SRAM", "#8a8a8a", "#505050")
 PIN = ("pins", "#000000")
 CORE_AREA = "#f2f2f2"
@@ -31,6 +32,7 @@ DIE_FRAME = "#000000"
 TEXT = "#202020"
 
 PHYSICAL_ONLY = re.compile(r"^sg13g2_(fill|decap|antenna)")
+SPARE_NAME = re.compile(r"^spare_[a-z]+[0-9]*_[0-9]+$")
 CLOCK_TREE = len(UNITS) - 1
 
 # Pins that do not carry the cell's own function (scan path, clocks) take no part in attribution, nor do nets
@@ -165,11 +167,15 @@ print("picture: %d cells, %d pins, %d nets read from %s" % (len(cells), len(pins
 # UNITS BY NAME
 unit_of = {}
 macros = []
+spares = []
 for name, (master, box) in cells.items():
     if master in blocks:
         macros.append((name, box))
         continue
     if PHYSICAL_ONLY.match(master):
+        continue
+    if SPARE_NAME.match(name):
+        spares.append(box)
         continue
     unit_of[name] = None
     for index, (label_text, colour, prefixes) in enumerate(UNITS):
@@ -208,6 +214,7 @@ print("picture: %d logic cells, %d named by unit, %d attributed by connection in
       % (len(unit_of), by_name, len(unit_of) - by_name - counts[CLOCK_TREE] - counts[None], levels, counts[None]))
 for index, (label_text, colour, prefixes) in enumerate(UNITS):
     print("picture:   %-26s %7d" % (label_text, counts[index]))
+print("picture:   %-26s %7d" % (SPARE[0], len(spares)))
 
 # CANVAS AND LEGEND
 # The legend is laid out in pixels first, since its height sets the room left for the die.
@@ -219,7 +226,8 @@ def text_width(words):
     return generator.text(words.upper(), 0.001, 1.0).bbox().width() * 0.001 / capital * LEGEND_TEXT
 
 
-entries = [(SRAM[0], SRAM[1])] + [(label_text, colour) for label_text, colour, prefixes in UNITS] + [OTHER, PIN]
+entries = ([(SRAM[0], SRAM[1])] + [(label_text, colour) for label_text, colour, prefixes in UNITS]
+           + ([SPARE] if spares else []) + [OTHER, PIN])
 placed_entries = []
 x, line = MARGIN, 0
 for label_text, colour in entries:
@@ -270,6 +278,7 @@ pin_shapes = layer(PIN[1])
 die_shapes = layer(DIE_FRAME, DIE_FRAME, 1)
 sram_text = layer("#ffffff")
 sram_shapes = layer(SRAM[1], SRAM[2], 1)
+spare_shapes = layer(SPARE[1]) if spares else None
 unit_shapes = [layer(colour) for label_text, colour, prefixes in UNITS]
 other_shapes = layer(OTHER[1])
 core_shapes = layer(CORE_AREA)
@@ -279,6 +288,8 @@ die_shapes.insert(pya.DPath([die.p1, pya.DPoint(die.right, die.bottom), die.p2, 
                              die.p1], um_per_px))
 for name, unit in unit_of.items():
     (unit_shapes[unit] if unit is not None else other_shapes).insert(cells[name][1])
+for box in spares:
+    spare_shapes.insert(box)
 
 # Macros and their names
 for name, box in macros:
