@@ -102,3 +102,27 @@ check-cases:
 	@$(call write_file_list,$(CHECK_DIR)/cases/reset_x_bad.f,$(CASES)/reset_x_bad/pauillac_isp.sv scripts/check_reset_x_tb.sv)
 	@$(call expect_failure,$(CHECK_RUN) --name reset_x_bad --log-dir $(CHECK_DIR)/cases -- \
 	  $(SIM_CMD) -f $(CHECK_DIR)/cases/reset_x_bad.f,reset_x_bad)
+
+# LANE CLOCK GATES
+.PHONY: check-clock-gate check-case-clock-gate
+
+checks: check-clock-gate
+
+check-clock-gate:
+	$(call write_file_list,$(CHECK_DIR)/clock_gate/rtl.f,$(RTL) scripts/check_clock_gate_tb.sv)
+	$(CHECK_RUN) --name clock_gate --log-dir $(CHECK_DIR) -- $(SIM_CMD) -f $(CHECK_DIR)/clock_gate/rtl.f
+
+# The case patches a copy of the RTL so that the gate of lane 1 stays enabled while the pipeline moves.
+CLOCK_GATE_BAD := $(CHECK_DIR)/cases/clock_gate_bad_rtl
+
+check-cases: check-case-clock-gate
+
+check-case-clock-gate:
+	rm -rf $(CLOCK_GATE_BAD)
+	mkdir -p $(CLOCK_GATE_BAD)
+	cp -r rtl $(CLOCK_GATE_BAD)/
+	patch -s -p1 -d $(CLOCK_GATE_BAD) < $(CASES)/clock_gate_bad/rtl.patch
+	@$(call write_file_list,$(CHECK_DIR)/cases/clock_gate_bad.f,$(addprefix $(CLOCK_GATE_BAD)/,$(RTL)) \
+	  scripts/check_clock_gate_tb.sv)
+	@$(call expect_failure,$(CHECK_RUN) --name clock_gate_bad --log-dir $(CHECK_DIR)/cases -- \
+	  $(SIM_CMD) -f $(CHECK_DIR)/cases/clock_gate_bad.f,clock_gate_bad)
