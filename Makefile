@@ -19,7 +19,7 @@ STAMP := scripts/stamp
 LANES ?=
 LANES_WORD := $(if $(LANES),LANES=$(LANES))
 
-.PHONY: all rtl lint synth eq eq-flow views signoff signoff-function signoff-function-eco1 early ci clean FORCE
+.PHONY: all rtl lint synth eq eq-flow views signoff signoff-function early ci clean FORCE
 all: synth
 
 # RTL CHECKS
@@ -74,11 +74,11 @@ FLOW_SDC_SHIFT := $(SDC_SHIFT)
 include flow/stages.mk
 
 # HAND-OFF VIEWS
-# The views of release 1.1 are taken from the layout of ECO 1 (final.odb, final.def, final.gds) and its extraction.
-# The folder is named here rather than in the ECO's include, since the rules below read it where they stand.
-VIEWS_FLOW_DIR ?= $(BUILD)/eco1/layout
+# The views are taken from the final layout (final.odb, final.def, final.gds) and the extraction of the ECO stage,
+# which fill does not change.
+VIEWS_FLOW_DIR ?= $(FLOW_DIR)
 VIEWS_DB = $(VIEWS_FLOW_DIR)/final.odb
-VIEWS_SPEF ?= $(VIEWS_FLOW_DIR)/final.spef
+VIEWS_SPEF ?= $(VIEWS_FLOW_DIR)/6_eco.spef
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_CORNERS := slow fast
@@ -181,39 +181,63 @@ SIGNOFF_DIR := $(BUILD)/signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
-signoff-function-eco1: eco1-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function_eco1
-
 # Constraints and taps on the placed design.
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) --out $(SIGNOFF_DIR)/early
 
-# Release 1.0 is rebuilt, ECO 1 is made on its routed database, and both are signed off. The feed points of the IR
-# analysis are regenerated from each layout first; a rebuilt layout leaves them unchanged. The two sign-offs run side
-# by side, because each spends most of its time in steps of one thread (the netlist simulations), with four threads
-# each, because one run at eight holds about 25 GB while its DRC tiles run. The own checks then run on both layouts,
-# and the views, taken from the ECO's layout, are read back.
-SIGNOFF_SIDE_THREADS := 4
-.PHONY: signoff-1-0 signoff-eco1-only
-signoff: flow eco1 views power-sources power-sources-eco1
-	$(MAKE) --no-print-directory -j2 signoff-1-0 signoff-eco1-only
-	$(MAKE) --no-print-directory checks checks-eco1 views-check picture picture-eco1
+# The feed points of the IR analysis are regenerated from the layout first; a rebuilt layout leaves them unchanged.
+# The own checks follow the sign-off, and the views are read back.
+signoff: flow views power-sources
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
+	$(MAKE) --no-print-directory checks abstract-check views-check picture spare-report
 
-signoff-1-0:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
+# START OF THE FROZEN ABSTRACT
+# Release 1.2 keeps the outline and pins of release 1.1. The start of its frozen table is cut from ECO 1's final DEF
+# of a build of tag v1.1, which must be given (make abstract-start ABSTRACT_SOURCE=.../eco1/layout/final.def).
+ABSTRACT_START ?= signoff/$(TOP)_1_1_abstract.def
+ABSTRACT_BUILD := release 1.1 (commit 6ff098d, tag v1.1), ECO 1's final DEF of make eco1
+.PHONY: abstract-start abstract-check
+abstract-start:
+	@test -n "$(ABSTRACT_SOURCE)" || { echo "abstract-start: give ABSTRACT_SOURCE, the final DEF of ECO 1 at release 1.1"; exit 1; }
+	python3 scripts/abstract_def.py $(ABSTRACT_SOURCE) -o $(ABSTRACT_START) --build "$(ABSTRACT_BUILD)"
 
-signoff-eco1-only:
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_SIDE_THREADS) --out $(SIGNOFF_DIR)/pauillac_isp_eco1
+# The sign-off's frozen table compares signal pins only. The supply pins, rows and fixed macros of the final layout
+# are cut out in the same way and must equal the start, comment lines aside.
+abstract-check: $(FLOW_DIR)/final.def
+	@mkdir -p $(CHECK_DIR)/abstract
+	python3 scripts/abstract_def.py $< -o $(CHECK_DIR)/abstract/final_abstract.def --build "this layout"
+	diff <(grep -v '^#' $(ABSTRACT_START)) <(grep -v '^#' $(CHECK_DIR)/abstract/final_abstract.def) > $(CHECK_DIR)/abstract/diff.txt \
+	  || { head -n 20 $(CHECK_DIR)/abstract/diff.txt; echo "abstract-check: the layout's abstract differs from $(ABSTRACT_START)"; exit 1; }
+	@echo "abstract-check: outline, rows, fixed macros and every pin, supply pins included, equal $(ABSTRACT_START)"
+
+# SIGN-OFF WITH THE EXTRA DRC RULES
+# The kit's extra DRC rules, which the block's configuration leaves out at this size, run once in a whole run on the
+# release's GDS. Its configuration is written from the block's own with only that line changed. It keeps the name
+# pauillac_isp, so that the rows of signoff/pending and the figures of runs/signoff.csv apply as to the block's run.
+# The configuration is written in the recipe, after power-sources, because that step rewrites the block's own.
+EXTRA_RULES_CONFIG := $(SIGNOFF_DIR)/$(TOP)_extra_rules.toml
+.PHONY: extra-rules-config signoff-extra-rules
+extra-rules-config:
+	@mkdir -p $(SIGNOFF_DIR)
+	@test "$$(grep -cx 'extra_rules = false' $(SIGNOFF_CONFIG))" = 1 \
+	  || { echo "extra-rules-config: $(SIGNOFF_CONFIG) needs exactly one line 'extra_rules = false'"; exit 1; }
+	{ echo "# Written by make extra-rules-config from $(SIGNOFF_CONFIG), with the kit's extra DRC rules on"; \
+	  echo 'name = "$(TOP)"'; sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG); } > $(EXTRA_RULES_CONFIG)
+	signoff validate $(EXTRA_RULES_CONFIG)
+
+signoff-extra-rules: flow power-sources
+	$(MAKE) --no-print-directory extra-rules-config
+	signoff run $(EXTRA_RULES_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)_extra_rules
 
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/eq $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff $(BUILD)/eco1
+	rm -rf $(BUILD)/lint $(BUILD)/synth $(BUILD)/eq $(BUILD)/flow $(BUILD)/views $(BUILD)/signoff
 
 # OWN CHECKS
 include scripts/checks.mk
 
-# ECO 1
-include eco/eco.mk
+# SPARE CELLS
+include scripts/spares.mk

@@ -75,12 +75,12 @@
       "+test=chue",
       "+test=rates",
       "+test=selftest",
-      "+test=errors",
+      "+test=errors,reset_hclk",
       "+test=arith",
       "+test=reset_clk",
-      "+test=reset_hclk",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=short_lines"
     ]
   },
   "spec": "doc/interface.rst",

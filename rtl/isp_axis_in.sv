@@ -11,7 +11,8 @@ module isp_axis_in (
   input  logic        out_ready,
   output logic [63:0] out_data,
   output logic        out_last,
-  output logic        out_user
+  output logic        out_user,
+  output logic        short_line                // a one-beat line is accepted
 );
 
   // ENTRIES
@@ -23,6 +24,7 @@ module isp_axis_in (
   logic        accept;
   logic        take;
   logic        skid_next;
+  logic        mid_line;                        // the last accepted beat did not end its line
 
   // The reset gates tready directly so that it falls with rst_n and not a
   // clock-to-output later.
@@ -30,6 +32,7 @@ module isp_axis_in (
   assign accept = s_axis_tvalid && s_axis_tready;
   assign take = out_valid && out_ready;
   assign skid_next = skid_valid ? !take : accept && out_valid && !take;
+  assign short_line = accept && s_axis_tlast && !mid_line;
 
   // CONTROL
   always_ff @(posedge clk or negedge rst_n) begin
@@ -43,6 +46,15 @@ module isp_axis_in (
       end
       skid_valid <= skid_next;
       ready_q <= !skid_next;
+    end
+  end
+
+  // LINE POSITION
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_line <= 1'b0;
+    end else if (accept) begin
+      mid_line <= !s_axis_tlast;
     end
   end
 

@@ -59,6 +59,7 @@ module isp_ctrl #(parameter int LANES = 16) (
   input  logic        err_row,
   input  logic        err_long,
   input  logic        err_free,
+  input  logic        err_short,
   output logic        irq                       // compute domain level
 );
 
@@ -215,14 +216,14 @@ module isp_ctrl #(parameter int LANES = 16) (
   logic        irq_done;
   logic        irq_soft;
   logic        irq_error;
-  logic [4:0]  error_bits;
-  logic [4:0]  error_set;
+  logic [5:0]  error_bits;
+  logic [5:0]  error_set;
   logic [31:0] cycles;
   logic [2:0]  irq_status;
   logic [7:0]  slot_full;
 
   assign reg_write = c_start && c_write && space_ctrl;
-  assign error_set = {err_free, err_long, err_row, err_conflict, illegal};
+  assign error_set = {err_short, err_free, err_long, err_row, err_conflict, illegal};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -233,7 +234,7 @@ module isp_ctrl #(parameter int LANES = 16) (
       irq_enable <= 3'd0;
       irq_done <= 1'b0;
       irq_soft <= 1'b0;
-      error_bits <= 5'd0;
+      error_bits <= 6'd0;
       cycles <= 32'd0;
       irq <= 1'b0;
     end else begin
@@ -264,7 +265,7 @@ module isp_ctrl #(parameter int LANES = 16) (
         irq_soft <= 1'b1;
       end
       if (reg_write && c_addr[5:2] == REG_ERROR) begin
-        error_bits <= (error_bits & ~c_wdata[4:0]) | error_set;
+        error_bits <= (error_bits & ~c_wdata[5:0]) | error_set;
       end else begin
         error_bits <= error_bits | error_set;
       end
@@ -317,7 +318,7 @@ module isp_ctrl #(parameter int LANES = 16) (
             REG_IRQ_STATUS: c_rdata = {29'd0, irq_status};
             REG_IRQ_ENABLE: c_rdata = {29'd0, irq_enable};
             REG_PC: c_rdata = pc_ex;
-            REG_ERROR: c_rdata = {27'd0, error_bits};
+            REG_ERROR: c_rdata = {26'd0, error_bits};
             REG_ID: c_rdata = ID_VALUE;
             REG_CYCLES: c_rdata = cycles;
             default: c_rdata = 32'd0;

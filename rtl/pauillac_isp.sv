@@ -267,6 +267,7 @@ module pauillac_isp #(parameter int LANES = 12) (
   logic        err_conflict;
   logic        err_long;
   logic        err_free;
+  logic        err_short;
 
   isp_ctrl #(.LANES(LANES)) u_ctrl (
     .clk            (clk),
@@ -318,6 +319,7 @@ module pauillac_isp #(parameter int LANES = 12) (
     .err_row        (err_row),
     .err_long       (err_long),
     .err_free       (err_free),
+    .err_short      (err_short),
     .irq            (comp_irq)
   );
 
@@ -454,7 +456,8 @@ module pauillac_isp #(parameter int LANES = 12) (
     .out_ready    (in_ready),
     .out_data     (in_data),
     .out_last     (in_last),
-    .out_user     (in_user)
+    .out_user     (in_user),
+    .short_line   (err_short)
   );
 
   isp_linebuf u_linebuf (

@@ -30,9 +30,9 @@ step() {
 }
 
 # STEPS IN THE BACKGROUND
-# The two function sign-offs need no layout (the final netlist simulations are left to make signoff), so they start
-# first and run beside the layout flow, four threads each beside the flow's eight. Each is reported as a step where
-# it is collected, with its whole log.
+# The function sign-off needs no layout (the final netlist simulations are left to make signoff), so it starts first
+# and runs beside the layout flow, with four threads beside the flow's eight. It is reported as a step where it is
+# collected, with its whole log.
 background_dir=build/ci
 mkdir -p $background_dir
 declare -A background_pids
@@ -51,10 +51,7 @@ collect() {
   [ -f $background_dir/$name.rc ] && [ "$(cat $background_dir/$name.rc)" = 0 ]
 }
 
-# The patched sources of ECO 1 are written once, before anything reads them.
-make --no-print-directory eco1-sources > $background_dir/eco1-sources.log 2>&1 || cat $background_dir/eco1-sources.log
 background signoff-function make --no-print-directory signoff-function SIGNOFF_THREADS=4
-background signoff-function-eco1 make --no-print-directory signoff-function-eco1 SIGNOFF_THREADS=4
 
 # LAYOUT FLOW, AS FAR AS IT GOES
 step synth make --no-print-directory synth
@@ -77,26 +74,14 @@ else
   step eq make --no-print-directory eq
 fi
 
-# ECO 1 ON THE ROUTED DATABASE
-# Its layout from the flow's routed database, and its netlist against the patched RTL.
-if [ -f build/flow/final.odb ]; then
-  step eco1 make --no-print-directory eco1-layout
-  step eq-eco1 make --no-print-directory eq-eco1
-else
-  echo
-  echo "ci: the flow wrote no routed database, so ECO 1 cannot be made"
-  step eco1 false
-fi
-
-# EARLY SIGN-OFF AND FLOORPLAN TARGETS
+# EARLY SIGN-OFF, FLOORPLAN TARGETS AND SPARE CELLS
 step early make --no-print-directory early
 step check_floorplan make --no-print-directory check-floorplan
+step spare-report make --no-print-directory spare-report
 
 # FUNCTION
-# The sign-off lock, design, bench, coverage and mutant checks of release 1.0, and the same of ECO 1 on the patched
-# RTL and bench.
+# The sign-off lock, design, bench, coverage and mutant checks.
 step signoff-function collect signoff-function
-step signoff-function-eco1 collect signoff-function-eco1
 
 echo
 if [ $failed -gt 0 ]; then echo "ci: failed steps: ${failures[*]}"; fi

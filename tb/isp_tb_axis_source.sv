@@ -22,6 +22,9 @@ module isp_tb_axis_source (
   int          start_wait = 0;                  // clk cycles before the first beat
   bit          running = 0;
   bit          no_last = 0;                     // send no tlast at all
+  bit          framed = 0;                      // tlast and tuser from beat_last and beat_user
+  bit          beat_last [DEPTH];
+  bit          beat_user [DEPTH];
   int          sent = 0;
   longint      first_cycle = -1;
   longint      last_cycle = -1;
@@ -33,7 +36,11 @@ module isp_tb_axis_source (
     tvalid = 0;
     tlast = 0;
     tuser = 0;
-    for (int i = 0; i < DEPTH; i++) beats[i] = 0;
+    for (int i = 0; i < DEPTH; i++) begin
+      beats[i] = 0;
+      beat_last[i] = 0;
+      beat_user[i] = 0;
+    end
   end
 
   task automatic start(int beat_count, int line_beats, int frame_beats, int gap, int delay);
@@ -46,7 +53,14 @@ module isp_tb_axis_source (
     waited = 0;
     first_cycle = -1;
     last_cycle = -1;
+    framed = 0;
     running = 1;
+  endtask
+
+  // Lines of any length: each beat takes its tlast and tuser from beat_last and beat_user.
+  task automatic start_framed(int beat_count, int gap, int delay);
+    start(beat_count, 1, 1, gap, delay);
+    framed = 1;
   endtask
 
   // Drops the stream at once, as the receiver does when the compute reset takes it.
@@ -77,8 +91,8 @@ module isp_tb_axis_source (
       end else if (sent < count && waited >= start_wait && $urandom_range(99) >= gap_percent) begin
         tvalid <= 1;
         tdata <= beats[sent];
-        tlast <= !no_last && (sent % per_line) == per_line - 1;
-        tuser <= (sent % per_frame) == 0;
+        tlast <= framed ? beat_last[sent] : !no_last && (sent % per_line) == per_line - 1;
+        tuser <= framed ? beat_user[sent] : (sent % per_frame) == 0;
       end else begin
         tvalid <= 0;
         tlast <= 0;

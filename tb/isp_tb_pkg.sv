@@ -22,6 +22,8 @@ package isp_tb_pkg;
   localparam logic [31:0] IRQ_DONE = 32'h1;
   localparam logic [31:0] IRQ_ERROR = 32'h2;
   localparam logic [31:0] IRQ_SOFT = 32'h4;
+  localparam logic [31:0] ERROR_ALL = 32'h3F;
+  localparam logic [31:0] ERROR_SHORT_LINE = 32'h20;
 
   // TRANSFER OUTCOMES
   localparam int OKAY = 0;
