@@ -98,31 +98,38 @@ if {$sram_count != $placed_srams} {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
+# Every signal pin stands where release 1.1 has it, as read from the abstract that the frozen table of the sign-off
+# starts from, so that the chip's LEF and pin map stay as they are. Release 1.0 placed them by edge: the sensor pins
+# on the west edge of the south band, the output pins on its east edge, the host pins on the north edge of the spine,
+# and the clock, reset and test pins at the centre of the south edge.
 set stack_bottom [expr {$slot_y(S5) - $macro_halo}]
-set band_middle [expr {($core_y0 + $stack_bottom) / 2.0}]
-set die_middle [expr {($die_x0 + $die_x1) / 2.0}]
+set pin_source [setting PIN_SOURCE $project_dir/signoff/pauillac_isp_1_1_abstract.def]
+set channel [open $pin_source]
+set pin_text [read $channel]
+close $channel
+set pin_section [string range $pin_text [string first "\nPINS " $pin_text] [string first "\nEND PINS" $pin_text]]
+set source_dbu [lindex [regexp -inline {UNITS DISTANCE MICRONS (\d+)} $pin_text] 1]
 
-proc span {middle width} {
-  return [format "%.2f-%.2f" [expr {$middle - $width / 2.0}] [expr {$middle + $width / 2.0}]]
-}
-
-set pin_groups [list \
-  left   [port_names {s_axis_*}] [span $band_middle $pin_span_side] \
-  right  [port_names {m_axis_*}] [span $band_middle $pin_span_side] \
-  top    [port_names {ahb_* irq hclk hresetn}] [span $die_middle $pin_span_host] \
-  bottom [port_names {clk rst_n test_mode scan_en scan_in* scan_out*}] [span $die_middle $pin_span_test]]
-
-set grouped {}
-foreach {edge names range} $pin_groups {
-  set_io_pin_constraint -pin_names $names -region $edge:$range
-  lappend grouped {*}$names
+set placed_pins {}
+foreach statement [split $pin_section ";"] {
+  if {![regexp {^\s*-\s+(\S+)\s.*\+\s*USE\s+SIGNAL} $statement match name]} {
+    continue
+  }
+  if {![regexp {\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\).*\+\s*PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+N} \
+      $statement match layer x0 y0 x1 y1 x y]} {
+    error "pin $name in $pin_source: no shape and placement read"
+  }
+  place_pin -pin_name $name -layer $layer -placed_status \
+    -location [list [expr {($x + ($x0 + $x1) / 2.0) / $source_dbu}] [expr {($y + ($y0 + $y1) / 2.0) / $source_dbu}]] \
+    -pin_size [list [expr {($x1 - $x0) / double($source_dbu)}] [expr {($y1 - $y0) / double($source_dbu)}]]
+  lappend placed_pins $name
 }
 foreach name [port_names *] {
-  if {$name ni $grouped} {
-    error "port $name has no edge"
+  if {$name ni $placed_pins} {
+    error "port $name has no pin in $pin_source"
   }
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "pins: [llength $placed_pins] placed as in $pin_source"
 
 # SCAN FLOPS
 source $flow_dir/scan_replace.tcl
@@ -214,8 +221,8 @@ foreach {copy box} $stall_regions {
 
 # STACK CORNERS
 # The SRAM buses of S5 turn into the spine at the inner corners of the stacks. The rows below each corner's interface
-# band stay empty, so that their horizontal tracks carry those buses.
-set keepout_y1 [expr {$stack_bottom - $interface_reach}]
+# band stay empty up to the band itself, so that their horizontal tracks carry those buses.
+set keepout_y1 [expr {$stack_bottom + $macro_halo - $interface_reach}]
 set keepout_y0 [expr {$keepout_y1 - $corner_keepout_height}]
 foreach {x0 x1} [list [expr {$spine_x0 - $corner_keepout_width}] $spine_x0 $spine_x1 [expr {$spine_x1 + $corner_keepout_width}]] {
   create_blockage -region [list $x0 $keepout_y0 $x1 $keepout_y1]

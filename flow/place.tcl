@@ -5,6 +5,10 @@ set_thread_count $place_threads
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARE GATES
+source $flow_dir/spares.tcl
+spare_gates
+
 # DESIGN REPAIR
 # The functional constraints hold scan_en and test_mode constant, which would leave their nets unbuffered. Their
 # case analysis is lifted while ports and nets are repaired, and set again for timing.

@@ -86,6 +86,17 @@ proc net_driver {net} {
   return NULL
 }
 
+# SPARE FLOPS
+# They are made now, before the chains are ordered, so that they join a chain and the clock tree like any flop.
+set clock_of {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    dict set clock_of $inst [clock_port [$inst findITerm CLK]]
+  }
+}
+source $flow_dir/spares.tcl
+spare_flops $clock_of
+
 # FLOPS BY CLOCK
 set flops {}
 foreach inst [$block getInsts] {

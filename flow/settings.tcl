@@ -66,9 +66,6 @@ set lower_track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 # PINS
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
-set pin_span_side 300                     ;# west and east groups, centred on the south band
-set pin_span_host 600                     ;# north group, centred on the spine
-set pin_span_test 300                     ;# south group, centred on the die
 
 # POWER GRID
 set rail_width 0.44
@@ -95,6 +92,56 @@ set scan_map {
 }
 set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set scan_band_width 30
+
+# SPARE CELLS
+# Groups beside the units that later fixes touch most, and a staggered grid of groups over the rest of the rows, so
+# that every cell lies within spare_distance (Manhattan) of a spare of each kind. The lattice and the reach that
+# every row is held to stand below that distance by the spread of a group's own cells. A unit group holds two flops and a double share of the masters that
+# ECO 1 used most, a grid group one of each.
+set spare_distance 200                    ;# um
+set spare_lattice 170                     ;# um
+set spare_cover_reach 180                 ;# um, from each spare flop as placed
+set spare_units {
+  axisin  u_axis_in.*          clk
+  axisout u_axis_out.*         clk
+  ctrl    u_ctrl.*             clk
+  bridge  u_bridge.comp_rdata* clk
+  stall   u_stall.*            clk
+  agu     u_agu*               clk
+}
+set spare_hclk_groups 2
+set spare_flop sg13g2_sdfrbpq_1
+set spare_unit_flops 2
+set spare_grid_flops 1
+set spare_unit_gates {
+  sg13g2_and2_1  2
+  sg13g2_or2_1   1
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1  1
+  sg13g2_xor2_1  1
+  sg13g2_mux2_1  1
+  sg13g2_and4_1  1
+  sg13g2_a21o_1  1
+  sg13g2_inv_1   2
+  sg13g2_inv_4   1
+  sg13g2_buf_1   2
+  sg13g2_buf_4   1
+}
+set spare_grid_gates {
+  sg13g2_and2_1  1
+  sg13g2_or2_1   1
+  sg13g2_nand2_1 1
+  sg13g2_nor2_1  1
+  sg13g2_xor2_1  1
+  sg13g2_mux2_1  1
+  sg13g2_and4_1  1
+  sg13g2_a21o_1  1
+  sg13g2_inv_1   1
+  sg13g2_inv_4   1
+  sg13g2_buf_1   1
+  sg13g2_buf_4   1
+}
+set tie_fanout_max 8                      ;# the kit's fanout limit
 
 # PLACEMENT
 set place_density 0.68

@@ -34,7 +34,7 @@ $(1): $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).checked
 $(FLOW_DIR)/$(2).sum: FORCE | $(if $(3),$(FLOW_DIR)/$(3).odb,$(FLOW_NETLIST))
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is not written"; exit 1; }
 	@$(STAMP) $$@ $$(sort flow/$(1).tcl flow/settings.tcl $$(call flow_named,$(1))) $(FLOW_SDC) $(FLOW_SDC_SHIFT) \
-	  $(if $(3),$(FLOW_DIR)/$(3).odb,$(FLOW_NETLIST)) "=$(LAYOUT_VERSION)"
+	  $(FLOW_READS_$(1)) $(if $(3),$(FLOW_DIR)/$(3).odb,$(FLOW_NETLIST)) "=$(LAYOUT_VERSION)"
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).sum
 	@mkdir -p $(FLOW_DIR)
@@ -47,6 +47,8 @@ $(FLOW_DIR)/$(2).checked: $(FLOW_DIR)/$(2).odb flow/figures.awk
 	awk -f flow/figures.awk $(FLOW_DIR)/reports/$(2).figures
 	@touch $$@
 endef
+# The floorplan places the pins as release 1.1 has them, from the start of the sign-off's frozen table.
+FLOW_READS_floorplan := signoff/pauillac_isp_1_1_abstract.def
 $(eval $(call flow_stage,floorplan,1_floorplan,))
 $(eval $(call flow_stage,pdn,2_pdn,1_floorplan))
 $(eval $(call flow_stage,scan,3_scan,2_pdn))
