@@ -142,6 +142,7 @@ set spare_grid_gates {
   sg13g2_buf_4   1
 }
 set tie_fanout_max 8                      ;# the kit's fanout limit
+set reset_tap_buffer sg13g2_buf_2         ;# splits a full reset net beside a spare flop group
 
 # PLACEMENT
 set place_density 0.68
