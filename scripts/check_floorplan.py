@@ -25,6 +25,11 @@ PINS_FACING = {"S1": "south", "S2": "north", "S3": "south", "S4": "north", "S5":
 ORIENT_FACING = {"N": "south", "FN": "south", "S": "north", "FS": "north"}
 UTILIZATION_MAX = 0.70                    # 62% at the start, and the buffers of design repair
 REGION_UTILIZATION_MAX = 0.80             # the tree and hold buffers add about 3 points after placement
+# The spare cells come on top of the logic, at their planned share of each region: under a point over the core and
+# under two in each region.
+SPARE_UTILIZATION_MAX = 0.71
+SPARE_REGION_UTILIZATION_MAX = 0.82
+SPARE = re.compile(r"^spare_[a-z]+[0-9]*_[0-9]+$")
 PIN_LAYER = {"left": "Metal3", "right": "Metal3", "top": "Metal4", "bottom": "Metal4"}
 TOP_LAYER = "TopMetal1"
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -383,11 +388,14 @@ def main():
                  f"{len(intruders)} cells within {HALO} um of an SRAM" + (f", first {intruders[0]}" if intruders else ""))
 
     # UTILIZATION
-    def utilization(region):
+    # The logic is held to the caps without the spare cells, and the layout to the caps with them.
+    def utilization(region, spares=False):
         blocked = union_area([intersect(k, region) for k in keepouts])
         free = area(region) - blocked
         used = 0.0
-        for box in cell_boxes.values():
+        for name, box in cell_boxes.items():
+            if SPARE.match(name) and not spares:
+                continue
             centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
             if region[0] <= centre[0] < region[2] and region[1] <= centre[1] < region[3]:
                 used += area(box)
@@ -396,7 +404,12 @@ def main():
     used, free = utilization(core)
     overall = used / free if free else 0.0
     result.check("utilization/core", overall <= UTILIZATION_MAX,
-                 f"{overall:.1%} ({used / 1e6:.3f} mm2 of cells over {free / 1e6:.3f} mm2), limit {UTILIZATION_MAX:.0%}")
+                 f"{overall:.1%} ({used / 1e6:.3f} mm2 of cells over {free / 1e6:.3f} mm2, spares aside), "
+                 f"limit {UTILIZATION_MAX:.0%}")
+    used, free = utilization(core, spares=True)
+    overall = used / free if free else 0.0
+    result.check("utilization/core_with_spares", overall <= SPARE_UTILIZATION_MAX,
+                 f"{overall:.1%} ({used / 1e6:.3f} mm2 of cells), limit {SPARE_UTILIZATION_MAX:.0%}")
 
     spine = (west_x + macro_width, east_x)
     channel_tops = [slot_top["S1"] - macro_height - (shift or 0.0), slot_top["S3"] - macro_height - (shift or 0.0)]
@@ -408,14 +421,18 @@ def main():
         ("channels", [(x0, top - CHANNEL, x1, top) for top in channel_tops
                       for x0, x1 in ((west_x, west_x + macro_width), (east_x, east_x + macro_width))], 0.31),
     ]
-    print(f"{'region':30} {'cells mm2':>10} {'free mm2':>10} {'util':>7} {'plan':>6}")
+    print(f"{'region':30} {'cells mm2':>10} {'free mm2':>10} {'util':>7} {'plan':>6} {'spares':>8}")
     for name, boxes, plan in regions:
         used = sum(utilization(b)[0] for b in boxes)
         free = sum(utilization(b)[1] for b in boxes)
+        with_spares = sum(utilization(b, spares=True)[0] for b in boxes)
         value = used / free if free else 0.0
-        print(f"{name:30} {used / 1e6:10.3f} {free / 1e6:10.3f} {value:7.1%} {plan:6.0%}")
+        total = with_spares / free if free else 0.0
+        print(f"{name:30} {used / 1e6:10.3f} {free / 1e6:10.3f} {value:7.1%} {plan:6.0%} {total:8.1%}")
         result.check(f"utilization/{name.replace(' ', '_')}", value <= REGION_UTILIZATION_MAX,
-                     f"{value:.1%}, limit {REGION_UTILIZATION_MAX:.0%}")
+                     f"{value:.1%} spares aside, limit {REGION_UTILIZATION_MAX:.0%}")
+        result.check(f"utilization/{name.replace(' ', '_')}_with_spares", total <= SPARE_REGION_UTILIZATION_MAX,
+                     f"{total:.1%}, limit {SPARE_REGION_UTILIZATION_MAX:.0%}")
 
     # PINS
     spans = {"south band": (core[1], stack_bottom - HALO), "spine": (spine[0] + HALO, spine[1] - HALO)}
