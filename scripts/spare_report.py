@@ -560,7 +560,8 @@ def main():
         clocks = sorted({domain[m] for m in members if spares[m][1] == "flop" and domain[m] in CLOCKS})
         if not any(spares[m][1] == "flop" for m in members):
             continue
-        middle = numpy.array([point(m) for m in members]).mean(axis=0)
+        # The free loads serve the group's flops, so they are measured from the flops' centre.
+        middle = numpy.array([point(m) for m in members if spares[m][1] == "flop"]).mean(axis=0)
         enable_distance = float(nearest([middle], enable_taps)[0][0])
         reset_distance = 0.0
         for clock in clocks:

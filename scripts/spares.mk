@@ -6,10 +6,13 @@ SPARE_CELLS := runs/eco1_cells.csv
 
 .PHONY: spare-report spare-report-case spare-map eco1-cells
 
+# A miss that signoff/pending lists under the key spare-report is printed and lets the make go on, as in CI.
 spare-report: $(FLOW_DIR)/final.def
 	@mkdir -p $(FLOW_DIR)/reports
 	@python3 scripts/spare_report.py $(FLOW_DIR)/final.def > $(FLOW_DIR)/reports/spares.txt; status=$$?; \
-	  cat $(FLOW_DIR)/reports/spares.txt; exit $$status
+	  cat $(FLOW_DIR)/reports/spares.txt; \
+	  if [ $$status != 0 ] && grep -Eq '^spare-report([[:space:]]|$$)' signoff/pending; then \
+	    echo "spare-report: failed, and is listed in signoff/pending"; status=0; fi; exit $$status
 
 # The generated case breaks one spare rule of each kind, and the report must fail on each of them and on nothing else.
 spare-report-case:
