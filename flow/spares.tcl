@@ -239,38 +239,9 @@ proc spare_reach {x y places} {
   return $nearest
 }
 
-# The channels between the SRAMs keep their few free rows for the hold buffers of the SRAM inputs, so the lattice
-# leaves out the stacks, and a channel gets only the groups that its reach needs.
-proc spare_stacks {} {
-  set stacks {}
-  set middle [expr {([[$::spare_block getDieArea] xMin] + [[$::spare_block getDieArea] xMax]) / 2}]
-  foreach side {west east} {
-    set box {}
-    foreach inst [$::spare_block getInsts] {
-      if {[[$inst getMaster] getName] ne $::sram_master} {
-        continue
-      }
-      set bbox [$inst getBBox]
-      if {($side eq "west") != ([$bbox xMax] < $middle)} {
-        continue
-      }
-      set edges [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
-      if {$box eq {}} {
-        set box $edges
-      } else {
-        set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
-          [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
-      }
-    }
-    lappend stacks $box
-  }
-  return $stacks
-}
-
 proc spare_grid_places {places} {
   set pitch [spare_dbu $::spare_lattice]
   set core [$::spare_block getCoreArea]
-  set stacks [spare_stacks]
   set grid {}
   set count 0
   for {set i 0} {$i * $pitch <= [$core dx]} {incr i} {
@@ -291,15 +262,8 @@ proc spare_grid_places {places} {
           break
         }
       }
-      set in_stack 0
-      foreach stack $stacks {
-        lassign $stack sx0 sy0 sx1 sy1
-        if {$x >= $sx0 && $x <= $sx1 && $y >= $sy0 && $y <= $sy1} {
-          set in_stack 1
-        }
-      }
       # A unit group within half a pitch stands in for the point.
-      if {$near_row && !$in_stack && [spare_reach $x $y $places] > $pitch / 2} {
+      if {$near_row && [spare_reach $x $y $places] > $pitch / 2} {
         lappend grid [list grid$count $x $y clk]
         incr count
       }
