@@ -197,6 +197,12 @@ repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
+# A hold buffer that found no room beside an SRAM can drive the SRAM's pin over a long wire (layout N6: 0.633 ns into
+# u_line5's A_DIN[10] from 400 um away, limit 0.595 ns), so slew and load are repaired once more after hold, and hold
+# after that.
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+repair_timing -hold -hold_margin $hold_margin
+
 # Only new and resized cells move while they are legalized.
 # A cell that repair removed is no longer found.
 set locked {}
