@@ -170,7 +170,7 @@ dict for {key points} $spare_groups {
   }
   set moved [lmap item [lrange [lsort -integer -index 0 $by_distance] 0 3] {lindex $item 1}]
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $reset_tap_buffer] reset_tap_$group]
-  set tap_net [odb::dbNet_create $block reset_tap_$group]
+  set tap_net [odb::dbNet_create $block reset_tap_${group}_loads]
   set sum_x 0
   set sum_y 0
   foreach iterm $moved {
