@@ -180,3 +180,117 @@ Second review
      - bench run ``test=rates`` on 2,048-pixel lines: 4.000 pixels a cycle
        for bilinear, constant hue and median, line set-up 962 cycles for
        constant hue
+
+Release 1.2 review
+------------------
+
+Release 1.2 lays out the function of release 1.1 again with spare cells, at
+the same outline and abstract. Its plan was read against the requirements,
+the sign-off's notes and the released layout before the layout work, and the
+five cases below were fixed in the plan. The run record Spare cells of
+release 1.2 (see Runs) holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R14
+     - Spares of 2% of the cell area, placed after global placement, push
+       the core past the floorplan check's 70% and the spine north past its
+       80%.
+     - serious
+     - About 1% in all, with each region's share stated in the
+       specification (Spare cells). The caps are not changed.
+     - floorplan check on layout N7: the logic 68.8% over the core and 78.8%
+       in the spine north, 69.6% and 79.8% with the spares
+   * - R15
+     - A spare scan flop with clock and scan enable tied fails the scan
+       checks, stops the stitcher, or, hung on the tree later, repeats ECO 1's
+       runs E1 and E2 (skew 1.132 ns, hold -0.077 ns).
+     - serious
+     - Spare flops are clock sinks and chain members from the start, made in
+       the scan stage after its first placement and before stitching. Their
+       data and reset inputs are tied, at most 8 loads a tie cell.
+     - own scan shift check on layout N7 (17 chains of 877 or 878 and 111
+       flops), own clock check (``clk`` skew 0.387 ns slow, 0.167 ns fast),
+       sign-off hold in both modes (run S21)
+   * - R16
+     - ECO 1's cells mapped to spares near their 1.1 places pass, while in
+       the new placement the pins that they must join lie up to twice as far
+       away.
+     - serious
+     - Each of ECO 1's cells is mapped against the 1.2 positions of the
+       registers and ports that it would join, found by name.
+     - ``make spare-map`` on layout N7: all 23 cells within 200 um, and no
+       kind ran short
+   * - R17
+     - A marker of the kit's extra DRC rules listed in signoff/pending breaks
+       every normal and release run, which leave those rules out, since a
+       row under which nothing fails is an error.
+     - serious
+     - Every marker is fixed. One that stays is written as open in the run
+       record and the README, never in the pending list.
+     - the sign-off run with the extra rules on the 1.2 GDS (run S21, layout
+       N7): 862 rules against 590 without them, no marker; run S20 on layout
+       N4 found none either
+   * - R18
+     - A spare distance budgeted as one route plus a gate leaves a fix short,
+       because a spare between a driver and its load adds a route out and
+       back, and a straight-line distance understates the route.
+     - serious
+     - The bound d is Manhattan and the budget is 2d of Metal2 to Metal5 plus
+       one gate against the slack of the paths that fixes touch
+       (specification, Spare cells).
+     - ``make spare-report`` on layout N7 (d = 200 um): at most 172 um to a
+       spare gate, 189 um to a spare of each master, 178 um to a spare
+       ``clk`` flop, 148 um from an ``hclk`` register to a spare ``hclk``
+       flop
+
+Surviving mutants
+-----------------
+
+Two control mutants survive the sign-off's mutant check in every run since
+release 1.0. Neither changes an output port in any bench run, and the bench
+sees only the ports, because the sign-off also runs it on the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - mutant
+     - what it changes
+     - covered by
+   * - lane 1 clock-gate enable stuck on (``isp_lane``, ``|lane_step``
+       stuck at 1)
+     - The gated clock of lane 1 runs in cycles without a lane step. Nothing
+       is seen at the ports, but the gate is a power function.
+     - own check ``make check-clock-gate`` on the RTL: for every lane, no
+       rising edge of its gated clock in any cycle without a moving lane step
+       and exactly one in every cycle with one. It fails on its case (the
+       mutant on lane 1) with 67 edges in 1,117 idle cycles.
+   * - core ``rs1`` capture during a wait taken in every cycle
+       (``isp_core``, ``!stall && ex_wait`` stuck at 1)
+     - No program can make it change a port, a register that the host reads
+       or a memory. Under a stall every source of the forwarded operands
+       holds (the MEM and WB results load only without stall, and the load
+       data sits in the WB hold register), so the register loads exactly the
+       operand that the design still forwards when EX next reads it. Without
+       a stall and without a wait, EX either retires its instruction or holds
+       a bubble, and EX becomes valid again only on an edge that reloads the
+       register from ID, while a bubble's operands reach no write, memory
+       access or forward. The control operands differ from the forwarded ones
+       only with a load in WB, and the MEM2 interlock keeps a branch, JALR or
+       LP.SETUP out of EX then. The one exception, an illegal instruction with
+       the JALR opcode, halts the core and redirects a fetch that RESTART or
+       ``rst_n`` clears before it is used.
+     - no test can see it. In scratch runs whose files are not kept in the
+       project, three lemmas of this argument were proved by k-induction on a
+       copy of ``isp_core`` (depth 8), and a lockstep simulation of the core
+       against the mutant over 9 random programs of 1 to 2 million cycles
+       found no difference where a result takes effect. A two-copy proof of
+       the whole core did not finish. The rest rests on reading the RTL.

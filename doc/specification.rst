@@ -259,8 +259,7 @@ coefficient unit (21,600) are far above the plan's estimates for that reason.
 ``LANES`` is 12. Eight lanes would come nearest 105,000 placed cells, but a
 nine-MAC kernel then takes ceil(36 / 8) = 5 cycles a quad, above the
 specification's three. Twelve is the smallest count that keeps three cycles a
-quad (ceil(36 / 12) = 3), and it fits the sign-off machine's limit of about
-150,000 cells at this node. Sixteen lanes would match the planned cell area
+quad (ceil(36 / 12) = 3). Sixteen lanes would match the planned cell area
 (1.9 mm2) but not the planned count.
 
 The plan's estimate of about 105,000 placed cells therefore does not hold.
@@ -343,20 +342,26 @@ on the 0.48 um vertical tracks. The main sizes follow from the macro
   takes 1.77 mm2 (62.8%), and design repair at placement brings it to about
   1.94 mm2 (69%).
 
-========================== ======== ================================================== ====== =====
-region                     free mm2 contents                                           placed util.
-========================== ======== ================================================== ====== =====
-spine north (y > 1203.5)   0.53     core, host port, control, the northern part of     0.42   78%
-                                    the window and coefficient units, line-buffer
-                                    hold registers
-spine south and south band 1.97     window, operand selects, coefficients, lanes,      1.43   72%
-                                    median, reduction, address generators, streams
-channels A and B (four)    0.31     capture and write registers, their buffers         0.10   31%
-========================== ======== ================================================== ====== =====
+========================== ======== ========================================== ====== ===== ======= ==========
+region                     free mm2 contents                                   placed util. spares  with them
+========================== ======== ========================================== ====== ===== ======= ==========
+spine north (y > 1203.5)   0.53     core, host port, control, the northern     0.420  78.8% 25.2%   79.8%
+                                    part of the window and coefficient units,
+                                    line-buffer hold registers
+spine south and south band 1.97     window, operand selects, coefficients,     1.424  72.3% 53.2%   72.9%
+                                    lanes, median, reduction, address
+                                    generators, streams
+channels A and B (four)    0.31     capture and write registers, their buffers 0.096  30.5% 21.1%   32.0%
+core                       2.82                                                1.940  68.8% 100%    69.6%
+========================== ======== ========================================== ====== ===== ======= ==========
 
-The placed figures (mm2 of cells) are those of layout run O21 (see Runs). The
-floorplan check holds the core to 70% and each region to 80% after placement,
-since the tree and hold buffers add about 3 points later.
+The placed figures (mm2 of cells, spares aside) are those of layout run N7,
+the layout of release 1.2 (see Runs), and the spares column gives each
+region's share of the spare cells' area (Spare cells below). The floorplan
+check holds the logic to 70% over the core and 80% in each region after
+placement, since the tree and hold buffers add about 3 points later, and the
+layout with its spares to 71% and 82%, since the spares take under a point of
+the core and under two points of any region.
 
 The sensor pins are on the west edge of the south band, the output pins on
 its east edge, the host pins on the north edge of the spine, and the clock,
@@ -367,6 +372,143 @@ north, copies 1 and 2 in the middle of channel B of their stack, copy 3 at
 the middle of the spine, 100 um below the stacks. Below each stack's inner corner a
 200 x 60 um keep-out under the interface band leaves its rows empty, so that
 S5's buses turn into the spine on free horizontal tracks.
+
+Spare cells
+-----------
+
+From release 1.2 the layout carries spare cells, so that a later fix can be
+made in the metal layers alone and the base layers of the block stay as taped
+out. Release 1.1 had none, and its ECO 1 (ERROR bit 5) added 23 cells and
+changed every mask.
+
+The spares stand in groups of their own, named ``spare_GROUP_N``:
+
+* one group beside each unit that later fixes are most likely to touch, at
+  the median place of that unit's registers after the scan stage's first
+  placement;
+* a staggered grid over the rest of the rows: points of a square lattice of
+  170 um pitch whose index sum is even, so that every point of the rows lies
+  within 170 um (Manhattan) of one, leaving out points far from any row and
+  points that have a unit group within half a pitch;
+* a group at the farthest point of the rows, over and over, while any point
+  is more than 180 um from a spare flop as placed (groups land on the nearest
+  free site, which beside an SRAM or a fenced band can lie far from their
+  point), and the same for ``hclk`` at every ``hclk`` register.
+
+=========== =========================================== ===== ===========
+group       placed beside                               clock spare flops
+=========== =========================================== ===== ===========
+``axisin``  input stream (``u_axis_in``)                clk   2
+``axisout`` output stream (``u_axis_out``)              clk   2
+``ctrl``    control and status registers (``u_ctrl``)   clk   2
+``bridge``  bridge read registers (``comp_rdata``)      clk   2
+``stall``   stall conditions (``u_stall``)              clk   2
+``agu``     address generators (``u_agu``)              clk   2
+``hclkN``   AHB slave and the bridge's host side (five) hclk  1 each
+``gridN``   the grid (85)                               clk   1 each
+=========== =========================================== ===== ===========
+
+No spare lies within a gcell of a TopMetal1 strap, whose via stacks block
+Metal2 to Metal5, nor in the corner keep-outs or the fenced interface bands
+and stall boxes. The groups in the channels take part of the rows that the
+hold buffers of the SRAM inputs need (see the run record Release 1.2).
+
+Each group holds the gates that a small fix needs. ECO 1 took 14 logic gates
+(four two-input AND gates, two two-input OR gates, a mux, a four-input AND
+and NAND, a three-input AND, an ``a21o``, a NOR, a NOR with an inverted
+input and an inverter), two buffers into the scan path, two scan flops with
+reset and five hold buffers. The mix follows it and the other small fixes we
+expect:
+
+==================== ==== ==== ================================================================================
+master               unit grid why
+==================== ==== ==== ================================================================================
+``sg13g2_and2_1``    2    1    enables and qualifiers, ECO 1's most used gate
+``sg13g2_or2_1``     1    1    a new bit into an existing OR (ECO 1's interrupt and read data)
+``sg13g2_nand2_1``   1    1    inverted conditions, and a NAND to build other gates
+``sg13g2_nor2_1``    1    1    decodes, and with an inverter ECO 1's ``nor2b``
+``sg13g2_xor2_1``    1    1    compares, parity and toggles
+``sg13g2_mux2_1``    1    1    load and hold of a register, and select fixes
+``sg13g2_and4_1``    1    1    address decodes; with an input doubled an ``and3``, with an inverter a ``nand4``
+``sg13g2_a21o_1``    1    1    set and clear of a sticky bit (ECO 1's error bit)
+``sg13g2_inv_1``     2    1    polarity
+``sg13g2_inv_4``     1    1    polarity with fanout
+``sg13g2_buf_1``     2    1    hold and scan-path delay (ECO 1 used seven)
+``sg13g2_buf_4``     1    1    a long new net
+``sg13g2_sdfrbpq_1`` 2    1    a new register: a scan flop with reset, as ECO 1 used
+``sg13g2_tielo``     5    4    one ties D of the flops, the rest the gate inputs, at most 8 loads each
+``sg13g2_tiehi``     1    1    ties RESET_B of the flops
+==================== ==== ==== ================================================================================
+
+Every gate input and the D pin of every spare flop is tied low, and the
+RESET_B pin of every spare flop high, through tie cells of the same group
+(``sg13g2_tielo``, ``sg13g2_tiehi``) with at most 8 loads each, the kit's
+fanout limit. No input is tied straight to a rail, so a fix only cuts a tie
+net's wire and joins the pin elsewhere. Gate outputs stay open. Gates and
+ties are dont_touch, so repair never sizes, buffers or removes them.
+
+The spare flops are made in the scan stage after its first placement and
+before the chains are stitched: each is clocked from its clock's port net and
+takes ``scan_en`` like any other flop, so the tree builder balances it as a
+sink and the stitcher puts it on a chain. A metal-only change that uses one
+therefore keeps the clock tree, the chains and the scan shift test. Hanging a
+new flop on the tree later cost ECO 1 two layouts (runs E1 and E2: skew 1.132
+ns, hold -0.077 ns). The Q pin of a spare flop drives only the next flop of
+its chain.
+
+The bound
+~~~~~~~~~
+
+Every placed cell lies within ``d`` = 200 um (Manhattan) of a spare of each
+gate master and of a spare ``clk`` flop, and every ``hclk`` register within
+``d`` of a spare ``hclk`` flop. The grid's 170 um and the reach of 180 um
+leave the rest for the spread of a group's own cells.
+
+A spare put between a driver and its load adds a route out and back, so a
+fix is budgeted 2d = 400 um of routing on Metal2 to Metal5 plus one spare
+gate, at the slow corner:
+
+* 400 um of wire at the platform's 0.173 fF/um and 2.07 ohm/um is 69 fF and
+  0.83 kohm, so the wire's own delay is 0.5 RC = 29 ps;
+* a ``sg13g2_and2_1`` driving that wire and one input takes about 0.46 ns
+  (kit's slow Liberty, 0.1 ns input slew);
+* the driver that now reaches the spare sees up to d of wire more, about
+  35 fF, about 0.15 ns for a weak driver.
+
+That is about 0.64 ns, below the worst slack of the stall at the slow corner,
+the tightest of the paths that such fixes touch (+0.833 ns in the own check on
+layout N7), and below that of the paths that ECO 1 added in release 1.1
+(+1.03 to +5.79 ns at the slow corner, run E3). A fix on a tighter path takes
+a spare of the group beside its unit.
+
+The reset and scan-enable trees keep free loads beside the groups, so that a
+spare flop's RESET_B or a spare gate can join them: a net with fewer than 8
+loads. Every group has a free ``scan_en`` load within 89 um of its flops.
+Where a net of its clock's reset tree comes within d of a group, a free reset
+load lies within d as well: the flow's ECO stage splits the nearest full net
+where none has one (one group in layout N7). 32 groups, in the lanes, the
+window, the median and the channels, have no reset net within d, because the
+registers around them have no reset, and a spare flop that replaces one keeps
+its reset tied.
+
+Area
+~~~~
+
+In layout run N7 the spares are 1,778 cells of 22,822 um2, 1.10% of the
+standard-cell area of the final layout (2.080 mm2):
+
+================== ===== ========
+spare cells        count area um2
+================== ===== ========
+gates (12 masters) 1,185 12,781
+scan flops         102   6,477
+tie cells          491   3,563
+all                1,778 22,822
+================== ===== ========
+
+The 96 groups are 85 of the grid, five on ``hclk`` and the six unit groups.
+Their share of each region stands in the region table above.
+
 
 Power grid
 ----------

@@ -24,6 +24,7 @@ H       not recorded 12    not recorded not recorded coefficient writes register
 I       not recorded 12    not recorded not recorded ``m_axis_tvalid`` gated with the reset
 J       f28c9d458b1c 12    117,656      not recorded load data kept out of the branch decision (R12's RTL)
 K       4d18542dac4a 12    118,193      14,041       step issue of review case S6
+L       57bf6992edea 12    118,244      14,043       ECO 1 merged into the RTL (release 1.2), the same netlist as 1.1's patched RTL
 ======= ============ ===== ============ ============ ====================================================
 
 R10 on netlist I also gates each scan output in the flow.
@@ -134,6 +135,17 @@ S17 E3      sign-off, partial   not run      not run      not run      not judge
 C5  992c7a5 CI                  not recorded not recorded not recorded 16                not recorded not recorded 16 passed, 0 failed (the route stage's overflow miss listed), 7 min
 S18 O21     make signoff        +0.142       not recorded +0.128       16                0            2.066        SIGNOFF PASS, 29 passed, clean clone of 992c7a5 rebuilt O21 exactly, 53 min for make signoff
 S19 E3      make signoff        +0.142       not recorded +0.128       not judged        0            2.066        SIGNOFF PASS, 30 passed, clean clone of 992c7a5 rebuilt E3 exactly, beside S18
+Release 1.2, a new layout with spare cells
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+N1  L       ECO, filled         +0.169       not recorded +0.112       62                0            not recorded spare cells, lattice 170 um and bound 190 um; spine north 80.3% placed, over its cap
+N2  L       ECO, filled         +0.147       0.000        +0.106       57                0            3.600        corner keep-outs up to the interface bands, spares off the TopMetal1 straps, no lattice point beside a unit group
+N3  L       ECO, filled         +0.199       not recorded +0.059       57                0            not recorded pins placed as in release 1.1; spare report fails (a cell 225 um from a spare of one master)
+N4  L       ECO, filled         +0.156       0.000        +0.007       94                0            3.581        reach held on the spare flops as placed, bound 200 um, bridge group at its read registers; one reset tap 221 um
+N5  L       global route        not recorded not recorded not recorded 194 (a)           no route     not recorded stacks left out of the lattice: core 70.1% placed, stopped
+N6  L       ECO, filled         +0.156       0.000        +0.007       94                0            3.581        N4 with a reset tap split in the ECO stage, spare report passes
+N7  L       ECO, filled         +0.157       0.000        +0.006       94                0            3.581        N6 with slew repaired again after hold in the ECO stage, the layout of release 1.2
+S20 N4      sign-off, extra     +0.163       not recorded +0.011       94                0            2.080        SIGNOFF FAIL, 29 passed (the kit's extra DRC rules on, no marker), failed electrical (an SRAM pin's slew) and record, development checkout
+S21 N7      sign-off, extra     +0.163       not recorded +0.009       94                0            2.080        SIGNOFF PASS, 30 passed with the kit's extra DRC rules on (862 rules, no marker), --record wrote runs/signoff.csv, development checkout, 64 min
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -164,6 +176,9 @@ verdict, in the same clean clone of the release commit; for about 40 of its 75 m
 function checks in the development checkout and then CI run C4 shared the machine with it. C4
 is CI on commit 5ce164a, which changes only the CI script after the release (the order and thread counts of its steps).
 
+The runs of release 1.2 lay out netlist L, the RTL with ECO 1 merged, again on the frozen outline with spare cells,
+as N1, N2 and so on, and its sign-off runs continue the S numbering from S20.
+
 S16 to S19 and C5 follow the release: commit 8ae7cb5 runs each test of the bench in a process of its own, which
 cuts each build of the bench from over seven minutes to about one, and 992c7a5 sets CI's threads for it. S16 and S17
 are the function groups alone in the development checkout; S18 and S19 are ``make signoff`` in a clean clone of
@@ -186,3 +201,4 @@ Records
 * `Release 1.0 <release_1_0.rst>`_ (S6 to S9, C1, C2)
 * `ECO 1, input lines below the minimum width <eco1.rst>`_ (E1 to E3, S10 to S15, C3, C4)
 * `Bench build time after release 1.1 <bench_build.rst>`_ (S16 to S19, C5)
+* `Release 1.2: the 1.1 function laid out again with spare cells <release_1_2.rst>`_ (N1 to N7, S20 on)

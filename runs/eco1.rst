@@ -8,6 +8,11 @@ line, it is rw1c like the other ERROR bits, and IRQ_STATUS.ERROR and ``irq`` fol
 and stored as in 1.0. The change is made on the routed database of release 1.0 (layout O21), not by a new
 implementation, and release 1.1 is 1.0 with ECO 1.
 
+This is the record of release 1.1. The ECO's scripts, patches, configuration
+and make targets named below are at its commit, 6ff098d (tag ``v1.1``), and
+build there. From release 1.2 on, ERROR bit 5 is part of the RTL and the
+bench, and those files are no longer on ``main``.
+
 The change
 ----------
 

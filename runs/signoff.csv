@@ -11,41 +11,16 @@ pauillac_isp,bench_line_setup_cycles,962
 pauillac_isp,bench_median_frame_pixels_per_cycle,2.957
 pauillac_isp,bench_median_line_setup_cycles,218
 pauillac_isp,bench_median_pixels_per_cycle,4
-pauillac_isp,cell_area_um2,2.06589e+06
+pauillac_isp,cell_area_um2,2.07994e+06
 pauillac_isp,core_area_um2,4.42412e+06
 pauillac_isp,die_area_um2,4.608e+06
 pauillac_isp,excepted_endpoints,358
 pauillac_isp,exceptions,14
-pauillac_isp,hold_slack_ns,0.075251
+pauillac_isp,hold_slack_ns,0.008821
 pauillac_isp,max_delays_ns,7.692
 pauillac_isp,period_ns,7.692
-pauillac_isp,power_mw,66.551
-pauillac_isp,setup_slack_ns,0.141814
-pauillac_isp,synth_cells,118193
-pauillac_isp,timed_endpoints,65716
-pauillac_isp,wire_length_um,9.10221e+06
-pauillac_isp_eco1,bench_bilinear_frame_pixels_per_cycle,3.563
-pauillac_isp_eco1,bench_bilinear_line_setup_cycles,227
-pauillac_isp_eco1,bench_bilinear_pixels_per_cycle,4
-pauillac_isp_eco1,bench_chue_frame_pixels_per_cycle,2.768
-pauillac_isp_eco1,bench_chue_line_setup_cycles,962
-pauillac_isp_eco1,bench_chue_pixels_per_cycle,4
-pauillac_isp_eco1,bench_conv3x3_cycles_per_quad,3
-pauillac_isp_eco1,bench_demosaic_pixels_per_cycle,4
-pauillac_isp_eco1,bench_line_setup_cycles,962
-pauillac_isp_eco1,bench_median_frame_pixels_per_cycle,2.957
-pauillac_isp_eco1,bench_median_line_setup_cycles,218
-pauillac_isp_eco1,bench_median_pixels_per_cycle,4
-pauillac_isp_eco1,cell_area_um2,2.06621e+06
-pauillac_isp_eco1,core_area_um2,4.42412e+06
-pauillac_isp_eco1,die_area_um2,4.608e+06
-pauillac_isp_eco1,excepted_endpoints,358
-pauillac_isp_eco1,exceptions,14
-pauillac_isp_eco1,hold_slack_ns,0.075251
-pauillac_isp_eco1,max_delays_ns,7.692
-pauillac_isp_eco1,period_ns,7.692
-pauillac_isp_eco1,power_mw,66.5653
-pauillac_isp_eco1,setup_slack_ns,0.141616
-pauillac_isp_eco1,synth_cells,118244
-pauillac_isp_eco1,timed_endpoints,65728
-pauillac_isp_eco1,wire_length_um,9.1059e+06
+pauillac_isp,power_mw,66.9357
+pauillac_isp,setup_slack_ns,0.163459
+pauillac_isp,synth_cells,118244
+pauillac_isp,timed_endpoints,65932
+pauillac_isp,wire_length_um,9.42138e+06
