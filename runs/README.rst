@@ -146,6 +146,9 @@ N6  L       ECO, filled         +0.156       0.000        +0.007       94       
 N7  L       ECO, filled         +0.157       0.000        +0.006       94                0            3.581        N6 with slew repaired again after hold in the ECO stage, the layout of release 1.2
 S20 N4      sign-off, extra     +0.163       not recorded +0.011       94                0            2.080        SIGNOFF FAIL, 29 passed (the kit's extra DRC rules on, no marker), failed electrical (an SRAM pin's slew) and record, development checkout
 S21 N7      sign-off, extra     +0.163       not recorded +0.009       94                0            2.080        SIGNOFF PASS, 30 passed with the kit's extra DRC rules on (862 rules, no marker), --record wrote runs/signoff.csv, development checkout, 64 min
+S22 N7      make signoff        +0.163       not recorded +0.009       94                0            2.080        SIGNOFF PASS, 30 passed with the record, clean clone of d381073 (tag v1.2) rebuilt N7 exactly, own checks and views read-back passed, 71 min
+S23 N7      sign-off, --release +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the release bars, second clean clone of d381073, the release run, 67 min with its build
+C6  d381073 CI                  not recorded not recorded not recorded 94                not recorded not recorded 14 passed, 0 failed (the route stage's overflow miss listed), clean clone of the release commit (tag v1.2), 13 min beside S22 and S23
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -201,4 +204,4 @@ Records
 * `Release 1.0 <release_1_0.rst>`_ (S6 to S9, C1, C2)
 * `ECO 1, input lines below the minimum width <eco1.rst>`_ (E1 to E3, S10 to S15, C3, C4)
 * `Bench build time after release 1.1 <bench_build.rst>`_ (S16 to S19, C5)
-* `Release 1.2: the 1.1 function laid out again with spare cells <release_1_2.rst>`_ (N1 to N7, S20 on)
+* `Release 1.2: the 1.1 function laid out again with spare cells <release_1_2.rst>`_ (N1 to N7, S20 to S23, C6)

@@ -271,6 +271,47 @@ so this run renewed runs/signoff.csv for the normal runs. The rows of
 ``pauillac_isp_eco1`` left the file with ECO 1's configuration; they stand at
 commit 6ff098d.
 
+The release
+-----------
+
+Release 1.2 is commit d381073 (tag ``v1.2``). Each run below started from a
+clean clone of that commit with an empty ``build/`` folder, and the three ran
+side by side.
+
+====== ================================================ ====================================== =========
+run    command                                          verdict                                time
+====== ================================================ ====================================== =========
+S22    ``make signoff``                                 SIGNOFF PASS, 30 passed, the record    71 min
+                                                        within 2% of runs/signoff.csv
+S23    ``make flow views power-sources``, then          SIGNOFF PASS, 30 passed with the       67 min
+       ``signoff run signoff/pauillac_isp.toml          release bars
+       --release``
+C6     ``.ci/run`` (``make ci``), empty home folder     14 passed, 0 failed (the route         13 min
+                                                        stage's listed miss counted as passed)
+====== ================================================ ====================================== =========
+
+Both clones rebuilt layout N7 byte for byte (the same final DEF as the
+development build of S21), and S22 and S23 gave S21's figures exactly: setup
++0.163 ns at the slow corner, hold +0.009 ns at the fast corner, power 66.9 mW,
+IR drop 0.393%, cell area 2.080 mm2. In S22 the own checks passed on the
+rebuilt layout (clock insertion 10, stall slack 16, scan shift 18, reset
+unknowns 9 and 9, lane clock gates 27), as did the abstract check, the views
+read-back (38 of 38) and the spare report (24 of 24), and its picture equals
+doc/layout.png. S23's excerpt::
+
+    PASS  equiv        6 of 6 items passed, 363 s
+    PASS  frozen       4 of 4 items passed, 439 s
+    PASS  slack        42 of 42 items passed, 1599 s
+    PASS  drc          3 of 3 items passed, 2022 s
+    PASS  gatesim      24 of 24 items passed, 2741 s
+    PASS  mutants      2 of 2 items passed, 2999 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS pauillac_isp: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone outside the development tree
+and reads not applicable in both. CI left out ECO 1's steps and took 13
+minutes with both sign-offs beside it.
+
 Release 1.2 against release 1.1
 -------------------------------
 
