@@ -145,12 +145,15 @@ address   name           access fields
                                 core hold for one ``clk`` cycle; reads 0.
                                 bit 2 RESTART: write 1 to set the PC to 0 and clear
                                 the halt state; reads 0.
+                                bit 3 HOLD_ON_ERROR: 1 holds the core while any ERROR
+                                bit is set (see Holding the core on an error). 0 after
+                                ``rst_n``. Added in release 1.3, reads 0 in release 1.2.
 0x3004    STATUS         ro     bit 0 running (RUN and not halted).
                                 bit 1 halted (EBREAK, ECALL or an illegal instruction).
                                 bit 2 pixel pipeline busy.
                                 bits 7:4 stall conditions now: bit 7 input empty,
                                 bit 6 output full, bit 5 window not ready, bit 4
-                                core hold.
+                                core hold, which includes the hold on an error.
                                 bits 23:16 slot full flags (slot ``n`` in bit 16+n).
 0x3008    IRQ_STATUS     rw1c   bit 0 DONE (core halted), bit 1 ERROR (any ERROR bit
                                 set), bit 2 SOFT (PIRQ executed).
@@ -171,6 +174,75 @@ address   name           access fields
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, seen
 through a two-flop synchronizer, so it follows a change with a latency of two
 to three ``hclk`` cycles.
+
+Holding the core on an error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds CTRL bit 3 (HOLD_ON_ERROR). With the bit at 0 the block
+behaves exactly as in release 1.2. While the bit is 1 and any ERROR bit is
+set, the core is held exactly as with RUN at 0. The core-hold condition is
+raised, the pixel pipeline stops with the core, STATUS bit 4 reads 1 and PC
+holds the instruction in the execute stage. The input writer, the output drain
+and the host port run on, as in every stall. The hold changes no other
+register. CTRL.RUN and STATUS bit 0 keep their values, so STATUS bit 0 reads 1
+while a running core is held on an error.
+
+Pixel steps in flight stay where they are, and STATUS bit 2 stays 1 while any
+are held. Instructions that have left the execute stage but not completed
+wait as well and complete after the release. A store that leaves the execute
+stage in the last cycle before the hold therefore writes ``dmem`` only after
+the release.
+
+The host releases the core in either of two ways:
+
+* It writes 1 to every set ERROR bit (0x3F clears them all). ERROR is
+  write-1-to-clear, so a write of 0 leaves the core held. A write to
+  IRQ_STATUS does not release it, because IRQ_STATUS.ERROR only follows the
+  ERROR bits.
+* It writes CTRL with bit 3 at 0 and RUN at 1. The ERROR bits stay set.
+
+Every CTRL write sets RUN, STEP, RESTART and bit 3 together. A host that keeps
+the hold on therefore writes bit 3 in every CTRL write, for example 0xD in
+place of 0x5 to restart and run.
+
+The hold is a registered stall condition like the other three. Cycles are
+counted as in the table of requests that meet, from the cycle in which the
+compute side performs a host access.
+
+* An ERROR bit that is set while bit 3 is 1 holds the core from the second
+  cycle in which the bit reads 1. One more instruction can leave the execute
+  stage in the first of those cycles.
+* A CTRL write of bit 3 at 1 while an ERROR bit is set holds the core from the
+  second cycle after the write, as a write of RUN at 0 does. One more
+  instruction can leave the execute stage in the cycle after the write.
+* After the write that releases the core, an instruction can leave the
+  execute stage again from the second cycle after the write.
+
+For an error caused by an instruction, the table gives the number of
+instructions that can leave the execute stage after it, counted from the cycle
+in which it left the execute stage. PC then holds the instruction after the
+last of them. The number is a maximum, and it is reached when the instructions
+that follow leave without a bubble or another stall.
+
+========= ============================================ =========================
+ERROR bit the bit reads 1 from                         instructions after it
+========= ============================================ =========================
+0         the second cycle after the illegal           none, because the core
+          instruction leaves the execute stage         halts at once
+1         the third cycle after a step leaves the      3
+          execute stage, when its window load meets a
+          write on the same line buffer
+2         the second cycle after the step leaves the   2
+          execute stage
+4         the second cycle after the PCFG of FREE      1, after the PCFG's own
+          leaves the execute stage                     cycle of core hold
+========= ============================================ =========================
+
+The other errors are raised by the pixel side, and for them the first rule
+above gives the count. Bit 1 is raised there when the input writer and the
+result writer meet. Bit 3 reads 1 from the second cycle after the input
+accepts a beat beyond 2,048 pixels of its line, and bit 5 from the cycle after
+the input accepts its one-beat line.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -208,6 +280,55 @@ cycle in which its event occurs       stays set. This holds for every ERROR bit,
 host reads ERROR in the cycle in      The read returns ERROR as it stands after that
 which a one-beat line is accepted     cycle, so bit 5 is set. An event in a later
                                       cycle is not in the value read.
+host clears ERROR in the cycle of a   The new event wins over the clear, so an ERROR bit
+new error event, with CTRL bit 3 at 1 stays set and the core stays held without a free
+                                      cycle. An over-long input line sets ERROR bit 3
+                                      again with every further beat, so a clear during
+                                      that line does not release the core. The host
+                                      releases it with CTRL bit 3 at 0, or clears
+                                      ERROR after the line's last beat.
+host writes CTRL with bit 3 at 1      The core is held as after a write of RUN at 0, in
+while an ERROR bit is set             the cycles given under Holding the core on an
+                                      error.
+STEP while the core is held on an     With bit 3 at 1 in the same write, no instruction
+error                                 is executed. The write leaves RUN at 0, so the
+                                      core stays held after ERROR is cleared, until a
+                                      write of RUN at 1. With bit 3 at 0 the write
+                                      clears the bit and the core steps one
+                                      instruction as in release 1.2. The ERROR bits
+                                      stay set.
+RESTART while the core is held on an  PC is set to 0 and the halt state is cleared,
+error                                 and the core stays held. The steps in the pixel
+                                      pipeline and the instructions past the execute
+                                      stage are kept, and they complete after the
+                                      release, ahead of the restarted program.
+illegal instruction with CTRL bit 3   The core halts at once as in release 1.2, and
+at 1                                  ERROR bit 0 then holds it as well. Steps still in
+                                      the pixel pipeline stop there, with STATUS bit 2
+                                      at 1. PC holds the illegal instruction.
+RESTART after an illegal-instruction  The host first writes 1 to every set ERROR bit
+halt with CTRL bit 3 at 1             and waits until STATUS bit 2 reads 0, so that the
+                                      steps of the failed frame leave the pixel
+                                      pipeline while the core stays halted. It then
+                                      writes CTRL with RESTART, RUN and bit 3 (0xD).
+                                      A RESTART while ERROR is still set leaves those
+                                      steps in the pipeline, and they complete after
+                                      the release, ahead of the new frame.
+host reads or writes ``imem`` or      The held core uses neither memory, so the access
+``dmem`` while the core is held on    is served without waiting and never needs the
+an error                              forced cycle. An access that was waiting when the
+                                      hold began is done in the first held cycle. The
+                                      forced cycle only adds core hold and never
+                                      releases a held core.
+``rst_n`` alone while the core is     The reset clears bit 3, ERROR and the pixel
+held on an error                      pipeline, so the held state and the steps in
+                                      flight are lost. The core is then held at PC 0
+                                      by RUN at 0, as after every ``rst_n``, and the
+                                      host sets bit 3 again if it wants the hold.
+``hresetn`` alone while the core is   The compute side keeps bit 3, ERROR and the hold.
+held on an error                      A releasing write caught by the reset may or may
+                                      not have been done, so the host reads ERROR and
+                                      STATUS once the bridge has re-armed.
 ===================================== ==================================================
 
 The compute side performs each host access in one ``clk`` cycle, and that is
@@ -378,8 +499,8 @@ output full          the step about to reach the result stage pushes to the outp
                      and the output buffer (8 beats) has no free place
 window not ready     the next load reads a free slot of the input ring, whose line
                      the writer has not started
-core hold            CTRL.RUN is 0, a PCFG write (one cycle), or the host port's forced
-                     memory cycle
+core hold            CTRL.RUN is 0, CTRL bit 3 is 1 while an ERROR bit is set, a PCFG
+                     write (one cycle), or the host port's forced memory cycle
 ==================== ===============================================================
 
 The input writer, the output drain and the host port keep running during a
