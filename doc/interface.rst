@@ -221,8 +221,9 @@ compute side performs a host access.
 For an error caused by an instruction, the table gives the number of
 instructions that can leave the execute stage after it, counted from the cycle
 in which it left the execute stage. PC then holds the instruction after the
-last of them. The number is a maximum, and it is reached when the instructions
-that follow leave without a bubble or another stall.
+last of them, or for bit 0 the illegal instruction itself. The number is a
+maximum, and it is reached when the instructions that follow leave without a
+bubble or another stall.
 
 ========= ============================================ =========================
 ERROR bit the bit reads 1 from                         instructions after it
@@ -283,8 +284,11 @@ which a one-beat line is accepted     cycle, so bit 5 is set. An event in a late
 host clears ERROR in the cycle of a   The new event wins over the clear, so an ERROR bit
 new error event, with CTRL bit 3 at 1 stays set and the core stays held without a free
                                       cycle. An over-long input line sets ERROR bit 3
-                                      again with every further beat, so a clear during
-                                      that line does not release the core. The host
+                                      again with every further beat, so a clear in the
+                                      cycle of such a beat does not release the core,
+                                      and one between two beats releases it only until
+                                      the next (the rules under Holding the core on an
+                                      error give the cycles). The host
                                       releases it with CTRL bit 3 at 0, or clears
                                       ERROR after the line's last beat.
 host writes CTRL with bit 3 at 1      The core is held as after a write of RUN at 0, in
