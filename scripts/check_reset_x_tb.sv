@@ -135,12 +135,19 @@ module check_reset_x_tb;
     end
   end
 
-  // HOST READ
-  // One read of the ID register after both resets, so that the bridge runs once in each direction.
-  logic host_done = 1'b0;
-  logic host_known = 1'b0;
+  // HOST READS
+  // One read of the ID register after both resets, so that the bridge runs once in each direction, and one of CTRL,
+  // whose bit 3 (HOLD_ON_ERROR) is a register of its own from release 1.3 on and resets to 0.
+  logic id_done = 1'b0;
+  logic id_known = 1'b0;
+  logic ctrl_done = 1'b0;
+  logic ctrl_known = 1'b0;
+  logic [31:0] ctrl_data = '0;
 
-  task automatic host_read(logic [15:0] address);
+  task automatic host_read(logic [15:0] address, output logic done, output logic known, output logic [31:0] data);
+    done = 1'b0;
+    known = 1'b0;
+    data = 'x;
     @(posedge hclk);
     #1;
     ahb_hsel = 1'b1;
@@ -153,8 +160,9 @@ module check_reset_x_tb;
     for (int cycle = 0; cycle < HOST_TIMEOUT; cycle++) begin
       @(posedge hclk);
       if (ahb_hreadyout === 1'b1) begin
-        host_done = 1'b1;
-        host_known = !$isunknown(ahb_hrdata);
+        done = 1'b1;
+        known = !$isunknown(ahb_hrdata);
+        data = ahb_hrdata;
         break;
       end
     end
@@ -196,7 +204,8 @@ module check_reset_x_tb;
     rst_n = 1'b1;
     repeat (RUN_CLK_CYCLES) @(posedge clk);
 
-    host_read(16'h3018);
+    host_read(16'h3018, id_done, id_known, ctrl_data);
+    host_read(16'h3000, ctrl_done, ctrl_known, ctrl_data);
     repeat (RUN_CLK_CYCLES) @(posedge clk);
 
     hold_reset(rst_n);
@@ -217,8 +226,12 @@ module check_reset_x_tb;
         report(1'b1, $sformatf("%s: known in all %0d samples", names[index], samples[index]));
       end
     end
-    report(host_done && host_known, $sformatf("host read of ID after both resets: %s",
-                                              !host_done ? "no response" : host_known ? "data known" : "data unknown"));
+    report(id_done && id_known, $sformatf("host read of ID after both resets: %s",
+                                          !id_done ? "no response" : id_known ? "data known" : "data unknown"));
+    report(ctrl_done && ctrl_known && ctrl_data[3] === 1'b0,
+           $sformatf("host read of CTRL after both resets: %s", !ctrl_done ? "no response" :
+                     !ctrl_known ? "data unknown" : $sformatf("data known, 0x%08h, bit 3 (HOLD_ON_ERROR) %b",
+                                                             ctrl_data, ctrl_data[3])));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $error("control outputs unknown after reset");

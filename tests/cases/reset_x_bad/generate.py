@@ -8,6 +8,7 @@ import re
 EXPECTED_FAILURES = [
     "ahb_hreadyout",
     "host read of ID after both resets",
+    "host read of CTRL after both resets",
 ]
 
 here = os.path.dirname(os.path.abspath(__file__))
