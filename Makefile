@@ -187,9 +187,12 @@ early: $(FLOW_DIR)/4_place.odb
 
 # The feed points of the IR analysis are regenerated from the layout first; a rebuilt layout leaves them unchanged.
 # The own checks follow the sign-off, and the views are read back.
+# Release 1.3 is release 1.2 with ECO 2, so the released layout is signed off first and the ECO's layout after it.
 signoff: flow views power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
 	$(MAKE) --no-print-directory checks abstract-check views-check picture spare-report
+	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory checks-eco2 abstract-check-eco2 views-check-eco2 picture-eco2 eq-eco2-base eco2-cases
 
 # START OF THE FROZEN ABSTRACT
 # Release 1.2 keeps the outline and pins of release 1.1. The start of its frozen table is cut from ECO 1's final DEF
@@ -203,7 +206,8 @@ abstract-start:
 
 # The sign-off's frozen table compares signal pins only. The supply pins, rows and fixed macros of the final layout
 # are cut out in the same way and must equal the start, comment lines aside.
-abstract-check: $(FLOW_DIR)/final.def
+ABSTRACT_DEF ?= $(FLOW_DIR)/final.def
+abstract-check: $(ABSTRACT_DEF)
 	@mkdir -p $(CHECK_DIR)/abstract
 	python3 scripts/abstract_def.py $< -o $(CHECK_DIR)/abstract/final_abstract.def --build "this layout"
 	diff <(grep -v '^#' $(ABSTRACT_START)) <(grep -v '^#' $(CHECK_DIR)/abstract/final_abstract.def) > $(CHECK_DIR)/abstract/diff.txt \
@@ -241,3 +245,6 @@ include scripts/checks.mk
 
 # SPARE CELLS
 include scripts/spares.mk
+
+# ECO 2
+include eco/eco.mk
