@@ -107,7 +107,256 @@ diff -ru a/tb/pauillac_isp_tb.sv b/tb/pauillac_isp_tb.sv
      host_expect(STATUS, 0, 32'h3, "STATUS while stepping");
      repeat (40) @(posedge hclk);
      host_expect(PC, pc_last, '1, "PC between steps");
-@@ -2268,6 +2284,723 @@
+@@ -1582,6 +1598,9 @@
+       host_expect(16'h1320 + 16'(4 * i), compare_expected[i], '1, $sformatf("comparison %0d", i));
+ 
+     test_agu_walk();
++    test_window_taps();
++    test_generator_frames();
++    test_core_coefficients();
+   endtask
+ 
+   // ADDRESS GENERATOR WALK
+@@ -1733,6 +1752,238 @@
+     if (u_scaler.received != 6) fail($sformatf("result walk: %0d of 6 beats", u_scaler.received));
+   endtask
+ 
++  // WINDOW TAPS AND ENTRY FIELDS
++  // Sensor lines 0 to 4 of four words go into slots 0 to 4, and window row r reads slot r. Pixel x
++  // of line r is a value of the line and of x mod 4, inverted in its twelve bits in words 1 and 3,
++  // so the window after the loads of words 0 to 2 and the window after word 3 hold a value and its
++  // inverse at every tap position. For each window, four rounds set entry e of every lane to pass
++  // tap 8k + e of round k (taps 25 to 31 give 0) with coefficient 1, then run steps 0 to 7 back to
++  // back. Each pixel of a beat is its tap times the number of lanes that serve a pixel.
++  // A last round runs steps 0 to 7 back to back once more. Entry 0 of every lane is the zero entry
++  // (TAPA and TAPB 31, OP 7, coefficient 63, unsigned). Entry e from 1 to 7 gives one lane group a
++  // tap, K(e mod 4), A+B or A-B and a negative signed coefficient, so that each of its fields
++  // differs from the zero entry's, and each pixel is one lane's product, inside the signed range.
++  function automatic logic [15:0] tap_pixel(int line, int x);
++    logic [11:0] value = 12'(12'h0A5 + line * 12'h31B + (x % 4) * 12'h0C7);
++    if ((x / 4) % 2 == 1) value = ~value;
++    return 16'(value);
++  endfunction
++
++  task automatic test_window_taps();
++    logic [15:0] k_value [4] = '{16'd7, 16'd11, 16'd13, 16'd17};
++    int          groups;
++    int          beats = 0;
++    logic [31:0] id;
++    logic [63:0] beat;
++
++    @(posedge hclk);
++    pulse_rst_n(70.0);
++    wait_compute_ready();
++    host_read(ID, id);
++    groups = int'(id[7:0]) / 4;
++    if (id[31:16] != 16'h5049 || groups < 1 || groups > 5) begin
++      fail($sformatf("window taps: ID reads %08h", id));
++      return;
++    end
++
++    asm_begin();
++    asm(addi(1, 0, 12'h050));
++    asm(pcfg(CFG_RING, 1));
++    asm_li(1, 32'h4688);
++    asm(pcfg(CFG_ROWMAP, 1));
++    asm(addi(1, 0, 4));
++    asm(pcfg(CFG_WIDTH0, 1));
++    asm(addi(1, 0, 1));
++    asm(pcfg(CFG_HEIGHT0, 1));
++    asm(pcfg(CFG_BASE0, 0));
++    asm(pcoef(0, 1));
++    for (int k = 0; k < 4; k++) begin
++      asm(addi(1, 0, int'(k_value[k])));
++      asm(pcfg(CFG_K0 + k, 1));
++    end
++    asm_li(1, 32'hFFFF);
++    asm(pcoef(1, 1));
++    asm_li(1, 32'hFFFE);
++    asm(pcoef(2, 1));
++    asm(addi(1, 0, 5));
++    asm(pcoef(63, 1));
++    asm_li(5, 32'(entry(0, 31, 5, 0, 0)));
++    for (int e = 0; e < 8; e++) asm_li(10 + e, (32'(e) << 20) | 32'hF_FFFF);
++    for (int w = 0; w < 2; w++) begin
++      for (int i = 0; i < (w == 0 ? 3 : 1); i++)
++        asm(pstep('{step: 0, ld: 1, func: 0, agu: 0, acc: 0, push: 0, dst: 0, eol: 0, sof: 0, shift: 0, sat: 0}));
++      for (int k = 0; k < 4; k++) begin
++        for (int e = 0; e < 8; e++) begin
++          asm(addi(2, 5, 8 * k + e));
++          asm(ptab(10 + e, 2));
++        end
++        for (int e = 0; e < 8; e++)
++          asm(pstep('{step: e, ld: 0, func: 0, agu: 0, acc: 0, push: 1, dst: 1, eol: e == 7,
++                      sof: w == 0 && k == 0 && e == 0, shift: 0, sat: 0}));
++      end
++    end
++    asm_li(6, 32'(entry(31, 31, 7, 63, 0)));
++    for (int e = 0; e < 8; e++) asm(ptab(10 + e, 6));
++    for (int e = 1; e < 8; e++) begin
++      asm_li(7, (32'(e) << 20) | (32'hF << (4 * ((e - 1) % groups))));
++      asm_li(2, 32'(entry(3 * e + 1, 25 + e % 4, e % 2, 1 + e % 2, 1)));
++      asm(ptab(7, 2));
++    end
++    for (int e = 0; e < 8; e++)
++      asm(pstep('{step: e, ld: 0, func: 0, agu: 0, acc: 0, push: 1, dst: 1, eol: e == 7, sof: 0, shift: 0, sat: 1}));
++    asm(psync());
++    asm(EBREAK);
++
++    // the window after word 2 holds pixels 0 to 11 of each line, after word 3 pixels 4 to 15
++    for (int w = 0; w < 2; w++) begin
++      for (int t = 0; t < 32; t++) begin
++        for (int j = 0; j < 4; j++)
++          beat[16 * j +: 16] = t < 25 ? 16'(groups * int'(tap_pixel(t / 5, 4 * w + 2 + j + t % 5))) : 16'd0;
++        u_scaler.expected[beats] = beat;
++        beats++;
++      end
++    end
++    for (int e = 0; e < 8; e++) begin
++      for (int j = 0; j < 4; j++) begin
++        longint a = longint'(tap_pixel((3 * e + 1) / 5, 6 + j + (3 * e + 1) % 5));
++        longint b = longint'(k_value[e % 4]);
++        longint alu = e % 2 == 1 ? a - b : a + b;
++        beat[16 * j +: 16] = e == 0 ? 16'd0 : round_saturate(alu * (e % 2 == 1 ? -2 : -1), 0, 1);
++      end
++      u_scaler.expected[beats] = beat;
++      beats++;
++    end
++    for (int r = 0; r < 5; r++) begin
++      for (int n = 0; n < 4; n++) begin
++        for (int i = 0; i < 4; i++) beat[16 * i +: 16] = tap_pixel(r, 4 * n + i);
++        u_sensor.beats[4 * r + n] = beat;
++      end
++    end
++
++    load_program(0);
++    host_write(ERROR, ERROR_ALL);
++    host_write(IRQ_STATUS, 32'h7);
++    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
++    u_scaler.start(beats, 8, beats, 100, 1);
++    start_core();
++    u_sensor.start(20, 4, 20, 0, SENSOR_DELAY);
++    wait_done(4000, "window taps");
++    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "window taps IRQ_STATUS");
++    host_expect(ERROR, 0, ERROR_ALL, "window taps ERROR");
++    repeat (40) @(posedge clk);
++    if (u_scaler.received != beats) fail($sformatf("window taps: %0d of %0d beats", u_scaler.received, beats));
++  endtask
++
++  // GENERATOR FRAMES
++  // One sensor line of 64 words goes into slot 0, which every window row reads. Generator g has
++  // BASE 1 + 7g, STRIDE 5 + g, WIDTH 2 and HEIGHT 4, and the generators in turn serve nine loads
++  // each: the eight words of a frame and the first word of the next. Lanes 0 to 3 pass the centre
++  // tap, which holds the word of the load before, and a last mirror-right step shows the word of
++  // the last load, so the 36 beats are the words addressed, in order.
++  task automatic test_generator_frames();
++    logic [63:0] words [64];
++
++    asm_begin();
++    asm(addi(1, 0, 12'h010));
++    asm(pcfg(CFG_RING, 1));
++    asm(pcfg(CFG_ROWMAP, 0));
++    for (int g = 0; g < 4; g++) begin
++      asm(addi(1, 0, 1 + 7 * g));
++      asm(pcfg(CFG_BASE0 + 4 * g, 1));
++      asm(addi(1, 0, 5 + g));
++      asm(pcfg(CFG_STRIDE0 + 4 * g, 1));
++      asm(addi(1, 0, 2));
++      asm(pcfg(CFG_WIDTH0 + 4 * g, 1));
++      asm(addi(1, 0, 4));
++      asm(pcfg(CFG_HEIGHT0 + 4 * g, 1));
++    end
++    asm(addi(1, 0, 1));
++    asm(pcoef(0, 1));
++    asm_li(1, 32'hF_FFFF);
++    asm_li(2, 32'(entry(31, 31, 7, 0, 0)));
++    asm(ptab(1, 2));
++    asm(addi(1, 0, 12'h00F));
++    asm_li(2, 32'(entry(12, 29, 0, 0, 1)));
++    asm(ptab(1, 2));
++    for (int i = 0; i <= 36; i++)
++      asm(pstep('{step: 0, ld: i < 36 ? 1 : 3, func: 0, agu: i < 36 ? i / 9 : 3, acc: 0, push: i > 0,
++                  dst: i > 0 ? 1 : 0, eol: i > 0 && i % 9 == 0, sof: i == 1, shift: 0, sat: 0}));
++    asm(psync());
++    asm(EBREAK);
++
++    for (int i = 0; i < 64; i++) begin
++      words[i] = {16'(16 * i + 12'h433), 16'(16 * i + 12'h322), 16'(16 * i + 12'h211), 16'(16 * i + 12'h100)};
++      u_sensor.beats[i] = words[i];
++    end
++    for (int i = 0; i < 36; i++) begin
++      int g = i / 9;
++      int row = (i % 9 / 2) % 4;
++      u_scaler.expected[i] = words[1 + 7 * g + row * (5 + g) + i % 9 % 2];
++    end
++
++    @(posedge hclk);
++    pulse_rst_n(70.0);
++    wait_compute_ready();
++    load_program(0);
++    host_write(ERROR, ERROR_ALL);
++    host_write(IRQ_STATUS, 32'h7);
++    host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
++    u_scaler.start(36, 9, 36, 100, 1);
++    start_core();
++    u_sensor.start(64, 64, 64, 0, SENSOR_DELAY);
++    wait_done(4000, "generator frames");
++    host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, "generator frames IRQ_STATUS");
++    host_expect(ERROR, 0, ERROR_ALL, "generator frames ERROR");
++    repeat (40) @(posedge clk);
++    if (u_scaler.received != 36) fail($sformatf("generator frames: %0d of 36 beats", u_scaler.received));
++  endtask
++
++  // CORE COEFFICIENT WRITES
++  // The host fills the 64 coefficient registers, then two programs each write one register with
++  // PCOEF. After each program every register reads what was last written to it, so a core write
++  // reaches its own register and no other.
++  task automatic test_core_coefficients();
++    int          targets [2] = '{21, 42};
++    logic [15:0] core_value [2] = '{16'hC35A, 16'h5AC3};
++    logic [15:0] expected [64];
++    int          bad;
++
++    for (int i = 0; i < 64; i++) begin
++      expected[i] = 16'(16'h1357 + i * 16'h0421);
++      u_host.set(i, COEF_BASE + 16'(4 * i), 1, 32'(expected[i]));
++    end
++    host_burst(64, "coefficient fill");
++
++    for (int p = 0; p < 2; p++) begin
++      string what = $sformatf("core write of coefficient %0d", targets[p]);
++      asm_begin();
++      asm_li(1, 32'(core_value[p]));
++      asm(pcoef(targets[p], 1));
++      asm(EBREAK);
++      load_program(0);
++      host_write(ERROR, ERROR_ALL);
++      host_write(IRQ_STATUS, 32'h7);
++      host_write(IRQ_ENABLE, IRQ_DONE | IRQ_ERROR);
++      start_core();
++      wait_done(2000, what);
++      host_expect(IRQ_STATUS, IRQ_DONE, IRQ_DONE | IRQ_ERROR, {what, " IRQ_STATUS"});
++      expected[targets[p]] = core_value[p];
++
++      bad = 0;
++      for (int i = 0; i < 64; i++) u_host.set(i, COEF_BASE + 16'(4 * i), 0, 0);
++      host_burst(64, {what, ": read back"});
++      for (int i = 0; i < 64; i++) begin
++        if (u_host.list_rdata[i] !== 32'(expected[i])) begin
++          bad++;
++          if (bad <= 4)
++            fail($sformatf("%s: coefficient %0d reads %08h, expected %08h", what, i, u_host.list_rdata[i],
++                           32'(expected[i])));
++        end
++      end
++      if (bad > 4) fail($sformatf("%s: %0d coefficients wrong", what, bad));
++    end
++  endtask
++
+   // COMPUTE RESET ALONE
+   task automatic test_reset_clk();
+     int beats_at_reset;
+@@ -2268,6 +2519,723 @@
      else note($sformatf("clear and short line in one clk cycle (offset %0d): bit 5 stays set", clear_first));
    endtask
  
@@ -831,7 +1080,7 @@ diff -ru a/tb/pauillac_isp_tb.sv b/tb/pauillac_isp_tb.sv
    // TEST PROCESSES
    // Each test runs in a process of its own, which run_test starts by its number and waits for. The simulator
    // inlines every task into the process that calls it, so a single process holding all the tests became one C++
-@@ -2277,19 +3010,20 @@
+@@ -2277,19 +3245,20 @@
  
    function automatic int test_number(string name);
      case (name)
@@ -865,7 +1114,7 @@ diff -ru a/tb/pauillac_isp_tb.sv b/tb/pauillac_isp_tb.sv
        default: return 0;
      endcase
    endfunction
-@@ -2304,6 +3038,7 @@
+@@ -2304,6 +3273,7 @@
      test_running = number;
      wait (test_ended == number);
      test_running = 0;
@@ -873,7 +1122,7 @@ diff -ru a/tb/pauillac_isp_tb.sv b/tb/pauillac_isp_tb.sv
    endtask
  
    initial forever begin
-@@ -2397,6 +3132,13 @@
+@@ -2397,6 +3367,13 @@
      wait (test_running != 13);
    end
  
