@@ -192,7 +192,7 @@ signoff: flow views power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
 	$(MAKE) --no-print-directory checks abstract-check views-check picture spare-report
 	$(MAKE) --no-print-directory signoff-eco2
-	$(MAKE) --no-print-directory checks-eco2 abstract-check-eco2 views-check-eco2 picture-eco2 eq-eco2-base eco2-cases
+	$(MAKE) --no-print-directory checks-eco2 abstract-check-eco2 views-check-eco2 picture-eco2 eq-eco2-base eco2-cases lef-check-eco2
 
 # START OF THE FROZEN ABSTRACT
 # Release 1.2 keeps the outline and pins of release 1.1. The start of its frozen table is cut from ECO 1's final DEF

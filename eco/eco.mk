@@ -151,6 +151,14 @@ views-eco2: $(ECO_GDS)
 views-check-eco2: views-eco2
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
 
+# The ECO's LEF against the released layout's, comment lines aside: the abstract that the chip holds does not change.
+.PHONY: lef-check-eco2
+lef-check-eco2: views-eco2
+	@test -f $(VIEWS_DIR)/$(TOP).lef || { echo "lef-check-eco2: no LEF of the released layout in $(VIEWS_DIR)"; exit 1; }
+	diff <(grep -v '^#' $(VIEWS_DIR)/$(TOP).lef) <(grep -v '^#' $(ECO_VIEWS_DIR)/$(TOP).lef) > $(ECO_VIEWS_DIR)/lef.diff \
+	  || { head -n 20 $(ECO_VIEWS_DIR)/lef.diff; echo "lef-check-eco2: the ECO's LEF differs from release 1.2's"; exit 1; }
+	@echo "lef-check-eco2: $(ECO_VIEWS_DIR)/$(TOP).lef equals $(VIEWS_DIR)/$(TOP).lef"
+
 # SIGN-OFF AND OWN CHECKS OF THE ECO
 ECO_SIGNOFF_CONFIG := signoff/pauillac_isp_eco2.toml
 power-sources-eco2: $(ECO_DEF)

@@ -534,7 +534,8 @@ foreach {name reason} $avoided_spares {
 close $channel
 
 record_figure changed_nets [llength $changed_nets]
-record_figure spare_cells [llength $used_spares]
+record_figure spare_cells [expr {[llength $used_spares] - [llength $avoided_spares] / 2}]
+record_figure spares_left_out [expr {[llength $avoided_spares] / 2}]
 write_db $results_dir/1_map.odb
 write_def $results_dir/1_map.def
 write_figures eco2_map
