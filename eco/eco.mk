@@ -151,13 +151,18 @@ views-eco2: $(ECO_GDS)
 views-check-eco2: views-eco2
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
 
-# The ECO's LEF against the released layout's, comment lines aside: the abstract that the chip holds does not change.
+# The ECO's LEF against the released layout's: the abstract that the chip holds does not change. The writer may put
+# the pins in another order, so each pin is compared as a block. A copy with one supply rectangle moved by 0.01 um
+# must fail.
 .PHONY: lef-check-eco2
 lef-check-eco2: views-eco2
 	@test -f $(VIEWS_DIR)/$(TOP).lef || { echo "lef-check-eco2: no LEF of the released layout in $(VIEWS_DIR)"; exit 1; }
-	diff <(grep -v '^#' $(VIEWS_DIR)/$(TOP).lef) <(grep -v '^#' $(ECO_VIEWS_DIR)/$(TOP).lef) > $(ECO_VIEWS_DIR)/lef.diff \
-	  || { head -n 20 $(ECO_VIEWS_DIR)/lef.diff; echo "lef-check-eco2: the ECO's LEF differs from release 1.2's"; exit 1; }
-	@echo "lef-check-eco2: $(ECO_VIEWS_DIR)/$(TOP).lef equals $(VIEWS_DIR)/$(TOP).lef"
+	python3 scripts/lef_compare.py $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).lef
+	@awk '!done && /RECT/ { $$NF = ""; $$(NF-1) = $$(NF-1) + 0.01; $$NF = ";"; done = 1 } { print }' \
+	  $(ECO_VIEWS_DIR)/$(TOP).lef > $(ECO_VIEWS_DIR)/lef_case.lef
+	@if python3 scripts/lef_compare.py $(VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/lef_case.lef; then \
+	  echo "lef-check-eco2: the planted case passed"; exit 1; fi
+	@echo "lef-check-eco2: the planted case (one rectangle moved) fails, as it must"
 
 # SIGN-OFF AND OWN CHECKS OF THE ECO
 ECO_SIGNOFF_CONFIG := signoff/pauillac_isp_eco2.toml
