@@ -251,6 +251,93 @@ release 1.2 (see Runs) holds the figures.
        ``clk`` flop, 148 um from an ``hclk`` register to a spare ``hclk``
        flop
 
+Release 1.3 review
+------------------
+
+Release 1.3 is release 1.2 with ECO 2, CTRL bit 3 (HOLD_ON_ERROR), made in
+metal only on the 1.2 layout from its spare cells. Its plan was read against
+the requirements, the sign-off's notes, the 1.2 RTL and the 1.2 records before
+the work, and the five cases below were fixed in the plan. The run record
+ECO 2 (see Runs) holds the figures, with the layout runs M1 to M4 and the
+sign-off runs from S24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - The frozen table's layer list holds the layers that it names. Listing
+       the layers that the ECO changes fails the check on every new wire,
+       while TopMetal1, which must not change, goes unchecked.
+     - serious
+     - The list names every layer that must stay: TopVia1, TopMetal1,
+       TopVia2 and TopMetal2. The changed nets are routed again whole, with
+       their new wires on Metal1 to Metal3, but seven of them had wires on
+       Metal4 and three on Metal5 in release 1.2, which go; so Metal1 to
+       Metal5 and Via1 to Via4 are the changed masks.
+     - the ECO's frozen check in S25 (every kept item and the four layers
+       unchanged), and the changed masks in the ECO 2 record
+   * - R20
+     - ERROR is write-1-to-clear: a host that releases the hold by writing 0
+       to ERROR leaves every bit set and the core held for good.
+     - serious
+     - The interface (Holding the core on an error) releases the core by a
+       write of 1 to each set ERROR bit, or by CTRL with bit 3 at 0 and RUN
+       at 1.
+     - bench run ``test=hold_on_error`` (``hold_basics``: writes that do
+       not release, release by clearing every set bit, release by CTRL
+       without bit 3 after RESTART), in S25
+   * - R21
+     - A diff of the patched synthesis against the 1.2 netlist covers nearly
+       every gate and uses masters that no spare stocks (``a22oi``,
+       ``nand2b``), so the ECO would need a new cell and the base layers
+       would change.
+     - serious
+     - The patch is the fan-in of the registers whose next state changes,
+       found by name in the 1.2 netlist and written in stocked spare masters
+       (an ``and4`` and an inverter stand in for a ``nand4``), and proved
+       against the patched RTL's synthesis.
+     - the sign-off's equiv and frozen checks in S25 (cells added, removed,
+       moved and resized 0), ``make eq-eco2`` (the ECO netlist against the
+       patched RTL) and ``make eq-eco2-base`` (the patched synthesis with the
+       bit tied to 0 against release 1.2's RTL, and not equal untied)
+   * - R22
+     - A spare flop joined to the raw ``rst_n`` port fails the reset
+       crossing scheme and equivalence (the control registers reset from the
+       synchronized ``rst_clk_n``), has no removal check, and lies 1,200 um
+       from the pin.
+     - serious
+     - RESET_B joins a free load of the ``rst_clk_n`` tree beside the control
+       registers (the net of ``u_ctrl.run``'s reset pin, 6 to 7 loads).
+     - the sign-off's crossings, equiv and slack (removal) checks in S25, and
+       the reset check on the ECO netlist: CTRL reads 0 with bit 3 clear after
+       both resets
+   * - R23
+     - A long new net on low layers into a small spare input breaks the
+       antenna rule, and the flow's repair inserts a diode: a new cell.
+     - serious
+     - No antenna repair in the ECO's scripts; a violation would be fixed by
+       a layer jump beside the gate or a spare buffer, and the antenna check
+       runs in the ECO's finish stage before the sign-off.
+     - the finish stage of M3 (no net over the antenna rule) and the
+       sign-off's antenna and frozen checks in S25
+
+Minor points taken into the plan: the new bit's write data also drives SRAM
+data inputs, so the mapping taps a leaf of ``c_wdata[3]``'s tree that reaches
+no SRAM pin, and the record lists the fast-corner hold at every SRAM pin
+within four cells behind a changed net; each spare stage on the core-hold
+path is budgeted with its own route out and back (the core-hold copies keep
+1.26 ns or more of setup at the slow corner); the tie nets that lose a spare
+input count among the rerouted nets; and RESTART after an illegal-instruction
+halt with the bit on, and a reset of one domain while held, have outcomes in
+the interface (Holding the core on an error) and runs in the bench
+(``hold_illegal``, ``hold_host_reset``, ``hold_step_error``).
+
 Surviving mutants
 -----------------
 
@@ -294,3 +381,49 @@ sees only the ports, because the sign-off also runs it on the netlists.
        against the mutant over 9 random programs of 1 to 2 million cycles
        found no difference where a result takes effect. A two-copy proof of
        the whole core did not finish. The rest rests on reading the RTL.
+
+A probe of the mutant check with a draw other than the configured one left
+five more mutants alive in the bench of release 1.2. The sign-off's own draw
+does not pick them, so its mutant check passes either way. The bench of
+release 1.3 (the ECO's bench patch) kills each of them in the ``arith`` run;
+the bench of release 1.2 (``tb/``) stays as released, without these tests.
+The mutants were rebuilt by hand in scratch copies of the RTL, on one copy
+of each repeated unit that the old bench let through, and each passed the old
+bench in all twelve runs and failed the new one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - mutant (copy used)
+     - new test in run ``arith``
+     - first failure on the mutant
+   * - window row bit 155 stuck at 1 (``isp_window``, row 1)
+     - ``test_window_taps``: every tap through every lane, at two windows
+       that hold each pixel and its inverse
+     - beat 5 of line 0: a pixel reads 0x27EA for 0x0FEA
+   * - ``entry_load`` inverted (``isp_window``, the signed-coefficient field
+       of lane 5)
+     - ``test_window_taps``, last round: entries that differ from the zero
+       entry in every field, one lane group at a time
+     - beat 66 of line 8
+   * - ``core_idx_q == 6'(i)`` stuck at 1 (``isp_coef``, register 9)
+     - ``test_core_coefficients``: PCOEF writes of registers 21 and 42, with
+       all 64 read back after each
+     - coefficient 9 reads 0x0000C35A after the core write of 21
+   * - ``y_left != '0`` stuck at 1 (``isp_agu``, generator 1)
+     - ``test_generator_frames``: each generator over a whole frame of
+       height 4 and the first word after its wrap
+     - beat 17 of line 1
+   * - a bit of the constant in ``y_left - 10'd1`` flipped (``isp_agu``,
+       bit 1, generator 1)
+     - ``test_generator_frames``
+     - beat 13 of line 1
+
+With switchable copies the new tests also killed the mutant in every other
+copy tried: all rows and the tap-readable columns 2 to 9 for the window bit,
+all 64 registers, all four generators with every bit of the constant, and
+all 12 lanes for each entry field. Not checked: the sign-off's mutant check
+with these draws (its draws are inferred from the copies that survive the old
+bench), window columns 0, 1, 10 and 11, which only the WRAP pass reaches, and
+any lane count but 12.

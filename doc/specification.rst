@@ -509,6 +509,22 @@ all                1,778 22,822
 The 96 groups are 85 of the grid, five on ``hclk`` and the six unit groups.
 Their share of each region stands in the region table above.
 
+Use in release 1.3
+~~~~~~~~~~~~~~~~~~
+
+ECO 2 (CTRL bit 3, release 1.3) took eight spares: a scan flop, a mux, two
+``and4``, two inverters, an ``and2`` and an ``a21o``, each the nearest free
+spare of its master to the pins that it joins, at 19 to 177 um from their
+centre (run record ECO 2). No kind ran short within d. Two nearest spares
+could not be reached: a held Metal2 wire of another net ran over the only
+place for a via onto the pin of the ``a21o`` in ``grid32``, and the via onto
+the output of an inverter in ``grid27`` landed too near a tie net's via on
+the next spare's input. The next ``a21o`` (``stall``, 177 um) and inverter
+(``hclk4``, 56 um) routed clean. The bound counts the nearest spare of each
+master only; for the next base, the spare report should also give the
+distance to the second nearest, since a held wire can close the nearest
+spare's pins.
+
 
 Power grid
 ----------

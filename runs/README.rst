@@ -25,6 +25,7 @@ I       not recorded 12    not recorded not recorded ``m_axis_tvalid`` gated wit
 J       f28c9d458b1c 12    117,656      not recorded load data kept out of the branch decision (R12's RTL)
 K       4d18542dac4a 12    118,193      14,041       step issue of review case S6
 L       57bf6992edea 12    118,244      14,043       ECO 1 merged into the RTL (release 1.2), the same netlist as 1.1's patched RTL
+M       a659108f6c96 12    119,383      14,044       ECO 2's patched RTL (CTRL bit 3), the sign-off's reference for layout M3, which is L on spares
 ======= ============ ===== ============ ============ ====================================================
 
 R10 on netlist I also gates each scan output in the flow.
@@ -149,6 +150,14 @@ S21 N7      sign-off, extra     +0.163       not recorded +0.009       94       
 S22 N7      make signoff        +0.163       not recorded +0.009       94                0            2.080        SIGNOFF PASS, 30 passed with the record, clean clone of d381073 (tag v1.2) rebuilt N7 exactly, own checks and views read-back passed, 71 min
 S23 N7      sign-off, --release +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the release bars, second clean clone of d381073, the release run, 67 min with its build
 C6  d381073 CI                  not recorded not recorded not recorded 94                not recorded not recorded 14 passed, 0 failed (the route stage's overflow miss listed), clean clone of the release commit (tag v1.2), 13 min beside S22 and S23
+Release 1.3, ECO 2 on layout N7
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+M1  L+ECO 2 ECO 2, routed       not recorded not recorded not recorded not judged        2            not recorded first mapping, changed nets on Metal1 to Metal4: a short at an a21o spare's B1 pin, a Metal1 spacing at an inverter spare's output
+M2  L+ECO 2 ECO 2, routed       not recorded not recorded not recorded not judged        0            not recorded the two spares left out, Metal1 to Metal4
+M3  L+ECO 2 ECO 2, finished     +0.157       0.000        +0.006       not judged        0            3.581        M2 on Metal1 to Metal3, 0 antenna nets, the layout of release 1.3
+M4  L+ECO 2 ECO 2, route        not run      not run      not run      not judged        213          not recorded M2 on Metal1 to Metal2, stopped by a pin without access after 7 rounds
+S24 M3      sign-off, --record  +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF FAIL, 29 passed, failed gatesim (backpressure from random start 2: a race in the bench's host engine), development checkout
+S25 M3      sign-off, --record  +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the mended bench, wrote the rows of pauillac_isp_eco2 in runs/signoff.csv, development checkout, 33 min
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -182,6 +191,9 @@ is CI on commit 5ce164a, which changes only the CI script after the release (the
 The runs of release 1.2 lay out netlist L, the RTL with ECO 1 merged, again on the frozen outline with spare cells,
 as N1, N2 and so on, and its sign-off runs continue the S numbering from S20.
 
+The runs of release 1.3 apply ECO 2 to layout N7 as M1, M2 and so on, each from the map stage on, and its sign-off
+runs continue the S numbering from S24. Their WNS and hold are the ECO's finish stage's, on a fresh extraction.
+
 S16 to S19 and C5 follow the release: commit 8ae7cb5 runs each test of the bench in a process of its own, which
 cuts each build of the bench from over seven minutes to about one, and 992c7a5 sets CI's threads for it. S16 and S17
 are the function groups alone in the development checkout; S18 and S19 are ``make signoff`` in a clean clone of
@@ -205,3 +217,4 @@ Records
 * `ECO 1, input lines below the minimum width <eco1.rst>`_ (E1 to E3, S10 to S15, C3, C4)
 * `Bench build time after release 1.1 <bench_build.rst>`_ (S16 to S19, C5)
 * `Release 1.2: the 1.1 function laid out again with spare cells <release_1_2.rst>`_ (N1 to N7, S20 to S23, C6)
+* `ECO 2: CTRL bit 3 (HOLD_ON_ERROR) in metal only <eco2.rst>`_ (M1 to M4, S24 and on)
