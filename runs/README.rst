@@ -158,6 +158,10 @@ M3  L+ECO 2 ECO 2, finished     +0.157       0.000        +0.006       not judge
 M4  L+ECO 2 ECO 2, route        not run      not run      not run      not judged        213          not recorded M2 on Metal1 to Metal2, stopped by a pin without access after 7 rounds
 S24 M3      sign-off, --record  +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF FAIL, 29 passed, failed gatesim (backpressure from random start 2: a race in the bench's host engine), development checkout
 S25 M3      sign-off, --record  +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the mended bench, wrote the rows of pauillac_isp_eco2 in runs/signoff.csv, development checkout, 33 min
+S26 N7      make signoff        +0.163       not recorded +0.009       94                0            2.080        SIGNOFF PASS, 30 passed with the record, clean clone of b3e5e32 (tag v1.3) rebuilt N7 exactly, own checks and views read-back passed
+S27 M3      make signoff        +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the record, the same make signoff after S26 rebuilt M3 exactly, own checks, views read-back and LEF check passed, 109 min for both
+S28 M3      sign-off, --release +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the release bars, second clean clone of b3e5e32 (tag v1.3) rebuilt M3 exactly, the release run, 58 min with its build
+C7  b3e5e32 CI                  not recorded not recorded not recorded 94                not recorded not recorded 21 passed, 0 failed (the route stage's overflow miss listed), clean clone of the release commit (tag v1.3), 22 min beside S26
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -217,4 +221,4 @@ Records
 * `ECO 1, input lines below the minimum width <eco1.rst>`_ (E1 to E3, S10 to S15, C3, C4)
 * `Bench build time after release 1.1 <bench_build.rst>`_ (S16 to S19, C5)
 * `Release 1.2: the 1.1 function laid out again with spare cells <release_1_2.rst>`_ (N1 to N7, S20 to S23, C6)
-* `ECO 2: CTRL bit 3 (HOLD_ON_ERROR) in metal only <eco2.rst>`_ (M1 to M4, S24 and on)
+* `ECO 2: CTRL bit 3 (HOLD_ON_ERROR) in metal only <eco2.rst>`_ (M1 to M4, S24 to S28, C7)

@@ -24,7 +24,9 @@ line, errors from a step, from FREE, from a result conflict and from an
 illegal instruction, and memory waits), reads CTRL with bit 3 in every run,
 and kills five mutants that a probe found alive in release 1.2's bench
 (design review, Surviving mutants). The new bench fails on the released RTL
-in the ``short_lines,hold_on_error`` entry (169 errors), as it must.
+in the ``short_lines,hold_on_error`` entry, as it must: 165 errors, the first
+a CTRL read that gives bit 3 as 0 after a write of 1 (a Verilator build of
+``rtl/`` with the patched bench, outside the sign-off).
 
 Two equivalence runs bound the patch (excerpts in tools/logs):
 
@@ -215,18 +217,18 @@ does not touch.
 Release 1.3 against release 1.2
 -------------------------------
 
-Sign-off figures from run S25 (the ECO layout M3) and S21 (layout N7, the
-same figures in S22 and S23); own checks on M3 from ``make checks-eco2`` and
-on N7 from S22.
+Sign-off figures from run S25 (the ECO layout M3) and from S26, the sign-off
+of layout N7 in the clean checkout's ``make signoff`` (below); own checks on
+M3 from ``make checks-eco2`` and on N7 from the same ``make signoff``.
 
 ================================== ====================== ======================
-figure                             release 1.2 (S21, N7)  release 1.3 (S25, M3)
+figure                             release 1.2 (S26, N7)  release 1.3 (S25, M3)
 ================================== ====================== ======================
-setup, func, slow / typical / fast +0.163 / +1.865 /      +0.163 / +1.877 /
+setup, func, slow / typical / fast +0.163 / +1.877 /      +0.163 / +1.877 /
                                    +2.492 ns              +2.492 ns
 hold, func, fast / typical / slow  +0.009 / +0.045 /      +0.009 / +0.045 /
                                    +0.111 ns              +0.111 ns
-shift, setup slow / hold fast      +5.548 / +0.058 ns     +5.548 / +0.086 ns
+shift, setup slow / hold fast      +5.548 / +0.086 ns     +5.548 / +0.086 ns
 clk insertion / skew, slow (own)   2.449 / 0.387 ns       2.449 / 0.387 ns
 clk insertion / skew, fast (own)   1.052 / 0.167 ns       1.052 / 0.167 ns
 hclk insertion / skew, slow (own)  0.635 / 0.019 ns       0.635 / 0.019 ns
@@ -234,19 +236,21 @@ hclk insertion / skew, fast (own)  0.276 / 0.005 ns       0.276 / 0.005 ns
 stall worst slack, slow (own)      +0.833 ns              +0.833 ns
 clock-pin slew, typical            59 ps                  59 ps
 static IR drop, VDD / VSS          0.393% / 0.217%        0.393% / 0.217%
-power, workload                    66.9 mW                66.9 mW (66.93)
+power, workload                    66.94 mW               66.93 mW
 synthesized cells (sign-off's      118,244                119,383 (the patched
 reference)                                                RTL's synthesis)
-placed cells                       139,568                139,568
+placed cells (flow's count)        139,568                139,568
 sign-off cell area                 2.080 mm2              2.080 mm2
 wire length                        9,421,380 um           9,422,700 um
 timed endpoints                    65,932                 65,936
 ================================== ====================== ======================
 
-The shift-mode hold at the fast corner is the one figure that moved; it grew.
-Its worst endpoint in S25 is a chain input in ``u_coef``; which endpoint set
-S21's +0.058 ns, and which four endpoints the sign-off times in addition, was
-not traced.
+No sign-off figure of timing, clocks or IR drop moves in the digits given.
+Release 1.2's record (run record Release 1.2) gives the shift-mode hold at the
+fast corner as +0.058 ns and typical setup as +1.865 ns; S26, on the same
+layout N7 rebuilt byte for byte, reads +0.086 and +1.877 ns, and the ECO
+layout reads the same. Which four endpoints the sign-off times in addition on
+M3 was not traced.
 
 The frozen table (S25)
 ----------------------
@@ -303,7 +307,8 @@ S25, the same with the mended bench::
     SIGNOFF PASS pauillac_isp_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 It wrote the rows of ``pauillac_isp_eco2`` in runs/signoff.csv and took 33
-minutes on 8 threads, with a peak of about 30 GB in use on the machine.
+minutes on 8 threads, with a peak of about 30 GB in use on the machine (a build
+of release 1.2's views ran beside it).
 
 The own checks on M3 (``make checks-eco2``): clock insertion 10 passed, stall
 slack 16, scan shift 18 (17 chains, the new register in one of them), reset
@@ -312,6 +317,54 @@ unknowns 10 on the patched RTL and 10 on the ECO netlist
 abstract-check-eco2`` found the outline, rows, SRAM places and every pin of
 release 1.1, ``make views-check-eco2`` read the views back (38 of 38), and
 ``make lef-check-eco2`` found the LEF equal to release 1.2's.
+
+The release
+-----------
+
+Release 1.3 is commit b3e5e32 (tag ``v1.3``). Each run below started from a
+clean clone of that commit with an empty ``build/`` folder.
+
+====== ================================================ ====================================== =========
+run    command                                          verdict                                time
+====== ================================================ ====================================== =========
+S26    ``make signoff``, first part: release 1.2        SIGNOFF PASS, 30 passed, the record    109 min
+       (``signoff/pauillac_isp.toml``)                  within 2% of runs/signoff.csv          for both
+S27    ``make signoff``, second part: ECO 2             SIGNOFF PASS, 30 passed, the record
+       (``signoff/pauillac_isp_eco2.toml``)             within 2%, 31 nets rerouted
+S28    ``make eco2 views-eco2 power-sources-eco2``,     SIGNOFF PASS, 30 passed with the       58 min
+       then ``signoff run                               release bars, the record 27 of 27      with its
+       signoff/pauillac_isp_eco2.toml --release``                                              build
+C7     ``.ci/run`` (``make ci``), empty home folder     21 passed, 0 failed (the route         22 min
+                                                        stage's listed miss counted as passed)
+====== ================================================ ====================================== =========
+
+S26 and S27 are one ``make signoff``. It rebuilt layout N7 and then layout M3
+byte for byte (the final DEFs of the development build), and gave the figures
+of the development runs exactly: both layouts read setup +0.163 ns at the slow
+corner and hold +0.009 ns at the fast corner, IR drop 0.393% and 0.217%. After
+S26 the own checks passed on N7 (clock insertion 10, stall slack 16, scan
+shift 18, reset unknowns 10 and 10, lane clock gates 27), as did the abstract
+check, the views read-back (38 of 38) and the spare report (24 of 24). After
+S27 the same own checks passed on M3, with the abstract check, the views
+read-back (38 of 38), ``eq-eco2-base`` (equivalent with the bit tied), the
+splice cases (both refused) and the LEF check (equal, and its planted case
+failed); the ECO's picture equals doc/layout.png. S28 ran in a second clean
+clone, whose build of N7 and M3 was also byte for byte the same, after
+``make signoff`` had finished, and gave the same figures. Its excerpt::
+
+    PASS  lvs          10 of 10 items passed, 1726 s
+    PASS  gatesim      24 of 24 items passed, 1792 s
+    PASS  drc          3 of 3 items passed, 1825 s
+    PASS  ir           2 of 2 items passed, 2071 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS pauillac_isp_eco2: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check has nothing to compare in a clone outside the development
+tree and reads not applicable in S26 to S28. C7 ran in a third clone beside the first
+part of ``make signoff``, and its ECO steps (the ECO's synthesis and layout,
+the splice cases, both equivalence runs and the early sign-off of the ECO's
+configuration) passed with the rest in 22 minutes.
 
 What failed on the way
 ----------------------
@@ -324,6 +377,12 @@ What failed on the way
   seven changed nets there, so that frozen table could not hold; it names
   TopVia1 to TopMetal2 since.
 * S24: the bench race above.
+* A first CI start in a clone, with the environment emptied, failed at the
+  floorplan for want of ``FLOW_HOME``, which the machine sets for the flow's
+  platform files; it was stopped, and C7 ran with the machine's environment
+  and an empty home, as ``.ci/run`` sets it. The stop also ended the first
+  starts of ``make signoff`` and of S28's build, 10 minutes into their flows;
+  both started again from fresh clones.
 * The route's splice first refused the tie nets that lose their last load,
   which have nothing to route, and the GCELLGRID lines, which the global
   router writes for the layers that it was given; both are handled in
