@@ -113,7 +113,7 @@ module isp_tb_ahb_master (
     int waits = 0;
     int idle_waits = 0;
     bit error_first = 0;
-    realtime visible_at;
+    bit first_seen = 0;
     busy = 1;
     for (int i = 0; i < count; i++) begin
       list_outcome[i] = NOT_RUN;
@@ -126,14 +126,18 @@ module isp_tb_ahb_master (
     end
     drive_address(0, 0);
     list_start[0] = $realtime;
-    visible_at = $realtime + DRIVE_DELAY;
     on_bus = 0;
     next = 1;
     forever begin
       @(posedge hclk);
 
-      // An edge in the time step of the call itself sampled the bus before the first drive.
-      if ($realtime < visible_at) continue;
+      // An edge before the first drive reached the bus did not take it. The test is on the bus as the slave samples
+      // it at this edge, not on the time of the drive: a drive due in the very time step of an edge reaches the
+      // slave at that edge in Verilator, and a time test then missed an address phase that the slave took.
+      if (!first_seen) begin
+        if (!(hsel === 1'b1 && htrans === list_trans[0] && haddr === list_addr[0])) continue;
+        first_seen = 1;
+      end
 
       // reset cuts the list
       if (!hresetn) begin

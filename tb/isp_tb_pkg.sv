@@ -19,6 +19,7 @@ package isp_tb_pkg;
   localparam logic [31:0] CTRL_RUN = 32'h1;
   localparam logic [31:0] CTRL_STEP = 32'h2;
   localparam logic [31:0] CTRL_RESTART = 32'h4;
+  localparam logic [31:0] CTRL_HOLD_ON_ERROR = 32'h8;
   localparam logic [31:0] IRQ_DONE = 32'h1;
   localparam logic [31:0] IRQ_ERROR = 32'h2;
   localparam logic [31:0] IRQ_SOFT = 32'h4;
