@@ -187,12 +187,9 @@ early: $(FLOW_DIR)/4_place.odb
 
 # The feed points of the IR analysis are regenerated from the layout first; a rebuilt layout leaves them unchanged.
 # The own checks follow the sign-off, and the views are read back.
-# Release 1.3 is release 1.2 with ECO 2, so the released layout is signed off first and the ECO's layout after it.
 signoff: flow views power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$(TOP)
-	$(MAKE) --no-print-directory checks abstract-check views-check picture spare-report
-	$(MAKE) --no-print-directory signoff-eco2
-	$(MAKE) --no-print-directory checks-eco2 abstract-check-eco2 views-check-eco2 picture-eco2 eq-eco2-base eco2-cases lef-check-eco2
+	$(MAKE) --no-print-directory checks abstract-check views-check lef-check picture spare-report
 
 # START OF THE FROZEN ABSTRACT
 # Release 1.2 keeps the outline and pins of release 1.1. The start of its frozen table is cut from ECO 1's final DEF
@@ -213,6 +210,31 @@ abstract-check: $(ABSTRACT_DEF)
 	diff <(grep -v '^#' $(ABSTRACT_START)) <(grep -v '^#' $(CHECK_DIR)/abstract/final_abstract.def) > $(CHECK_DIR)/abstract/diff.txt \
 	  || { head -n 20 $(CHECK_DIR)/abstract/diff.txt; echo "abstract-check: the layout's abstract differs from $(ABSTRACT_START)"; exit 1; }
 	@echo "abstract-check: outline, rows, fixed macros and every pin, supply pins included, equal $(ABSTRACT_START)"
+
+# LEF OF RELEASE 1.2
+# The reference is the LEF that make signoff wrote in a clean checkout of commit b3e5e32 (tag v1.3), whose flow
+# rebuilt release 1.2's layout N7 exactly (run S26). Its first line, the writer's comment, was replaced by one that
+# names that build. The pins are compared as blocks, since the writer may put them in another order. A layout of its
+# own has other wires and gates at its pins, so their antenna figures are listed where they differ, not compared.
+# A copy of the LEF with one pin rectangle moved by 0.01 um must then fail on that pin alone.
+LEF_REFERENCE := signoff/$(TOP)_1_2.lef
+LEF_CANDIDATE ?= $(VIEWS_DIR)/$(TOP).lef
+LEF_CASE_DIR := $(VIEWS_DIR)/lef_case
+.PHONY: lef-check
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/views.sum
+
+lef-check: $(LEF_REFERENCE) $(LEF_CANDIDATE)
+	python3 scripts/lef_compare.py --antenna list $(LEF_REFERENCE) $(LEF_CANDIDATE)
+	@mkdir -p $(LEF_CASE_DIR)
+	@awk '/^[[:space:]]*PIN / { pin = $$2 } \
+	  pin != "" && moved == "" && /^[[:space:]]*RECT / { $$2 = sprintf("%.3f", $$2 + 0.01); $$4 = sprintf("%.3f", $$4 + 0.01); moved = pin } \
+	  { print } END { print moved > "$(LEF_CASE_DIR)/moved_pin.txt" }' $(LEF_CANDIDATE) > $(LEF_CASE_DIR)/$(TOP).lef
+	@if python3 scripts/lef_compare.py --antenna list $(LEF_REFERENCE) $(LEF_CASE_DIR)/$(TOP).lef > $(LEF_CASE_DIR)/compare.log; then \
+	  cat $(LEF_CASE_DIR)/compare.log; echo "lef-check: the planted case passed"; exit 1; fi
+	@grep -qxF "lef_compare: pin $$(cat $(LEF_CASE_DIR)/moved_pin.txt) differs" $(LEF_CASE_DIR)/compare.log \
+	  && grep -q 'FAIL, 1 differences' $(LEF_CASE_DIR)/compare.log \
+	  || { cat $(LEF_CASE_DIR)/compare.log; echo "lef-check: expected exactly one difference, at pin $$(cat $(LEF_CASE_DIR)/moved_pin.txt)"; exit 1; }
+	@echo "lef-check: the copy with one rectangle of pin $$(cat $(LEF_CASE_DIR)/moved_pin.txt) moved by 0.01 um fails, as it must"
 
 # SIGN-OFF WITH THE EXTRA DRC RULES
 # The kit's extra DRC rules, which the block's configuration leaves out at this size, run once in a whole run on the
@@ -246,5 +268,5 @@ include scripts/checks.mk
 # SPARE CELLS
 include scripts/spares.mk
 
-# ECO 2
+# METAL-ONLY ECO STAGE
 include eco/eco.mk

@@ -80,7 +80,7 @@
       "+test=reset_clk",
       "+test=reset_both",
       "+test=reset_sweep",
-      "+test=short_lines"
+      "+test=short_lines,hold_on_error"
     ]
   },
   "spec": "doc/interface.rst",

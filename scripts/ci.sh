@@ -31,8 +31,8 @@ step() {
 
 # STEPS IN THE BACKGROUND
 # The function sign-off needs no layout (the final netlist simulations are left to make signoff), so it starts first
-# and runs beside the layout flow: the released RTL and the patched one, three threads each beside the flow's eight.
-# Each is reported as a step where it is collected, with its whole log.
+# and runs beside the layout flow, three threads beside the flow's eight. It is reported as a step where it is
+# collected, with its whole log.
 background_dir=build/ci
 mkdir -p $background_dir
 declare -A background_pids
@@ -52,7 +52,6 @@ collect() {
 }
 
 background signoff-function make --no-print-directory signoff-function SIGNOFF_THREADS=3
-background signoff-function-eco2 make --no-print-directory signoff-function-eco2 SIGNOFF_THREADS=3
 
 # LAYOUT FLOW, AS FAR AS IT GOES
 step synth make --no-print-directory synth
@@ -80,26 +79,12 @@ step early make --no-print-directory early
 step check_floorplan make --no-print-directory check-floorplan
 step spare-report make --no-print-directory spare-report
 
-# ECO 2
-# The patched RTL's synthesis, the ECO on the flow's routed database of release 1.2, the equivalence of its netlist
-# with the patched RTL, and the early sign-off of the ECO's configuration on its layout.
-if [ -f build/flow/final.odb ]; then
-  step eco2-synth make --no-print-directory eco2-synth
-  step eco2-layout make --no-print-directory eco2-layout
-  step eco2-cases make --no-print-directory eco2-cases
-  step eq-eco2 make --no-print-directory eq-eco2
-  step eq-eco2-base make --no-print-directory eq-eco2-base
-  step early-eco2 make --no-print-directory early-eco2
-else
-  echo
-  echo "ci: the flow wrote no final layout, so ECO 2 has no database to start from"
-  step eco2-layout false
-fi
+# The splice's bad cases (make splice-cases) come back with the next change made in metal only, which gives them a
+# mapped DEF and a list of changed nets.
 
 # FUNCTION
-# The sign-off lock, design, bench, coverage and mutant checks, of release 1.2 and of the patched RTL.
+# The sign-off lock, design, bench, coverage and mutant checks.
 step signoff-function collect signoff-function
-step signoff-function-eco2 collect signoff-function-eco2
 
 echo
 if [ $failed -gt 0 ]; then echo "ci: failed steps: ${failures[*]}"; fi

@@ -1,106 +1,0 @@
-{
-  "top": "pauillac_isp",
-  "files": [
-    "build/eco2/rtl/isp_pkg.sv",
-    "build/eco2/rtl/isp_sync_2ff.sv",
-    "build/eco2/rtl/isp_reset_sync.sv",
-    "build/eco2/rtl/isp_clock_gate.sv",
-    "build/eco2/rtl/isp_sram_512x64.sv",
-    "build/eco2/rtl/isp_core_adder.sv",
-    "build/eco2/rtl/isp_core_alu.sv",
-    "build/eco2/rtl/isp_core_decode.sv",
-    "build/eco2/rtl/isp_core_hwloop.sv",
-    "build/eco2/rtl/isp_core_regfile.sv",
-    "build/eco2/rtl/isp_core.sv",
-    "build/eco2/rtl/isp_agu.sv",
-    "build/eco2/rtl/isp_stall.sv",
-    "build/eco2/rtl/isp_linebuf.sv",
-    "build/eco2/rtl/isp_window.sv",
-    "build/eco2/rtl/isp_coef.sv",
-    "build/eco2/rtl/isp_lane_addsub.sv",
-    "build/eco2/rtl/isp_lane.sv",
-    "build/eco2/rtl/isp_reduce.sv",
-    "build/eco2/rtl/isp_median_sort3.sv",
-    "build/eco2/rtl/isp_median.sv",
-    "build/eco2/rtl/isp_axis_in.sv",
-    "build/eco2/rtl/isp_axis_out.sv",
-    "build/eco2/rtl/isp_ctrl.sv",
-    "build/eco2/rtl/isp_ahb_slave.sv",
-    "build/eco2/rtl/isp_cdc_bridge.sv",
-    "build/eco2/rtl/pauillac_isp.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 7.692,
-      "target_ns": 7.692
-    },
-    {
-      "port": "hclk",
-      "period_ns": 13.333,
-      "target_ns": 13.333
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "pauillac_isp_tb",
-    "files": [
-      "build/eco2/tb/isp_tb_pkg.sv",
-      "build/eco2/tb/isp_tb_axis_source.sv",
-      "build/eco2/tb/isp_tb_axis_sink.sv",
-      "build/eco2/tb/isp_tb_ahb_master.sv",
-      "build/eco2/tb/pauillac_isp_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=host",
-      "+test=backpressure",
-      "+test=chue",
-      "+test=rates",
-      "+test=selftest",
-      "+test=errors,reset_hclk",
-      "+test=arith",
-      "+test=reset_clk",
-      "+test=reset_both",
-      "+test=reset_sweep",
-      "+test=short_lines,hold_on_error"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "model/isp_model.c",
-  "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "tools/tools.mk",
-    "sdc": [
-      "constraints/pauillac_isp_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_conv3x3_cycles_per_quad",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
