@@ -554,3 +554,100 @@ clock gate drives a buffer of the tree rather than more than six flops.
 Clock-pin slew stays within 150 ps at the typical corner. SRAM clock pins may
 be clocked slightly early, which helps their read capture and their input
 hold.
+
+Power
+-----
+
+Power is judged by the sign-off's power check on the bench's workload run
+(mode ``func``, typical corner, the whole run of 232.6 us). Release 1.3
+gave 66.93 mW there (run S27). Release 1.4 must give at most 56.8 mW on the
+same run, 15% less, with the same function, clocks, constraints and abstract.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The reference layout L1 (release 1.3's function laid out with release 1.2's
+flow) gave 67.12 mW (run P1), within 0.3% of release 1.3:
+
+==================== ======== ===================================================
+part                 mW       note
+==================== ======== ===================================================
+clock tree buffers   23.56    ``clk`` and ``hclk`` trees and the gated branches
+flip-flops           41.25    14,144 flops, almost all of it at the clock pin
+clock gates          0.19     97 gates
+other logic          1.26     combinational cells, hold and repair buffers
+SRAMs                0.86     ``u_imem`` 0.77 mW, the rest under 0.1 mW
+==================== ======== ===================================================
+
+An ungated flop costs about 5.4 uW at 130 MHz whether its data moves or not,
+and the tree's leaf buffers about 1 uW more for each flop they clock. The
+workload spends 76% of its time with the core held and the pixel side idle
+(the firmware load, then each case's set-up over the host port), and most
+large register groups load in a few percent of the cycles. The flops that
+already stand behind gates (lanes, window rows, coefficients) cost 0.1 to
+1.3 uW each. So the saving lies in the clock pins of register groups that
+hold by a feedback mux.
+
+Plan of savings
+~~~~~~~~~~~~~~~
+
+Each group below goes behind clock gates of its own. The gate opens on
+exactly the load enable that its registers still decode, so no register
+behind a gate would change state while the gate is closed. The figures are
+the group's flop power in run P1 and the expected saving, which counts the
+cycles in which the group loads and about 1 uW a flop for the leaf buffers
+that stop with it.
+
+============================ ======= ======= ====== ============ ======================================
+group                        gates   flops   P1 mW  expected mW  loads when
+============================ ======= ======= ====== ============ ======================================
+register file                31      992     5.43   6.2          a write to that register
+median stages O to R1        6       1,536   8.12   9.0          a median or DPC step moves through
+output queue entries         7       462     2.61   2.9          a beat is written into the entry
+line-buffer hold registers   8       512     2.87   3.3          a read lands while its side stalls
+line-buffer write registers  2       146     0.78   0.9          an input beat or a result write
+reduce R1, R2, statistics    6       364     1.97   2.2          a push, an add or a STATC clear
+total                        60      4,012   21.78  24.5
+============================ ======= ======= ====== ============ ======================================
+
+The expected total is about 24 mW, so the target of 56.8 mW leaves room for
+a large error in the estimate. We leave these candidates out, for the
+reasons given:
+
+* The line-buffer capture registers (512 flops) load from the SRAM pins in
+  every cycle with no enable, because the read data arrives too late for a
+  mux. A gate opened only after reads would leave a capture register
+  different from the SRAM output after power-up and after scan, so it breaks
+  the rule above.
+* A gate for the whole core while it is held, or for the window, lanes,
+  median and reduce while no step is in flight, must open for every set-up
+  write, RESTART and STEP, host memory access and synchronous reset, each
+  decoded a cycle ahead (review R24, R25). The group gates above reach the
+  target without such a condition.
+* Operand isolation finds almost nothing to save: all combinational logic
+  takes 1.26 mW.
+* SRAM enables: the two memories that the workload reads take 0.84 mW
+  together, so enabling them only for real accesses would save little.
+* The clock tree's shape and the hold buffers are left as the flow builds
+  them; the stopped leaves already take part of the tree's power.
+
+Gates
+~~~~~
+
+Every new gate is an ``isp_clock_gate`` (``sg13g2_slgcp_1``) with its test
+enable on ``scan_en``, so that shift mode clocks every flop. The synthesis
+script infers no gates of its own (review R26). Each gate drives a buffer of
+the tree, as the clock tree section requires. Its enable comes from
+registers through a little logic and, where the group stalls, from
+``stall``, so its path is timed like the stall's, with the gate seeing its
+clock early. Registers with an asynchronous reset (R2 and the statistics)
+clear without a clock edge; no register behind a new gate has a synchronous
+reset. The core, the window, the lanes and the coefficients keep the gates
+they had.
+
+A stuck-on fault in such an enable changes nothing at the ports, because the
+registers still decode their own enable. The own check ``make
+check-power-gates`` runs a program on the RTL and counts, in every cycle,
+the edges of each new gated clock against the load computed from signals
+outside the gated module: one edge in each cycle with a load and none in
+any other.
