@@ -2,6 +2,7 @@
 module isp_axis_out (
   input  logic        clk,
   input  logic        rst_n,                    // rst_clk_n
+  input  logic        scan_en,                  // test enable of the queue clock gates
   input  logic        push,
   input  logic [63:0] push_data,
   input  logic        push_last,
@@ -85,11 +86,34 @@ module isp_axis_out (
     end
   end
 
-  // DATA
-  always_ff @(posedge clk) begin
-    if (to_queue) begin
-      queue[tail] <= incoming;
+  // QUEUE ENTRIES
+  // Each entry is clocked only when a beat is written into it, through a gate
+  // that opens on the entry's own write enable.
+  for (genvar i = 0; i < QUEUE; i++) begin : g_entry
+    logic  load;
+    logic  entry_clk;
+    beat_t entry;
+
+    assign load = to_queue && tail == 3'(i);
+
+    isp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (load) begin
+        entry <= incoming;
+      end
     end
+
+    assign queue[i] = entry;
+  end
+
+  // OUTPUT DATA
+  always_ff @(posedge clk) begin
     if (from_queue) begin
       m_axis_tdata <= oldest.data;
     end else if (load_out && push) begin

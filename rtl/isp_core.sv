@@ -274,6 +274,7 @@ module isp_core (
 
   isp_core_regfile u_regfile (
     .clk          (clk),
+    .scan_en      (scan_en),
     .write_enable (wb_write),
     .write_addr   (wb_rd),
     .write_data   (wb_value),

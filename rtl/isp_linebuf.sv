@@ -3,6 +3,7 @@ module isp_linebuf (
   input  logic                clk,
   input  logic                rst_n,            // rst_mem_n, synchronous
   input  logic                test_mode,
+  input  logic                scan_en,          // test enable of the register clock gates
   input  logic [1:0]          stall,            // copy 1 west (slots 0-3), copy 2 east (slots 4-7)
 
   // CONFIGURATION
@@ -174,11 +175,32 @@ module isp_linebuf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both register sets are clocked only in the cycles in which they load.
+  logic input_clk;
+  logic result_clk;
+
+  isp_clock_gate u_input_gate (
+    .clk     (clk),
+    .en      (in_accept),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  isp_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (res_valid),
+    .test_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (in_accept) begin
       input_addr <= writer_count;
       input_data <= in_data;
     end
+  end
+
+  always_ff @(posedge result_clk) begin
     if (res_valid) begin
       result_addr <= res_addr;
       result_data <= res_data;
@@ -381,10 +403,31 @@ module isp_linebuf (
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       capture[s] <= mem_dout[s];
-      if (read_done[s] && slot_stall[s]) begin
-        hold[s] <= capture[s];
+    end
+  end
+
+  // A hold register is clocked only when it takes the capture register's word.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_hold
+    logic        load;
+    logic        hold_clk;
+    logic [63:0] word;
+
+    assign load = read_done[s] && slot_stall[s];
+
+    isp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (load),
+      .test_en (scan_en),
+      .gclk    (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      if (load) begin
+        word <= capture[s];
       end
     end
+
+    assign hold[s] = word;
   end
 
   // ROW WORDS FOR THE STEP IN C

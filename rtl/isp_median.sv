@@ -1,6 +1,7 @@
 // Four 3x3 median networks with the defect-correction compare.
 module isp_median (
   input  logic                clk,
+  input  logic                scan_en,          // test enable of the stage clock gates
   input  logic                stall,            // copy 3
   input  logic [10:0]         stage_valid,
   input  isp_pkg::step_t      stage_step [11],
@@ -36,6 +37,22 @@ module isp_median (
     end
   end
 
+  // STAGE CLOCK GATES
+  // Each stage's registers keep their own load enable, and the gate in front
+  // of them opens on exactly that enable, so a stage is clocked only in the
+  // cycles in which it loads. Outside median and defect steps every stage
+  // holds, and its clock stops.
+  logic [5:0] stage_clk;
+
+  for (genvar k = 0; k < 6; k++) begin : g_stage_gate
+    isp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_load[k]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[k])
+    );
+  end
+
   // STAGE O, THREE ROWS OF COLUMNS 2 TO 9
   // PMED reads rows 1 to 3 and PDPC rows 0, 2 and 4. Either way the centre
   // pixels sit in the middle row, so only these 24 pixels are kept.
@@ -46,7 +63,7 @@ module isp_median (
 
   assign w_dpc = stage_step[3].func == FN_PDPC;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     if (stage_load[0]) begin
       for (int m = 0; m < 3; m++) begin
         for (int c = 0; c < 8; c++) begin
@@ -77,7 +94,7 @@ module isp_median (
     );
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     if (stage_load[1]) begin
       t_sorted <= column_sorted;
       for (int j = 0; j < 4; j++) begin
@@ -93,11 +110,14 @@ module isp_median (
   logic        x1_dpc;
   logic        x2_dpc;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     if (stage_load[2]) begin
       x1_thresh <= t_thresh;
       x1_dpc <= t_dpc;
     end
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
     if (stage_load[3]) begin
       x2_dpc <= x1_dpc;
     end
@@ -147,7 +167,7 @@ module isp_median (
       .high   (unused_pick[5])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[2]) begin
       if (stage_load[2]) begin
         x1_pick <= pick;
         x1_centre <= t_centre[j];
@@ -171,7 +191,7 @@ module isp_median (
       .high   (unused_final[1])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[3]) begin
       if (stage_load[3]) begin
         x2_median <= median;
         x2_centre <= x1_centre;
@@ -188,7 +208,7 @@ module isp_median (
     assign outside = ({1'b0, x2_median} > x2_high)
                      || ($signed({2'b00, x2_median}) < $signed(x2_low));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[4]) begin
       if (stage_load[4]) begin
         x3_pixel <= (!x2_dpc || outside) ? x2_median : x2_centre;
       end
@@ -197,7 +217,7 @@ module isp_median (
     // STAGE R1
     logic [15:0] r1_pixel;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[5]) begin
       if (stage_load[5]) begin
         r1_pixel <= x3_pixel;
       end

@@ -2,6 +2,7 @@
 module isp_reduce #(parameter int LANES = 16) (
   input  logic                clk,
   input  logic                rst_n,            // rst_clk_n
+  input  logic                scan_en,          // test enable of the stage clock gates
   input  logic                stall,            // copy 3
   input  logic [10:0]         stage_valid,
   input  isp_pkg::step_t      stage_step [11],
@@ -31,6 +32,26 @@ module isp_reduce #(parameter int LANES = 16) (
   assign r1_load = !stall && stage_valid[8] && stage_step[8].push && stage_step[8].func == FN_PSTEP;
   assign r2_load = !stall && stage_valid[9] && stage_step[9].push;
   assign stat_load = !stall && stage_valid[10] && stage_step[10].push && stage_step[10].dst[DST_STAT];
+
+  // STAGE CLOCK GATES
+  // R1 and R2 are clocked only in the cycles in which they load. Their
+  // registers keep the same load enables.
+  logic r1_clk;
+  logic r2_clk;
+
+  isp_clock_gate u_r1_gate (
+    .clk     (clk),
+    .en      (r1_load),
+    .test_en (scan_en),
+    .gclk    (r1_clk)
+  );
+
+  isp_clock_gate u_r2_gate (
+    .clk     (clk),
+    .en      (r2_load),
+    .test_en (scan_en),
+    .gclk    (r2_clk)
+  );
 
   // ROUNDING INCREMENT
   logic [ROUND_W-1:0] round_bit;
@@ -70,7 +91,7 @@ module isp_reduce #(parameter int LANES = 16) (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge r1_clk) begin
       if (r1_load) begin
         r1_sum[j] <= part_sum + part_carry;
       end
@@ -116,7 +137,7 @@ module isp_reduce #(parameter int LANES = 16) (
   end
 
   // STAGE R2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge r2_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
     end else if (r2_load) begin
@@ -133,18 +154,30 @@ module isp_reduce #(parameter int LANES = 16) (
   for (genvar j = 0; j < 4; j++) begin : g_stat
     logic [31:0] addend;
     logic        clear;
+    logic        stat_clk;
+    logic [31:0] value;
 
     assign addend = {{16{stat_signed & beat[16*j+15]}}, beat[16*j +: 16]};
     assign clear = cfg_rd && cfg_addr == CFG_STATC + 12'(j);
 
+    // Clocked only for a clear or an add, the same enable that the register takes.
+    isp_clock_gate u_gate (
+      .clk     (clk),
+      .en      (clear || stat_load),
+      .test_en (scan_en),
+      .gclk    (stat_clk)
+    );
+
     // A clear and an add in one cycle leave the addend, as if the clear came first.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge stat_clk or negedge rst_n) begin
       if (!rst_n) begin
-        stat[j] <= '0;
+        value <= '0;
       end else if (clear || stat_load) begin
-        stat[j] <= (clear ? 32'd0 : stat[j]) + (stat_load ? addend : 32'd0);
+        value <= (clear ? 32'd0 : value) + (stat_load ? addend : 32'd0);
       end
     end
+
+    assign stat[j] = value;
   end
 
   // CONFIGURATION READ

@@ -464,6 +464,7 @@ module pauillac_isp #(parameter int LANES = 12) (
     .clk         (clk),
     .rst_n       (rst_mem_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .stall       (stall[2:1]),
     .cfg_we      (cfg_we),
     .cfg_addr    (cfg_addr),
@@ -559,6 +560,7 @@ module pauillac_isp #(parameter int LANES = 12) (
 
   isp_median u_median (
     .clk        (clk),
+    .scan_en    (scan_en),
     .stall      (stall[3]),
     .stage_valid(stage_valid),
     .stage_step (stage_step),
@@ -573,6 +575,7 @@ module pauillac_isp #(parameter int LANES = 12) (
   isp_reduce #(.LANES(LANES)) u_reduce (
     .clk        (clk),
     .rst_n      (rst_clk_n),
+    .scan_en    (scan_en),
     .stall      (stall[3]),
     .stage_valid(stage_valid),
     .stage_step (stage_step),
@@ -593,6 +596,7 @@ module pauillac_isp #(parameter int LANES = 12) (
   isp_axis_out u_axis_out (
     .clk          (clk),
     .rst_n        (rst_clk_n),
+    .scan_en      (scan_en),
     .push         (out_push),
     .push_data    (result_beat),
     .push_last    (r2_eol),

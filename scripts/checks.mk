@@ -126,3 +126,28 @@ check-case-clock-gate:
 	  scripts/check_clock_gate_tb.sv)
 	@$(call expect_failure,$(CHECK_RUN) --name clock_gate_bad --log-dir $(CHECK_DIR)/cases -- \
 	  $(SIM_CMD) -f $(CHECK_DIR)/cases/clock_gate_bad.f,clock_gate_bad)
+
+# REGISTER-GROUP CLOCK GATES
+.PHONY: check-power-gates check-case-power-gates
+
+checks: check-power-gates
+
+check-power-gates:
+	$(call write_file_list,$(CHECK_DIR)/power_gates/rtl.f,$(RTL) scripts/check_power_gates_tb.sv)
+	$(CHECK_RUN) --name power_gates --log-dir $(CHECK_DIR) -- $(SIM_CMD) -f $(CHECK_DIR)/power_gates/rtl.f
+
+# The case patches a copy of the RTL so that the gates of median stage O and of register x5 stay open in every
+# cycle, one gate in each of two units.
+POWER_GATES_BAD := $(CHECK_DIR)/cases/power_gates_bad_rtl
+
+check-cases: check-case-power-gates
+
+check-case-power-gates:
+	rm -rf $(POWER_GATES_BAD)
+	mkdir -p $(POWER_GATES_BAD)
+	cp -r rtl $(POWER_GATES_BAD)/
+	patch -s -p1 -d $(POWER_GATES_BAD) < $(CASES)/power_gates_bad/rtl.patch
+	@$(call write_file_list,$(CHECK_DIR)/cases/power_gates_bad.f,$(addprefix $(POWER_GATES_BAD)/,$(RTL)) \
+	  scripts/check_power_gates_tb.sv)
+	@$(call expect_failure,$(CHECK_RUN) --name power_gates_bad --log-dir $(CHECK_DIR)/cases -- \
+	  $(SIM_CMD) -f $(CHECK_DIR)/cases/power_gates_bad.f,power_gates_bad)
