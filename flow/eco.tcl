@@ -191,17 +191,105 @@ global_connect
 record_figure reset_taps $reset_taps
 
 # REPAIR
-# Slew, load and fanout first, then setup and hold with the margins of the route stage.
+# Slew, load and fanout first, then setup and hold.
+# The kit's slew limits let a weak gate drive a long wire with a slow edge, which the sign-off's delay calculation
+# reads later than the flow's (layout L2: a nand4_1 into 91 fF with a 1.64 ns edge, 0.45 ns later on the window's
+# operand path, which missed by 0.073 ns). Every signal edge is held under data_slew_cap here.
+# The margins are wider than the route stage's. The sign-off extracts with the kit's rules and via resistances and
+# scales the wire capacitance by 1.12 at the slow corner, which read the bridge's read path 0.22 ns slower than this
+# stage's extraction (layout L3: -0.007 ns against +0.207); and the detailed route took up to 0.07 ns of hold from
+# the global router's estimate (L3: +0.110 before it, +0.036 ns after).
+set eco_setup_margin 0.3
+set eco_hold_margin 0.15
 global_route -start_incremental
+set_max_transition $data_slew_cap [current_design]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # A hold buffer that found no room beside an SRAM can drive the SRAM's pin over a long wire (layout N6: 0.633 ns into
 # u_line5's A_DIN[10] from 400 um away, limit 0.595 ns), so slew and load are repaired once more after hold, and hold
 # after that.
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# The second hold repair can leave a weak hold buffer on a long wire into an SRAM pin again (layout L2: a buf_1 into
+# u_line6's A_ADDR[1], 81 fF, 0.81 ns against the SRAM's 0.595 ns at sign-off), so slew is repaired once more, and
+# the SRAM inputs that this leaves short of hold get their delay cells beside the pin below.
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+
+# SRAM INPUT HOLD
+# The interface band along an SRAM's pin edge is a region of its registers, and the legalizer moves a new cell that is
+# no member out of it. Hold repair's delay cells for an SRAM input therefore stand 50 um or more from the pin, at the
+# edge of the spine in rows 70 to 80% full or in the middle of a channel, and slew repair later splits the long wire
+# behind a weak delay cell and takes most of its delay back (layout N7: u_line2's A_DIN[55] at +0.006 ns). An SRAM
+# input still short of the hold margin gets a delay cell beside its own pin, made a member of the band, whose rows are
+# about 20% full.
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
+        && [regexp {^A_(DIN|BM|ADDR|WEN|MEN|REN)} [[$iterm getMTerm] getName]]} {
+      lappend sram_inputs $iterm
+    }
+  }
+}
+
+proc beside_pin {iterm} {
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+  set step [expr {$::macro_halo + 2.0}]
+  if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+    return [list $x [expr {[$macro yMin] / $dbu - $step}]]
+  }
+  return [list $x [expr {[$macro yMax] / $dbu + $step}]]
+}
+
+# Each cell grows from the smallest delay cell until hold has its margin, and shrinks again while setup lacks its
+# own. One dlygate4sd3 gives about 0.24 ns at the fast corner, and a second cell goes on a pin that misses by more.
+set sram_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set sram_delay_cells_max 2
+set sram_delay_cells_added 0
+set sram_inputs_short 0
+foreach iterm $sram_inputs {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set band [$block findRegion "[[$iterm getInst] getName]_interface"]
+  if {$band eq "NULL"} {
+    error "eco: no interface region for [[$iterm getInst] getName]"
+  }
+  set added 0
+  while {[get_property $pin slack_min] < $eco_hold_margin && $added < $sram_delay_cells_max} {
+    set cell [insert_buffer -buffer_cell [lindex $sram_delay_cells 0] -load_pins $pin -location [beside_pin $iterm] \
+      -buffer_name sram_hold -net_name sram_hold]
+    $band addInst [$block findInst [get_full_name $cell]]
+    set size 0
+    while {[get_property $pin slack_min] < $eco_hold_margin && $size < [llength $sram_delay_cells] - 1} {
+      replace_cell $cell [lindex $sram_delay_cells [incr size]]
+    }
+    while {[get_property $pin slack_max] < $eco_setup_margin && $size > 0} {
+      replace_cell $cell [lindex $sram_delay_cells [incr size -1]]
+    }
+    if {[get_property $pin slack_max] < $eco_setup_margin} {
+      remove_buffers [list [get_full_name $cell]]
+      break
+    }
+    incr added
+  }
+  incr sram_delay_cells_added $added
+  if {[get_property $pin slack_min] < $eco_hold_margin} {
+    set slack [format %.3f [get_property $pin slack_min]]
+    puts "eco: [get_full_name $pin] keeps $slack ns of hold with $added delay cells"
+    incr sram_inputs_short
+  }
+}
+puts "eco: $sram_delay_cells_added delay cells beside SRAM inputs"
+record_figure sram_delay_cells $sram_delay_cells_added
+record_figure sram_inputs_short $sram_inputs_short
 
 # Only new and resized cells move while they are legalized.
 # A cell that repair removed is no longer found.
@@ -267,6 +355,10 @@ set timing_read [expr {![catch {
   }
   report_stage 6_eco
   slack_figures 1
+  report_check_types -max_slew -violators > $reports_dir/6_eco_slew.rpt
+  set channel [open $reports_dir/6_eco_slew.rpt]
+  record_figure slew_violations [regexp -all {VIOLATED} [read $channel]] "<= 0"
+  close $channel
   foreach clock {clk hclk} {
     clock_figures $clock $clock_insertion_cap $clock_skew_cap
   }

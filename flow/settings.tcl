@@ -176,6 +176,7 @@ set routing_adjustments {
 }
 
 set route_repair_margin 10                ;# percent of the slew and load limits, for the step to extracted wires
+set data_slew_cap 1.0                     ;# ns, every signal edge after routing
 set antenna_cell sg13g2_antennanp
 set antenna_margin 20                     ;# percent below the kit's ratios
 set route_time_limit 4800                 ;# s, a detailed route that has not closed by then stops with its violations
