@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -19,6 +20,7 @@ CLOCKS = ("clk", "hclk")
 SCAN_ENABLE = "scan_en"
 SCAN_IN = re.compile(r"^scan_in\[\d+\]$")
 SCAN_OUT = re.compile(r"^scan_out\[\d+\]$")
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")   # the AND with test_mode ahead of each scan output
 LOADS_MAX = 8
 FLOP_TIED_PINS = ("D", "RESET_B")
 
@@ -189,6 +191,26 @@ def nearest(points, targets, chunk=4096):
     return distance, index
 
 
+# Nearest and second-nearest target distance to each point.
+def two_nearest(points, targets, chunk=4096):
+    points = numpy.asarray(points, dtype=float).reshape(-1, 2)
+    targets = numpy.asarray(targets, dtype=float).reshape(-1, 2)
+    first = numpy.full(len(points), numpy.inf)
+    second = numpy.full(len(points), numpy.inf)
+    if not len(targets):
+        return first, second
+    step = max(1, chunk * 256 // len(targets))
+    for start in range(0, len(points), step):
+        block = points[start:start + step]
+        matrix = (numpy.abs(block[:, None, 0] - targets[None, :, 0])
+                  + numpy.abs(block[:, None, 1] - targets[None, :, 1]))
+        if len(targets) > 1:
+            matrix = numpy.partition(matrix, 1, axis=1)
+            second[start:start + step] = matrix[:, 1]
+        first[start:start + step] = matrix[:, 0]
+    return first, second
+
+
 def rows_box(design, sites):
     units = design["units"]
     boxes = []
@@ -240,6 +262,239 @@ def free_area(boxes, keepouts):
 def listing(items, count=3):
     items = list(items)
     return ", ".join(items[:count]) + (f" and {len(items) - count} more" if len(items) > count else "")
+
+
+# PIN ACCESS
+# A change joins a spare pin through a Via1 onto it. Such a via stands at an access point: a place over the pin,
+# on a track, halfway between tracks, at a shape's centre or flush with its edge, where the via's Metal1 pad lies
+# inside the pin. A routed Metal1 or Metal2 shape of another net that covers the point leaves no legal via there.
+# The pin's own net does not count, since a tie's wires go when a change takes the pin.
+ACCESS_LAYERS = ("Metal1", "Metal2")
+ACCESS_VIAS = ("Via1_XY", "Via1_YY", "Via1_XX", "Via1_YX")
+ACCESS_BIN = 4.0                          # um, the grid on which routed shapes are matched to pins
+
+
+def read_access_lef(paths):
+    found = {"pins": defaultdict(dict), "vias": {}, "width": {}}
+    for path in paths:
+        macro = pin = via = layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                head = words[0]
+                if head == "MACRO":
+                    macro, pin, layer = words[1], None, None
+                elif macro:
+                    if head == "PIN":
+                        pin, layer = words[1], None
+                    elif pin and head == "LAYER":
+                        layer = words[1]
+                    elif pin and head == "RECT" and layer == "Metal1":
+                        found["pins"][macro].setdefault(pin, []).append(tuple(float(w) for w in words[1:5]))
+                    elif head == "END" and len(words) > 1 and words[1] in (pin, macro):
+                        macro = None if words[1] == macro else macro
+                        pin = layer = None
+                elif head.upper() == "VIA" and len(words) > 1:
+                    via, layer = words[1], None
+                    found["vias"][via] = defaultdict(list)
+                elif via and head == "LAYER":
+                    layer = words[1]
+                elif via and head == "RECT" and layer:
+                    found["vias"][via][layer].append(tuple(float(w) for w in words[1:5]))
+                elif via and head == "END" and len(words) > 1 and words[1] == via:
+                    via = layer = None
+                elif head == "LAYER" and len(words) == 2:
+                    layer = words[1]
+                elif layer and head == "WIDTH" and layer not in found["width"]:
+                    found["width"][layer] = float(words[1])
+    return found
+
+
+# A LEF point of a cell placed with the given orientation and size, relative to its placed corner.
+def oriented(point, orient, size):
+    px, py = point
+    width, height = size
+    return {"N": (px, py), "S": (width - px, height - py), "FN": (width - px, py), "FS": (px, height - py),
+            "W": (height - py, px), "E": (py, width - px), "FW": (py, px), "FE": (height - py, width - px)}[orient]
+
+
+def placed_rect(rect, at, orient, size):
+    corners = [oriented((rect[0], rect[1]), orient, size), oriented((rect[2], rect[3]), orient, size)]
+    return (at[0] + min(c[0] for c in corners), at[1] + min(c[1] for c in corners),
+            at[0] + max(c[0] for c in corners), at[1] + max(c[1] for c in corners))
+
+
+def track_values(tracks, low, high):
+    start, count, step = tracks
+    first = max(0, math.ceil((low - start) / step - 1e-9))
+    last = min(count - 1, math.floor((high - start) / step + 1e-9))
+    return [start + k * step for k in range(first, last + 1)]
+
+
+# Places of a via's centre along one axis of a pin shape: on a track, halfway between tracks, at the shape's centre,
+# and with the pad flush against either edge.
+def via_places(tracks, low, high, pad_low, pad_high):
+    places = track_values(tracks, low, high)
+    half = tracks[2] / 2
+    places += [p + half for p in track_values(tracks, low - half, high - half)]
+    places += [(low + high) / 2, low - pad_low, high - pad_high]
+    return [p for p in places if low - pad_low - 1e-9 <= p <= high - pad_high + 1e-9]
+
+
+def inside_pin(pad, rects):
+    return abs(union_area([intersect(pad, r) for r in rects]) - area(pad)) < 1e-9
+
+
+def access_points(rects, tracks, vias):
+    points = set()
+    for rect in rects:
+        for variant in ACCESS_VIAS:
+            pad = vias[variant]["Metal1"][0]
+            for x in via_places(tracks[("Metal2", "X")], rect[0], rect[2], pad[0], pad[2]):
+                for y in via_places(tracks[("Metal1", "Y")], rect[1], rect[3], pad[1], pad[3]):
+                    if inside_pin((x + pad[0], y + pad[1], x + pad[2], y + pad[3]), rects):
+                        points.add((round(x, 4), round(y, 4)))
+    return sorted(points)
+
+
+# The routing tracks of each layer and direction: start, count and step in um. They stand ahead of the components.
+def read_tracks(path):
+    units = 1000.0
+    tracks = {}
+    with open(path) as def_file:
+        for line in def_file:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] == "TRACKS":
+                tracks[(words[words.index("LAYER") + 1], words[1])] = (
+                    float(words[2]) / units, int(words[4]), float(words[6]) / units)
+            elif words[0] == "COMPONENTS":
+                break
+    return tracks
+
+
+# A via of the DEF's VIAS section, built from its rule's cut size, spacing, enclosures, rows and columns.
+def via_array(statement, units):
+    def values(key, count):
+        index = statement.index(key)
+        return [float(w) / units for w in statement[index + 1:index + 1 + count]]
+
+    if "LAYERS" not in statement:
+        return {}
+    bottom, _, top = statement[statement.index("LAYERS") + 1:statement.index("LAYERS") + 4]
+    size_x, size_y = values("CUTSIZE", 2)
+    space_x, space_y = values("CUTSPACING", 2)
+    bottom_x, bottom_y, top_x, top_y = values("ENCLOSURE", 4)
+    rows, columns = [int(float(v) * units) for v in values("ROWCOL", 2)] if "ROWCOL" in statement else (1, 1)
+    half_x = (columns * size_x + (columns - 1) * space_x) / 2
+    half_y = (rows * size_y + (rows - 1) * space_y) / 2
+    return {bottom: [(-half_x - bottom_x, -half_y - bottom_y, half_x + bottom_x, half_y + bottom_y)],
+            top: [(-half_x - top_x, -half_y - top_y, half_x + top_x, half_y + top_y)]}
+
+
+# Routed wire and via shapes on the access layers from the DEF's NETS and SPECIALNETS, in um, each with its net.
+# Only shapes over a bin of the wanted set are kept. The count covers every signal net's shape, so that a DEF without
+# signal routing shows as such.
+def read_routing(path, lef, wanted):
+    units = 1000.0
+    widths = defaultdict(dict)
+    def_vias = {}
+    shapes = defaultdict(list)
+    counted = Counter()
+
+    def keep(net, layer, box):
+        counted[section] += 1
+        for bx in range(int(box[0] // ACCESS_BIN), int(box[2] // ACCESS_BIN) + 1):
+            for by in range(int(box[1] // ACCESS_BIN), int(box[3] // ACCESS_BIN) + 1):
+                if (bx, by) in wanted:
+                    shapes[(bx, by)].append((net, box))
+
+    def wiring(net, words, rule):
+        layer = None
+        width = 0.0
+        last = None
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word in ("ROUTED", "FIXED", "COVER", "NEW"):
+                layer = words[index + 1]
+                index += 2
+                width = widths[rule].get(layer, lef["width"].get(layer, 0.0))
+                if index < len(words) and re.match(r"^\d+$", words[index]):
+                    width = float(words[index]) / units
+                    index += 1
+                if index < len(words) and words[index] == "TAPER":
+                    width = lef["width"].get(layer, 0.0)
+                    index += 1
+                last = None
+            elif word == "+":
+                index += 2
+            elif word == "(":
+                x = last[0] if words[index + 1] == "*" else float(words[index + 1]) / units
+                y = last[1] if words[index + 2] == "*" else float(words[index + 2]) / units
+                if last is not None and layer in ACCESS_LAYERS:
+                    half = width / 2
+                    keep(net, layer, (min(x, last[0]) - half, min(y, last[1]) - half,
+                                      max(x, last[0]) + half, max(y, last[1]) + half))
+                last = (x, y)
+                index = words.index(")", index) + 1
+            elif word == "RECT" and last is not None:
+                offsets = [float(w) / units for w in words[index + 2:index + 6]]
+                if layer in ACCESS_LAYERS:
+                    keep(net, layer, (last[0] + offsets[0], last[1] + offsets[1], last[0] + offsets[2],
+                                      last[1] + offsets[3]))
+                index += 7
+            elif word == "VIRTUAL":
+                last = None
+                index += 1
+            else:
+                via = lef["vias"].get(word) or def_vias.get(word)
+                if via and last is not None:
+                    for via_layer, rects in via.items():
+                        if via_layer in ACCESS_LAYERS:
+                            for r in rects:
+                                keep(net, via_layer, (last[0] + r[0], last[1] + r[1], last[0] + r[2], last[1] + r[3]))
+                index += 1
+
+    section = None
+    words = []
+    with open(path) as def_file:
+        for line in def_file:
+            stripped = line.strip()
+            if section is None:
+                head = stripped.split()[:1]
+                if head and head[0] == "UNITS":
+                    units = float(stripped.split()[3])
+                elif head and head[0] in ("VIAS", "NONDEFAULTRULES", "SPECIALNETS", "NETS"):
+                    section = head[0]
+                continue
+            if stripped.startswith("END ") and stripped.split()[1] == section:
+                section = None
+                continue
+            words.extend(stripped.replace("\\", "").replace(";", " ; ").split())
+            if not words or words[-1] != ";":
+                continue
+            statement, words = words[:-1], []
+            if len(statement) < 2 or statement[0] != "-":
+                continue
+            name = statement[1]
+            if section == "VIAS":
+                def_vias[name] = via_array(statement, units)
+            elif section == "NONDEFAULTRULES":
+                for index, word in enumerate(statement):
+                    if word == "LAYER" and statement[index + 2] == "WIDTH":
+                        widths[name][statement[index + 1]] = float(statement[index + 3]) / units
+            else:
+                rule = statement[statement.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in statement else None
+                start = next((i for i, w in enumerate(statement) if w in ("ROUTED", "FIXED", "COVER")), None)
+                if start is not None:
+                    wiring(name, statement[start:], rule)
+    return shapes, counted
 
 
 def main():
@@ -353,6 +608,60 @@ def main():
     domain_counts = Counter(domain[f] for f in flops if f not in spares)
     print("flops by clock: " + ", ".join(f"{clock or 'none'} {count}" for clock, count in domain_counts.most_common()))
 
+    # PIN ACCESS
+    # The pins that a change joins: a gate's inputs and its open output, a flop's tied inputs. A spare with one such
+    # pin that no legal via can reach is listed, and the distances below are also given without such spares, for
+    # information. The bound holds for every spare, as the spare plan states.
+    joined = {}
+    for name, (group, kind) in spares.items():
+        if kind == "gate":
+            joined[name] = network.pins(name, "INPUT") + network.pins(name, "OUTPUT")
+        elif kind == "flop":
+            joined[name] = list(FLOP_TIED_PINS)
+    lef = read_access_lef(args.lef or kit_lefs())
+    tracks = read_tracks(args.def_file)
+    blocked = defaultdict(list)
+    if ("Metal2", "X") not in tracks or ("Metal1", "Y") not in tracks or not all(v in lef["vias"] for v in ACCESS_VIAS):
+        result.check("access/pins", False, "no Metal2 and Metal1 tracks in the DEF or no Via1 in the LEF, so pin "
+                                           "access cannot be judged")
+    else:
+        access = {}
+        for name, pins in joined.items():
+            component = components[name]
+            master = component["master"]
+            at = (component["at"][0] / units, component["at"][1] / units)
+            for pin in pins:
+                rects = [placed_rect(r, at, component["orient"], macros[master]["size"])
+                         for r in lef["pins"][master].get(pin, [])]
+                access[(name, pin)] = access_points(rects, tracks, lef["vias"])
+        wanted = {(int(x // ACCESS_BIN), int(y // ACCESS_BIN)) for points in access.values() for x, y in points}
+        shapes, counted = read_routing(args.def_file, lef, wanted)
+
+        def covered(own, x, y):
+            return any(net != own and box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                       for net, box in shapes.get((int(x // ACCESS_BIN), int(y // ACCESS_BIN)), []))
+
+        for (name, pin), points in access.items():
+            own = network.pin_net.get((name, pin))
+            if all(covered(own, x, y) for x, y in points):
+                blocked[name].append(pin)
+        inputs_blocked = sum(1 for name, pins in blocked.items() for p in pins if p in network.pins(name, "INPUT")
+                             or p in FLOP_TIED_PINS)
+        print(f"pin access: {sum(len(p) for p in joined.values())} joined pins of {len(joined)} spares, "
+              f"{sum(len(p) for p in access.values())} access points; signal shapes on {' and '.join(ACCESS_LAYERS)}: "
+              f"{counted['NETS']}")
+        print(f"spares with a pin that no via can reach: {len(blocked)} ({inputs_blocked} inputs and "
+              f"{sum(len(p) for p in blocked.values()) - inputs_blocked} outputs)")
+        stocked = Counter(components[n]["master"] for n in joined)
+        print("by master: " + ", ".join(f"{master} {count} of {stocked[master]}" for master, count in
+                                        sorted(Counter(components[n]["master"] for n in blocked).items())))
+        for name in sorted(blocked):
+            print(f"  {name:24} {components[name]['master']:18} {', '.join(blocked[name])}")
+        print()
+        if not counted["NETS"]:
+            result.check("access/pins", False, "no routed wires in the DEF, so pin access cannot be judged")
+    reachable = set(spares) - set(blocked)
+
     # DISTANCES
     # Every placed standard cell other than the spares, against each kind of spare; hclk flops against the spare
     # flops on hclk.
@@ -364,32 +673,47 @@ def main():
         box = standard[name]
         return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
-    targets = [("any_gate", "spare gate", [n for n, s in spares.items() if s[1] == "gate"])]
-    for kind, master in sorted(by_master):
-        if kind == "gate":
-            targets.append((master, f"spare {master}", by_master[(kind, master)]))
-    targets.append(("flop_clk", "spare flop on clk", [f for f in spare_flops if domain[f] == "clk"]))
     hclk_flops = [f for f in flops if f not in spares and domain[f] == "hclk"]
-    hclk_spares = [f for f in spare_flops if domain[f] == "hclk"]
     hclk_points = numpy.array([point(f) for f in hclk_flops]).reshape(-1, 2)
 
-    print(f"{'distance to the nearest':32} {'spares':>7} {'max um':>8}  farthest cell")
-    rows = []
-    for key, label, chosen in targets:
-        distance, _ = nearest(logic_points, [point(n) for n in chosen])
-        rows.append((key, label, len(chosen), distance, logic))
-    distance, _ = nearest(hclk_points, [point(n) for n in hclk_spares])
-    rows.append(("flop_hclk", "spare flop on hclk, hclk flops", len(hclk_spares), distance, hclk_flops))
-    for key, label, count, distance, sources in rows:
-        worst = int(distance.argmax()) if len(distance) else -1
-        value = float(distance[worst]) if worst >= 0 else 0.0
-        print(f"{label:32} {count:7d} {value:8.1f}  {sources[worst] if worst >= 0 else '-'}")
+    def distance_rows(allowed):
+        targets = [("any_gate", "spare gate", [n for n, s in spares.items() if s[1] == "gate" and n in allowed])]
+        for kind, master in sorted(by_master):
+            if kind == "gate":
+                targets.append((master, f"spare {master}", [n for n in by_master[(kind, master)] if n in allowed]))
+        targets.append(("flop_clk", "spare flop on clk",
+                        [f for f in spare_flops if domain[f] == "clk" and f in allowed]))
+        rows = []
+        for key, label, chosen in targets:
+            distance, second = two_nearest(logic_points, [point(n) for n in chosen])
+            rows.append((key, label, len(chosen), distance, second, logic))
+        chosen = [f for f in spare_flops if domain[f] == "hclk" and f in allowed]
+        distance, second = two_nearest(hclk_points, [point(n) for n in chosen])
+        rows.append(("flop_hclk", "spare flop on hclk, hclk flops", len(chosen), distance, second, hclk_flops))
+        return rows
+
+    def print_rows(title, rows):
+        print(f"{title:32} {'spares':>7} {'nearest':>8} {'second':>8}  farthest cell")
+        for key, label, count, distance, second, sources in rows:
+            worst = int(distance.argmax()) if len(distance) else -1
+            value = float(distance[worst]) if worst >= 0 else 0.0
+            value_second = float(second.max()) if len(second) else 0.0
+            shown = f"{value_second:8.1f}" if math.isfinite(value_second) else f"{'none':>8}"
+            print(f"{label:32} {count:7d} {value:8.1f} {shown}  {sources[worst] if worst >= 0 else '-'}")
+
+    # The second-nearest spare is the one that a change takes when the nearest is used or cannot be reached.
+    rows = distance_rows(set(spares))
+    hclk_spares = [f for f in spare_flops if domain[f] == "hclk"]
+    print_rows("distance to the spares, um", rows)
+    if blocked:
+        print()
+        print_rows("only spares a via can reach, um", distance_rows(reachable))
     distance, _ = nearest(logic_points, [point(n) for n in hclk_spares])
     if len(distance):
         print(f"{'spare flop on hclk, all cells':32} {len(hclk_spares):7d} {float(distance.max()):8.1f}  "
               f"{logic[int(distance.argmax())]} (for information)")
     print()
-    for key, label, count, distance, sources in rows:
+    for key, label, count, distance, second, sources in rows:
         if not count:
             result.check(f"distance/{key}", False, f"no {label.split(',')[0]} in the layout")
             continue
@@ -435,13 +759,14 @@ def main():
                  f"{len(ties)} ties, at most {LOADS_MAX} loads each")
 
     # OUTPUTS
-    # A spare flop's Q may feed only the scan path: SCD pins and scan outputs, through repeaters.
+    # A spare flop's Q may feed only the scan path: SCD pins and scan outputs, through repeaters and the scan-out
+    # gates.
     def scan_path_only(net):
         for owner, pin in network.loads(net):
             if owner == "PIN":
                 if not SCAN_OUT.match(pin):
                     return False
-            elif network.is_repeater(owner):
+            elif network.is_repeater(owner) or (SCAN_OUT_GATE.match(owner) and pin == "A"):
                 outputs = network.pins(owner, "OUTPUT")
                 following = network.pin_net.get((owner, outputs[0])) if outputs else None
                 if following is None or not scan_path_only(following):

@@ -44,6 +44,9 @@ GRID_Y = (80.0, 200.0, 320.0)
 HOST = (300.0, 345.0)
 FAR_HCLK_FLOP = (556.0, 40.0)
 TIE_LOADS = 8
+TRACK_X = 0.48                            # Metal1 and Metal2 tracks, as the flow makes them
+TRACK_Y = 0.42
+A21O_B1 = (1.755, 1.525, 2.05, 2.0)       # the kit's Metal1 shape of the a21o's B1 pin
 
 
 def dbu(value):
@@ -245,7 +248,18 @@ def main(folder):
     buf4 = next(m for m in groups["grid7"][0] if components[m][0] == "sg13g2_buf_4")
     connect(f"{buf4}_out", logic_near(GRID_X[3], GRID_Y[1]), "A")
 
+    # A logic net's Metal2 wire runs over the B1 pin of grid5's a21o, from below the pin to above it, so that
+    # the report lists that spare as one that no via can reach.
+    a21o = next(m for m in groups["grid5"][0] if components[m][0] == "sg13g2_a21o_1")
+    _, left, bottom, orient = components[a21o]
+    low, high = (A21O_B1[1], A21O_B1[3]) if orient == "N" else (ROW_HEIGHT - A21O_B1[3], ROW_HEIGHT - A21O_B1[1])
+    wire_x = left + (A21O_B1[0] + A21O_B1[2]) / 2
+    over_pin = f"{logic_near(GRID_X[1], GRID_Y[1])}_y"
+    routes = {over_pin: f"+ ROUTED Metal2 ( {dbu(wire_x)} {dbu(bottom + low - 1.0)} ) ( * {dbu(bottom + high + 1.0)} )"}
+
     # SCAN CHAINS
+    # Each chain ends in an AND with test_mode ahead of its scan output, as the flow builds it.
+    connect("test_mode", "PIN", "test_mode")
     for chain, order in chains.items():
         previous = f"scan_in[{chain}]"
         connect(previous, "PIN", previous)
@@ -253,7 +267,11 @@ def main(folder):
             connect(previous, name, "SCD")
             previous = f"{name.replace(chr(92), '')}_q"
             connect(previous, name, "Q")
-        connect(previous, "PIN", f"scan_out[{chain}]")
+        gate = place(f"scan_out_gate_{chain}", "sg13g2_and2_1", 340.0 + 4.0 * chain, 26.0)
+        connect(previous, gate, "A")
+        connect("test_mode", gate, "B")
+        connect(f"scan_out_{chain}", gate, "X")
+        connect(f"scan_out_{chain}", "PIN", f"scan_out[{chain}]")
 
     # Logic outputs, where a fault or the clock gate did not take them.
     for name in logic.values():
@@ -265,6 +283,7 @@ def main(folder):
         pins.append((name, direction, "Metal4", x, y - 0.36 if top else y + 0.36))
 
     port("clk", "INPUT", 300.0, 0.0)
+    port("test_mode", "INPUT", 320.0, 0.0)
     port("scan_en", "INPUT", 310.0, 0.0)
     port("rst_n", "INPUT", 290.0, 0.0)
     for chain in chains:
@@ -282,6 +301,9 @@ def main(folder):
             orient = "N" if index % 2 == 0 else "FS"
             out.write(f"ROW ROW_{index} CoreSite {dbu(CORE_X)} {dbu(CORE_Y + index * ROW_HEIGHT)} {orient} "
                       f"DO {SITES} BY 1 STEP {dbu(SITE_WIDTH)} 0 ;\n")
+        for layer in ("Metal1", "Metal2"):
+            out.write(f"TRACKS X {dbu(TRACK_X)} DO {int(DIE[0] / TRACK_X) - 1} STEP {dbu(TRACK_X)} LAYER {layer} ;\n")
+            out.write(f"TRACKS Y {dbu(TRACK_Y)} DO {int(DIE[1] / TRACK_Y) - 1} STEP {dbu(TRACK_Y)} LAYER {layer} ;\n")
         out.write(f"COMPONENTS {len(components)} ;\n")
         for name, (master, x, y, orient) in components.items():
             out.write(f"    - {name} {master} + PLACED ( {dbu(x)} {dbu(y)} ) {orient} ;\n")
@@ -295,7 +317,8 @@ def main(folder):
         for net, connections in nets.items():
             escaped = net.replace("[", "\\[").replace("]", "\\]") if not net.startswith("scan_") else net
             joined = " ".join(f"( {owner} {pin} )" for owner, pin in connections)
-            out.write(f"    - {escaped} {joined} ;\n")
+            route = f"\n      {routes[net]}" if net in routes else ""
+            out.write(f"    - {escaped} {joined}{route} ;\n")
         out.write("END NETS\nEND DESIGN\n")
 
     with open(os.path.join(folder, "settings.tcl"), "w") as out:
