@@ -259,7 +259,8 @@ metal only on the 1.2 layout from its spare cells. Its plan was read against
 the requirements, the sign-off's notes, the 1.2 RTL and the 1.2 records before
 the work, and the five cases below were fixed in the plan. The run record
 ECO 2 (see Runs) holds the figures, with the layout runs M1 to M4 and the
-sign-off runs from S24.
+sign-off runs from S24. The ECO's make targets named below build from tag
+``v1.3``.
 
 .. list-table::
    :header-rows: 1
@@ -337,6 +338,82 @@ input count among the rerouted nets; and RESTART after an illegal-instruction
 halt with the bit on, and a reset of one domain while held, have outcomes in
 the interface (Holding the core on an error) and runs in the bench
 (``hold_illegal``, ``hold_host_reset``, ``hold_step_error``).
+
+Release 1.4 review
+------------------
+
+Release 1.4 recovers power: release 1.3's function laid out again at the
+same abstract with at least 15% less power on the sign-off's workload, with
+the bench locked. Its plan was read against the requirements, the
+sign-off's notes, the 1.3 RTL, firmware, scripts and records before any
+change, and the four cases below were fixed in the plan. The run record
+Power recovery (see Runs) holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - A gate that stops the window, lanes, median and reduce while no step
+       is in flight also stops their set-up writes, which the firmware makes
+       exactly then (PTAB, PCFG of K0 and THRESH, PRD clearing the
+       statistics): every lane keeps its reset entry and the workload's
+       first case mismatches the model.
+     - serious
+     - No unit-wide gate. Each new gate stands in front of one register
+       group and opens on exactly the load enable that the group still
+       decodes, so a set-up write opens the gate of the register that it
+       writes (the statistics gates open on the STATC clear), and THRESH,
+       K0, the step tables and the coefficients keep the clocks they had.
+     - every bench run on the RTL and on both netlists in the sign-off of
+       release 1.4; ``make check-power-gates`` (an edge in every cycle
+       with a load, none in any other)
+   * - R25
+     - A core gate closed while the core is held with no host access
+       pending swallows RESTART: the CTRL write's one-cycle ``restart``
+       pulse finds no clock edge, PC stays where the core was held, and the
+       bench's ``hold_on_error`` run fails.
+     - serious
+     - No gate for the core as a whole. In the core only the register file
+       gets gates, one a register, each opening on a write to that register;
+       RESTART, STEP, host memory accesses, the hold's release and the
+       synchronous resets reach the core's registers on the free clock as
+       before.
+     - bench run ``short_lines,hold_on_error`` on the RTL and both
+       netlists; the reset runs at the minimum length
+   * - R26
+     - The synthesis script's clock gating can use only ``sg13g2_slgcp_1``
+       and leaves its test pin open, so a gate follows its functional
+       enable in shift mode and the register file's 992 flops miss shift
+       edges.
+     - serious
+     - New gates only in the RTL, through ``isp_clock_gate`` with the test
+       enable on ``scan_en``; the synthesis script infers none.
+     - ``make check-scan-shift`` through every chain; the sign-off's shift
+       mode
+   * - R27
+     - With ECO 2 leaving the main line, CI's splice cases have no map DEF
+       or changed-net list and the LEF check has no release 1.2 LEF in a
+       clean checkout, so CI and ``make signoff`` fail.
+     - serious
+     - The splice cases leave CI until the next metal-only change, which
+       gives them a mapped DEF and a changed-net list (``make splice-cases``
+       takes both on the command line); release 1.2's LEF is kept in
+       ``signoff/`` with the commit and command that made it, and ``make
+       lef-check`` compares against it.
+     - CI from a clean clone; ``make lef-check`` in ``make signoff``
+
+Minor points taken into the plan: the target is stated on one basis, 56.8 mW,
+15% below release 1.3's 66.93 mW (run S27), and the reference layout is used
+for the breakdown only; the streaming figure uses the ``rates`` run's
+full-width bilinear frame over a window in ns that is the same on both
+layouts; and a stuck-on fault in a power-only enable changes no port, so
+such a survivor is answered by an own check on the RTL and listed.
 
 Surviving mutants
 -----------------

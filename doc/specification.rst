@@ -567,7 +567,7 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 The reference layout L1 (release 1.3's function laid out with release 1.2's
-flow) gave 67.12 mW (run P1), within 0.3% of release 1.3:
+flow) gave 67.12 mW (run W1), within 0.3% of release 1.3:
 
 ==================== ======== ===================================================
 part                 mW       note
@@ -594,12 +594,12 @@ Plan of savings
 Each group below goes behind clock gates of its own. The gate opens on
 exactly the load enable that its registers still decode, so no register
 behind a gate would change state while the gate is closed. The figures are
-the group's flop power in run P1 and the expected saving, which counts the
+the group's flop power in run W1 and the expected saving, which counts the
 cycles in which the group loads and about 1 uW a flop for the leaf buffers
 that stop with it.
 
 ============================ ======= ======= ====== ============ ======================================
-group                        gates   flops   P1 mW  expected mW  loads when
+group                        gates   flops   W1 mW  expected mW  loads when
 ============================ ======= ======= ====== ============ ======================================
 register file                31      992     5.43   6.2          a write to that register
 median stages O to R1        6       1,536   8.12   9.0          a median or DPC step moves through
