@@ -270,3 +270,6 @@ include scripts/spares.mk
 
 # METAL-ONLY ECO STAGE
 include eco/eco.mk
+
+# POWER MEASUREMENTS
+include scripts/power.mk
