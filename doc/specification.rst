@@ -205,7 +205,10 @@ Everything except the AHB slave and the host half of the bridge runs on
 ``clk``. Clock gates (``isp_clock_gate``) sit in front of large register groups
 whose enables are known a cycle ahead: each lane's pipeline, each window row,
 the step tables and the coefficient registers. Their enables include
-``~stall``. The gate's test enable is ``scan_en``.
+``~stall``. Since release 1.4 the register file, the median stages, the output
+queue entries, the line-buffer hold and write registers, and the reduce stages
+and statistics have gates too, each opening on its group's own load enable
+(Power). The gate's test enable is ``scan_en``.
 
 Crossings, all through ``isp_sync_2ff`` or qualified by one:
 
@@ -525,6 +528,24 @@ master only; for the next base, the spare report should also give the
 distance to the second nearest, since a held wire can close the nearest
 spare's pins.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 places the spares as above on its new layout L4: 1,720 cells in
+93 groups, 1.04% of the standard-cell area. The spare report gives, for each
+kind, the largest distance from a cell to its nearest and to its second
+nearest spare (at most 189 and 369 um), and lists the spares that a change
+could not reach: a spare whose joined pin (a gate's inputs and output, a
+flop's D and RESET_B) lies under another net's Metal1 or Metal2 wire at every
+place where a Via1 fits on it. In L4 that holds for 99 of the 1,245 gate and
+flop spares, mostly under straight Metal2 wires of other nets, and without
+them the nearest ``a21o`` lies up to 432 um from a cell, the nearest ``and4``
+393 um and the nearest ``buf_1`` 361 um. The bound above still counts every
+spare. A held wire is a fact of the routed layout, not of the plan, so the
+report lists these spares for the next change instead of failing on them; a
+routing blockage over each spare's pins until the end of routing would keep
+them reachable, and was not tried.
+
 
 Power grid
 ----------
@@ -644,6 +665,11 @@ clock early. Registers with an asynchronous reset (R2 and the statistics)
 clear without a clock edge; no register behind a new gate has a synchronous
 reset. The core, the window, the lanes and the coefficients keep the gates
 they had.
+
+The final layout L4 gives 35.23 mW on the workload (run S29), 31.9 mW below
+the reference, of which 21.5 mW in the gated flops and 10.4 mW in the clock
+tree, which lost half its buffers; the run record Power recovery gives the
+figures by unit and by window.
 
 A stuck-on fault in such an enable changes nothing at the ports, because the
 registers still decode their own enable. The own check ``make

@@ -26,6 +26,7 @@ J       f28c9d458b1c 12    117,656      not recorded load data kept out of the b
 K       4d18542dac4a 12    118,193      14,041       step issue of review case S6
 L       57bf6992edea 12    118,244      14,043       ECO 1 merged into the RTL (release 1.2), the same netlist as 1.1's patched RTL
 M       a659108f6c96 12    119,383      14,044       ECO 2's patched RTL (CTRL bit 3), the sign-off's reference for layout M3, which is L on spares
+N       8ab94a1c42be 12    118,921      14,044       register-group clock gates (release 1.4); M is also the folded RTL of release 1.4's reference L1
 ======= ============ ===== ============ ============ ====================================================
 
 R10 on netlist I also gates each scan output in the flow.
@@ -162,6 +163,18 @@ S26 N7      make signoff        +0.163       not recorded +0.009       94       
 S27 M3      make signoff        +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the record, the same make signoff after S26 rebuilt M3 exactly, own checks, views read-back and LEF check passed, 109 min for both
 S28 M3      sign-off, --release +0.163       not recorded +0.009       not judged        0            2.080        SIGNOFF PASS, 30 passed with the release bars, second clean clone of b3e5e32 (tag v1.3) rebuilt M3 exactly, the release run, 58 min with its build
 C7  b3e5e32 CI                  not recorded not recorded not recorded 94                not recorded not recorded 21 passed, 0 failed (the route stage's overflow miss listed), clean clone of the release commit (tag v1.3), 22 min beside S26
+Release 1.4, power recovery on a new layout
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+L1  M       ECO, filled         +0.202       0.000        +0.120       25                0            3.599        the reference: release 1.3's RTL folded into rtl/, release 1.2's flow as it stands; 67.12 mW (W1)
+L2  N       ECO, filled         +0.213       0.000        +0.105       12                0            3.602        register-group clock gates; 35.22 mW (W9)
+Q1  L2      sign-off, --only    -0.073       not recorded +0.105       not judged        not run      not recorded slack, clocks and electrical: setup miss on the window's operand path, four SRAM inputs over their slew limit
+L3  N       ECO, filled         +0.215       0.000        +0.036       12                0            3.608        L2 to the route; ECO stage with signal edges under 1.0 ns, slew repaired after the second hold repair, delay cells beside SRAM inputs
+Q2  L3      sign-off, --only    -0.007       not recorded +0.043       not judged        not run      not recorded slack, clocks and electrical: electrical passed, setup miss on the bridge's read path, fast hold under +0.050 ns
+L4  N       ECO, filled         +0.244       0.000        +0.104       12                0            3.633        L3 with ECO margins of 0.3 ns (setup) and 0.15 ns (hold), the layout of release 1.4
+S29 L4      sign-off, --record  +0.055       not recorded +0.106       not judged        0            2.132        SIGNOFF PASS, 30 passed, 35.225 mW, wrote the rows of pauillac_isp in runs/signoff.csv, development checkout, 32 min
+S30 L4      sign-off, --only    not run      not run      not run      not judged        0            not run      DRC alone with the kit's extra rules on (862 rules), no marker, development checkout, 61 min
+S31 L4      make signoff        not run      not run      not run      12                not run      not run      killed when memory ran out during the sign-off (beside S30 and W13); the flow of a clean clone of ab970d9 had rebuilt L4 exactly
+S32 L4      make signoff        +0.055       not recorded +0.106       12                0            2.132        SIGNOFF PASS, 31 passed with the record, the same clone with its flow and views kept, own checks, views read-back and LEF check passed, 41 min
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -198,6 +211,11 @@ as N1, N2 and so on, and its sign-off runs continue the S numbering from S20.
 The runs of release 1.3 apply ECO 2 to layout N7 as M1, M2 and so on, each from the map stage on, and its sign-off
 runs continue the S numbering from S24. Their WNS and hold are the ECO's finish stage's, on a fresh extraction.
 
+The runs of release 1.4 lay out netlist N, the RTL with register-group clock gates, as L2 and on, after the
+reference L1 of netlist M; Q1 and Q2 are partial sign-off runs between layouts, and the sign-off runs continue the
+S numbering from S29. The power runs W1 to W13 are the sign-off's power check alone, over the whole workload or a
+window, and stand in their record.
+
 S16 to S19 and C5 follow the release: commit 8ae7cb5 runs each test of the bench in a process of its own, which
 cuts each build of the bench from over seven minutes to about one, and 992c7a5 sets CI's threads for it. S16 and S17
 are the function groups alone in the development checkout; S18 and S19 are ``make signoff`` in a clean clone of
@@ -222,3 +240,4 @@ Records
 * `Bench build time after release 1.1 <bench_build.rst>`_ (S16 to S19, C5)
 * `Release 1.2: the 1.1 function laid out again with spare cells <release_1_2.rst>`_ (N1 to N7, S20 to S23, C6)
 * `ECO 2: CTRL bit 3 (HOLD_ON_ERROR) in metal only <eco2.rst>`_ (M1 to M4, S24 to S28, C7)
+* `Release 1.4: power recovery <power.rst>`_ (L1 to L4, Q1, Q2, W1 to W13, S29 to S32, C8)
