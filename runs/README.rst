@@ -175,6 +175,8 @@ S29 L4      sign-off, --record  +0.055       not recorded +0.106       not judge
 S30 L4      sign-off, --only    not run      not run      not run      not judged        0            not run      DRC alone with the kit's extra rules on (862 rules), no marker, development checkout, 61 min
 S31 L4      make signoff        not run      not run      not run      12                not run      not run      killed when memory ran out during the sign-off (beside S30 and W13); the flow of a clean clone of ab970d9 had rebuilt L4 exactly
 S32 L4      make signoff        +0.055       not recorded +0.106       12                0            2.132        SIGNOFF PASS, 31 passed with the record, the same clone with its flow and views kept, own checks, views read-back and LEF check passed, 41 min
+S33 L4      sign-off, --release +0.055       not recorded +0.106       not judged        0            2.132        SIGNOFF PASS, 31 passed with the release bars, clean clone of 21836bb (tag v1.4) rebuilt L4 exactly, the release run, 52 min with its build
+C8  21836bb CI                  not recorded not recorded not recorded 12                not recorded not recorded 14 passed, 0 failed (the route stage's overflow miss listed), clean clone of the release commit (tag v1.4), rebuilt L4 exactly, 16 min beside S33
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.

@@ -313,6 +313,32 @@ equal, antenna figures listed for 258 pins) and the spare report (24 of 24)
 pass on L4. The kit's extra DRC rules ran once on L4's GDS (S30, the DRC
 check alone): 862 rules, no marker, in 61 minutes.
 
+Release runs
+------------
+
+``make signoff`` in a clean clone of commit ab970d9 rebuilt L4 (the DEF byte
+for byte, the GDS but for 220 date records) and gave SIGNOFF PASS with 31
+checks passed, the record among them (S32, after S31 was killed, see below);
+the own checks, the abstract check, the views read-back, the LEF check, the
+picture and the spare report passed in the same run. The release commit
+21836bb (tag ``v1.4``) adds documents to ab970d9. In a clean clone of it,
+``make flow views power-sources`` rebuilt L4 exactly and ``signoff run
+signoff/pauillac_isp.toml --release`` gave SIGNOFF PASS with 31 checks
+passed under the release bars (S33, 52 minutes with the build). CI from a
+third clean clone of the release commit, with an empty home, passed 14 steps
+with 0 failed, the route stage's listed overflow counted as passed, in 16
+minutes beside S33 (C8); its flow rebuilt L4 exactly too.
+
+::
+
+  S32  PASS  power        4 of 4 items passed, 1141 s
+       PASS  goals        6 of 6 items passed, 0 s
+       PASS  record       27 of 27 items passed, 0 s
+       SIGNOFF PASS pauillac_isp: 31 passed; not applicable: rebuilt, levels, faults
+       (report.json, goals) power_mw: 35.225 (at most 56.8)
+  S33  SIGNOFF PASS pauillac_isp: 31 passed; not applicable: rebuilt, levels, faults
+  C8   ci: 14 passed, 0 failed
+
 What failed or went unchecked
 -----------------------------
 
