@@ -113,17 +113,17 @@ saving of 10.36 mW cannot be measured group by group, since the groups share
 its upper levels; the column below shares it out by the flops moved behind
 gates (2.58 uW a flop), as an estimate.
 
-============================== ======= ======= ============= ============== ===========
-group                          gates   flops   flops (mW)    tree (est.)    expected
-============================== ======= ======= ============= ============== ===========
-register file                  31      992     -5.40         -2.56          -6.2
-median stages O to R1          6       1,536   -8.05         -3.96          -9.0
-output queue entries           7       462     -2.60         -1.19          -2.9
-line-buffer hold, input, result 10     658     -3.64         -1.70          -4.2
-reduce R1, R2, statistics      6       364     -1.94         -0.94          -2.2
-new gates' own power           60      --      +0.12         --             --
-total                          60      4,012   -21.51        -10.36         -24.5
-============================== ======= ======= ============= ============== ===========
+================================ ======= ======= ============= ============== ===========
+group                            gates   flops   flops (mW)    tree (est.)    expected
+================================ ======= ======= ============= ============== ===========
+register file                    31      992     -5.40         -2.56          -6.2
+median stages O to R1            6       1,536   -8.05         -3.96          -9.0
+output queue entries             7       462     -2.60         -1.19          -2.9
+line-buffer hold, input, result  10      658     -3.64         -1.70          -4.2
+reduce R1, R2, statistics        6       364     -1.94         -0.94          -2.2
+new gates' own power             60      --      +0.12         --             --
+total                            60      4,012   -21.51        -10.36         -24.5
+================================ ======= ======= ============= ============== ===========
 
 The measured total, 31.9 mW, is larger than the plan's 24.5 mW because the
 tree shrank by half where the plan counted only its leaves.
@@ -151,13 +151,13 @@ pixel streaming                              2.91%     24 image lines, 880 cycle
 Each phase is measured over one window of the same run, the same on both
 layouts:
 
-======================================= ============================ ============ ============ =========
-window                                  ns                           L1 (mW)      L4 (mW)      change
-======================================= ============================ ============ ============ =========
-host traffic, core held (``host``)      0 to 138,900                 65.374 (W4)  32.603 (W11) -50%
-bilinear line 1 set-up (``setup``)      145,592.253 to 147,292.185   81.842 (W3)  49.147 (W12) -40%
-bilinear line 1 streaming (``stream``)  147,292.185 to 147,661.401   137.766 (W6) 105.101 (W13) -24%
-======================================= ============================ ============ ============ =========
+======================================= ============================ ============= ============= =========
+window                                  ns                           L1 (mW)       L4 (mW)       change
+======================================= ============================ ============= ============= =========
+host traffic, core held (``host``)      0 to 138,900                 65.374 (W4)   32.603 (W11)  -50%
+bilinear line 1 set-up (``setup``)      145,592.253 to 147,292.185   81.842 (W3)   49.147 (W12)  -40%
+bilinear line 1 streaming (``stream``)  147,292.185 to 147,661.401   137.766 (W6)  105.101 (W13) -24%
+======================================= ============================ ============= ============= =========
 
 The window figures do not add up to the whole-run figure: weighted by the
 time shares, W4, W3 and W6 give 71.1 mW against W1's 67.12 mW, and W11, W12
