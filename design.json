@@ -33,8 +33,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.692,
-      "target_ns": 7.692
+      "period_ns": 7.143,
+      "target_ns": 7.143
     },
     {
       "port": "hclk",

@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name clk -period 7.692 [get_ports clk]
-set_clock_uncertainty -setup 0.231 [get_clocks clk]
+create_clock -name clk -period 7.143 [get_ports clk]
+set_clock_uncertainty -setup 0.214 [get_clocks clk]
 set_clock_uncertainty -hold 0.050 [get_clocks clk]
 
 create_clock -name hclk -period 13.333 [get_ports hclk]
@@ -69,15 +69,15 @@ set_output_delay {*}$hclk_edge -min 0.0 [get_ports {scan_out[16]}]
 
 # RESETS
 # rst_n and hresetn assert asynchronously and are released through u_rst_clk and u_rst_hclk, so they have no port budget. Their delay to the synchronizers is bounded by one compute period.
-set_max_delay -ignore_clock_latency 7.692 -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency 7.143 -from [get_ports {rst_n hresetn}]
 # The synchronizers retime the release, so the reset pins have no hold check against either clock.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. Every path between them ends in an isp_sync_2ff first stage or carries a bridge payload that is held while the handshake crosses, so only its delay is bounded, to one compute period.
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 7.143 -from [get_clocks clk] -to [get_clocks hclk]
 # The same bound from the host side: request, address, write data and the host reset state.
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.143 -from [get_clocks hclk] -to [get_clocks clk]
 # No hold relation exists between the two clocks. The synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # As above, for paths from hclk to clk.

@@ -51,9 +51,9 @@ set_output_delay {*}$hclk_edge -min 0.0 $host_outputs
 
 # CLOCK CROSSINGS
 # The tester runs clk and hclk from separate channels, and no chain mixes them. Paths between them are the functional crossings, which end in isp_sync_2ff first stages or carry held bridge payloads, so only their delay is bounded.
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 7.143 -from [get_clocks clk] -to [get_clocks hclk]
 # The same bound from the host side.
-set_max_delay -ignore_clock_latency 7.692 -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.143 -from [get_clocks hclk] -to [get_clocks clk]
 # No hold relation exists between the two clocks. The synchronizers take any arrival.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # As above, for paths from hclk to clk.

@@ -10,15 +10,15 @@ top_layer = "TopMetal1"               # TopMetal2 belongs to the chip's power
 top_supply_layer = "TopMetal1"
 
 [timing]
-max_delay_ns = 7.692                  # crossings and asynchronous inputs: one compute period
+max_delay_ns = 7.143                  # crossings and asynchronous inputs: one compute period
 
 # CLOCKS
 
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 7.692                     # 130 MHz
-uncertainty_ns = [0.05, 0.231]        # hold 50 ps, setup 3% of the period
+period_ns = 7.143                     # 140 MHz speed grade (release 1.4 and earlier: 7.692 ns, 130 MHz)
+uncertainty_ns = [0.05, 0.214]        # hold 50 ps, setup 3% of the period
 
 [[timing.clock]]
 name = ["hclk"]
