@@ -2,7 +2,7 @@ Pauillac-ISP specification
 ==========================
 
 Pauillac-ISP is one flat hard block, ``pauillac_isp``, on IHP SG13G2. The
-compute clock ``clk`` runs at 130 MHz (7.692 ns) and the fabric clock ``hclk``
+compute clock ``clk`` runs at 140 MHz (7.143 ns) and the fabric clock ``hclk``
 at 75 MHz (13.333 ns), asynchronous to each other. What is seen at the ports
 and registers is in the interface document (Pauillac-ISP interface). This
 document gives how the block is built: the units, the pixel pipeline, the
@@ -190,8 +190,10 @@ releases after two flops (``rst_clk_n``, ``rst_hclk_n``). In the compute domain
 it also gives ``rst_mem_n``, the same reset passed through one more flop, so it
 asserts and releases on a ``clk`` edge. ``rst_mem_n`` is a synchronous reset for
 every register that feeds a memory input and for the stall condition
-registers. ``rst_clk_n`` clears the rest of the compute domain and gates
-``s_axis_tready`` and ``m_axis_tvalid`` low at once. In test mode both
+registers. ``rst_clk_n`` clears the rest of the compute domain, the registers that drive
+``s_axis_tready`` and ``m_axis_tvalid`` among them, so both fall as the reset
+asserts. (Until release 1.4 an AND gate with ``rst_clk_n`` stood in front of
+each port as well, which put the reset tree into the port budgets.) In test mode both
 synchronizers are bypassed, so the tester drives the resets.
 
 The bridge's payload registers (address, write data, write flag, read data)
@@ -568,13 +570,123 @@ Clock tree
 
 The ``clk`` pin is at the centre of the south edge. A trunk runs up the spine
 on the upper metals with branches into the south band and each channel. The
-caps are 3.0 ns of insertion delay and 0.6 ns of skew at both corners over
-every sink of ``clk`` (flip-flops and SRAM clock pins). Fanout is at most 8
-everywhere, clock nets included. ``sg13g2_slgcp_1`` has a weak output, so a
-clock gate drives a buffer of the tree rather than more than six flops.
-Clock-pin slew stays within 150 ps at the typical corner. SRAM clock pins may
-be clocked slightly early, which helps their read capture and their input
-hold.
+caps are 3.0 ns of insertion delay and 0.6 ns of skew at both corners.
+Fanout is at most 8 everywhere, clock nets included. ``sg13g2_slgcp_1`` has a
+weak output, so a clock gate drives a buffer of the tree rather than more than
+six flops. Clock-pin slew stays within 150 ps at the typical corner.
+
+Skew is the spread of the clock arrival over every flip-flop of ``clk`` and
+the ten SRAM clock pins, each taken as the midpoint of its early and late
+arrival. The clock-gate pins are not sinks. The tree clocks them about 0.7 ns
+ahead of their flops on purpose, so that the gate enables have time, and their
+arrivals are reported apart with the enable slacks.
+
+Since release 1.5 each SRAM clock pin is clocked ahead of its capture
+registers by a designed lead of 0.35 ns at the slow corner. The tree is built
+for the registers alone, with the SRAM clock pins off the net. Each pin then
+gets an ``sg13g2_buf_8`` of its own beside it, fed from the tree net whose
+arrival puts the pin 0.35 ns ahead of the mean arrival of the registers that
+capture its read data. The lead is needed because the read path does not fit
+in 7.143 ns with the pins balanced (Timing). It counts in the skew figure, so
+the lead and the spread of the flops share the 0.6 ns cap, and the tree keeps
+the flops within about 0.25 ns of each other. At the fast corner the lead
+shrinks with the buffer delays.
+
+Timing
+------
+
+Release 1.5 is the 140 MHz speed grade: ``clk`` at 7.143 ns at the slow corner
+with 0.214 ns of setup uncertainty (3%) and 50 ps for hold, hold met at the
+fast corner too, and everything else as in release 1.4. The sign-off derates
+cells and nets by 5% early and late.
+
+Where 7.143 ns fails
+~~~~~~~~~~~~~~~~~~~~
+
+We sorted the failing setup endpoints at the slow corner into classes twice
+before any change. First, release 1.4's sign-off run S29 on layout L4 read at
+7.143 ns (every slack less 0.532 ns, the change of period and uncertainty).
+Second, release 1.4's RTL synthesized and placed at 7.143 ns (trial L5, with
+scan flops, clock gates, derates and uncertainty in, clocks ideal).
+
+============= ====================== ==========================
+class         S29 at 7.143 ns        trial L5, placed
+============= ====================== ==========================
+SRAM read     688, worst -0.263 ns   768, worst -0.177 ns
+coefficient   10, worst -0.400 ns    0
+to lane
+operand       1, worst -0.061 ns     0
+selects
+bridge read   9, worst -0.477 ns     0
+enables       0 (stall +0.229 ns)    0
+resets        1, worst -0.030 ns     0
+core          4, worst -0.026 ns     0
+rest          2, worst -0.058 ns     0
+============= ====================== ==========================
+
+Release 1.4's worst end at the slow corner was the bridge read path (+0.055
+ns at 7.692 ns), not a reset; its recovery checks had +1.094 ns.
+
+The plan
+~~~~~~~~
+
+* SRAM read. The macro's read delay at the slow corner is 6.42 to 6.73 ns,
+  by clock slew and output load, and 6.74 to 7.06 ns with the late derate.
+  With the capture flop's setup and the uncertainty it does not fit (budget
+  below). The fix is the designed lead of the SRAM clock pins (Clock tree),
+  with the capture registers kept at the pins. Gain expected: 0.35 ns less
+  the lead that layout L4 had by chance (0.03 to 0.22 ns).
+* Coefficient to lane and operand selects. The operand register takes a
+  coefficient selected from 64 by the step's entry, and two taps. The flow's
+  extraction read these long broadcast wires at about a third of the
+  sign-off's resistance, so the repair stopped short. The fix is the
+  correlated flow (Correlation in the speed-grade record) and repair at
+  7.143 ns with placement that keeps the operand registers at their loads.
+  Gain expected: the 0.45 ns that the flow and the sign-off differed by on
+  such paths in release 1.4.
+* Bridge read. The host's coefficient read passed the 64-entry select and the
+  answer select in one cycle, through weak fanout buffers (6.5 ns of logic).
+  The fix is in the RTL: the selected coefficient is registered in the cycle
+  after the request, a cycle before the answer is taken, so each select gets
+  a cycle. The host sees no change of latency. Gain expected: about 3 ns.
+* Enables. The stall's worst slack in L4 was +0.761 ns (+0.229 ns at 7.143
+  ns), and the lead takes 0.35 ns more from the stall's copies 1 and 2 where
+  they reach the line-buffer enables (``A_REN`` +2.03 ns and ``A_MEN`` +2.30
+  ns in L4, about +1.15 and +1.42 ns with the new period and the lead). No
+  change.
+* Resets. The one failing path ran from the compute reset synchronizer
+  through the reset tree and an AND gate to ``m_axis_tvalid``. The gate added
+  nothing, since the registers behind both stream handshakes are cleared by
+  the same reset, so the AND gates on ``m_axis_tvalid`` and ``s_axis_tready``
+  were removed. Recovery and removal (+1.094 and +0.266 ns in L4) have room,
+  and the reset tree stays as it is.
+* Core and the rest. Single paths of the forwarding muxes and the reduce
+  sums, within 0.06 ns. Repair at 7.143 ns and the correlated flow.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+At the slow corner, against 7.143 ns:
+
+================================================= ==============
+item                                              ns
+================================================= ==============
+read delay, late derate included                  6.74 to 7.06
+capture setup, ``sg13g2_sdfrbpq_1``               about 0.32
+setup uncertainty                                 0.214
+sum                                               7.27 to 7.59
+lead needed, before clock derate                  0.13 to 0.45
+================================================= ==============
+
+The derate of the clock paths below the point that the SRAM and its capture
+registers share adds about 5% of their own length (0.05 to 0.1 ns). The
+capture registers are scan flops with reset (``sg13g2_sdfrbpq_1``, one load
+each on short wires at the pins), and the read delay is lowest with a sharp
+clock edge, so the SRAM clock buffer stands at the pin. A lead of 0.35 ns
+covers the pins with a light load and leaves the rest to the clock derate and
+the load. The lead comes out of the paths into the SRAM (address, data and
+``A_MEN``, whose setup at slow is 0.3 to 0.5 ns), which had at least 1.3 ns
+in L4, and it adds to their hold margin.
 
 Power
 -----
