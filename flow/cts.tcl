@@ -69,6 +69,20 @@ proc largest_fanout {nets} {
   return $largest
 }
 
+# SRAM CLOCK PINS
+# The SRAM clock pins are taken off clk before the tree is built, so that the tree balances the registers alone, and
+# each is driven again after it from a buffer of its own (see SRAM CLOCK LEAD below).
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set clock_pin [$inst findITerm A_CLK]
+    set clock_net [$clock_pin getNet]
+    $clock_pin disconnect
+    lappend srams $inst
+  }
+}
+puts "SRAM clock pins taken off [$clock_net getName]: [llength $srams]"
+
 # CLOCK TREES
 # clk and hclk each get their own tree from their pins. Skew is held to the aim so that the tree does not spend it
 # on timing, and the leaf clusters and the distance between buffers keep every clock net within the fanout limit.
@@ -109,6 +123,123 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# SRAM CLOCK LEAD
+# An SRAM's read data is valid 6.74 to 7.06 ns after its clock at the slow corner, late derate included, and its
+# capture registers need about 0.32 ns of setup and 0.214 ns of uncertainty out of 7.143 ns. Each SRAM clock pin is
+# therefore driven by its own buffer, placed at the pin, from the tree net whose arrival puts the pin
+# sram_clock_lead ahead of the mean arrival of its capture registers. The inputs of the SRAM pay the lead out of
+# their slack, and their hold gains it.
+proc capture_clock_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[$load isInputSignal] && [is_flop $flop] && [[$load getMTerm] getName] eq "D"} {
+        lappend pins [get_pins [$flop getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# Tree nets that a new load can join: on the way from the clk pin through buffers, short of the fanout limit.
+proc lead_candidates {} {
+  set candidates {}
+  foreach net [network_nets clk 0] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [load_count $net] >= $::tree_leaf_size || [string match *_clock_lead [$net getName]]} {
+      continue
+    }
+    lappend candidates [list $net $driver]
+  }
+  return $candidates
+}
+
+set lead_master [[ord::get_db] findMaster $sram_clock_buffer]
+set lead_delay_guess 0.15
+set lead_reach [expr {$sram_lead_reach * [$block getDbUnitsPerMicron]}]
+estimate_parasitics -placement
+foreach inst $srams {
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+  set pin_xy [iterm_xy $clock_pin]
+  set captures [capture_clock_pins $inst]
+  set target [expr {[mean_arrival $captures] - $sram_clock_lead}]
+
+  set buffer [odb::dbInst_create $block $lead_master ${name}_clock_lead]
+  set lead_net [odb::dbNet_create $block ${name}_clock_lead]
+  $lead_net setSigType CLOCK
+  $clock_pin connect $lead_net
+  [$buffer findITerm X] connect $lead_net
+  set row_offset [expr {3 * [$lead_master getHeight]}]
+  if {[lindex $pin_xy 1] < [[$inst getBBox] yMax] - [[$inst getBBox] getDY] / 2} {
+    set row_offset [expr {-$row_offset - [$lead_master getHeight]}]
+  }
+  $buffer setLocation [lindex $pin_xy 0] [expr {[lindex $pin_xy 1] + $row_offset}]
+  $buffer setPlacementStatus PLACED
+
+  # The delay through the new buffer and its wire is guessed first and then measured, and the net is chosen again
+  # with the measured delay until the arrival lands within a tenth of the lead.
+  set delay $lead_delay_guess
+  set tried {}
+  for {set round 0} {$round < 4} {incr round} {
+    set best ""
+    set best_error 1e9
+    foreach candidate [lead_candidates] {
+      lassign $candidate net driver
+      if {[$net getName] in $tried || [manhattan [iterm_xy $driver] $pin_xy] > $lead_reach} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      set error [expr {abs($arrival + $delay - $target)}]
+      if {$error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $best
+    lappend tried [$best getName]
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set delay [expr {$arrival - $best_arrival}]
+    if {abs($arrival - $target) <= 0.1 * $sram_clock_lead} {
+      break
+    }
+  }
+  set lead [expr {[mean_arrival $captures] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+  puts [format "SRAM clock lead %s: net %s, %d capture registers, lead %.3f ns" $name [[[$buffer findITerm A] getNet] getName] [llength $captures] $lead]
+  record_figure sram_lead_[string map {. _} [lindex [split $name .] end-1]] [format %.3f $lead]
+}
+detailed_placement
 
 # REPAIR
 # Slew and load first, then setup and hold at both corners together. The hold margin is meant for the SRAM inputs,

@@ -158,6 +158,9 @@ set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set clock_gate_flops_max 6                ;# sg13g2_slgcp_1 is weak
 set clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.35                  ;# ns at the slow corner, SRAM clock pin ahead of its capture registers
+set sram_clock_buffer sg13g2_buf_8
+set sram_lead_reach 600                   ;# um, from the SRAM clock pin to the tree net that feeds its buffer
 set hold_margin 0.1                       ;# hold into the SRAMs needs it at sign-off
 set setup_margin 0.2                      ;# the sign-off's extraction read a host read path 0.19 ns slower
 
