@@ -261,6 +261,8 @@ host and core on ``imem`` or ``dmem`` The core has the port. The host access wai
                                       a host write at an unspecified instruction.
 host and core write one coefficient   Both land, the core's first, so the host's value
 in the same cycle                     stands.
+host reads a coefficient that the     The order is free: the read returns the value
+core writes (PCOEF)                   before or after the write.
 host writes a coefficient that a      The order is free: steps issued before or after
 pixel step in flight reads            the write may use either value. Write coefficients
                                       while the pixel pipeline is idle.

@@ -26,9 +26,9 @@ module isp_axis_in (
   logic        skid_next;
   logic        mid_line;                        // the last accepted beat did not end its line
 
-  // The reset gates tready directly so that it falls with rst_n and not a
-  // clock-to-output later.
-  assign s_axis_tready = ready_q && rst_n;
+  // ready_q is cleared by rst_n itself, so tready falls with the reset and no
+  // path from the reset tree reaches the port.
+  assign s_axis_tready = ready_q;
   assign accept = s_axis_tvalid && s_axis_tready;
   assign take = out_valid && out_ready;
   assign skid_next = skid_valid ? !take : accept && out_valid && !take;

@@ -40,9 +40,9 @@ module isp_axis_out (
   beat_t      incoming;
   beat_t      oldest;
 
-  // The reset gates the valid at once, so no beat is offered while the logic
-  // behind the port is in reset, whatever the register holds.
-  assign m_axis_tvalid = out_valid && rst_n;
+  // out_valid is cleared by rst_n itself, so no beat is offered while the logic
+  // behind the port is in reset and no path from the reset tree reaches the port.
+  assign m_axis_tvalid = out_valid;
   assign take = m_axis_tvalid && m_axis_tready;
   assign load_out = !out_valid || take;
   assign from_queue = load_out && queued != '0;

@@ -285,9 +285,19 @@ module isp_ctrl #(parameter int LANES = 16) (
   assign core_hold_next = (!run && !step_q) || force_cycle || (hold_on_error && irq_error);
 
   // COEFFICIENT PORT
+  logic [15:0] coef_read;                       // host read word, one cycle ahead of the answer
+
   assign coef_we = c_start && c_write && space_coef;
   assign coef_idx = c_addr[7:2];
   assign coef_wdata = c_wdata[15:0];
+
+  // The read word is taken in the cycle after the request, a cycle before the answer, so that the 64-entry
+  // select and the answer select each get a cycle of their own.
+  always_ff @(posedge clk) begin
+    if (c_start && space_coef) begin
+      coef_read <= coef_rdata;
+    end
+  end
 
   // ================================================================
   // ANSWER
@@ -313,7 +323,7 @@ module isp_ctrl #(parameter int LANES = 16) (
       case (c_addr[13:12])
         2'd0: c_rdata = c_addr[2] ? imem_capture[63:32] : imem_capture[31:0];
         2'd1: c_rdata = c_addr[2] ? dmem_capture[63:32] : dmem_capture[31:0];
-        2'd2: c_rdata = {16'd0, coef_rdata};
+        2'd2: c_rdata = {16'd0, coef_read};
         default: begin
           case (c_addr[5:2])
             REG_CTRL: c_rdata = {28'd0, hold_on_error, 2'd0, run};
