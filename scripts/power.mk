@@ -10,29 +10,59 @@ power_table = python3 scripts/power_table.py $(1)/power/instances.tsv --netlist 
   --report $(1)/report.json $(addprefix --lef ,$(POWER_LEFS)) --title "$(2)" > $(1)/units.rst && cat $(1)/units.rst
 
 # WINDOWS
-# Each is a bench run and a window in ns. The times come from a run of the bench on the RTL with the sign-off's seed
-# (+verilator+seed+1), whose cycle timing the netlist repeats, so the sign-off's own run prints the same case times.
-# No bound lies on a clock edge. The windows within a case hold whole clk cycles, each opening a quarter period after
-# a rising edge.
+# Each is a bench run and a window in ns. The times come from runs of the bench on the RTL at +period_ns=7.143 with
+# the sign-off's seed (+verilator+seed+1), whose cycle timing the netlist repeats, so the sign-off's own run prints the
+# same case times. The simulator rounds the half period to 3.572 ns at its 1 ps resolution, so the clk edges of these
+# runs fall every 7.144 ns. No bound lies on a clock edge. The windows within a case hold whole clk cycles, each
+# opening a quarter period after a rising edge, and the host window ends where the case window opens. The lines below
+# are the output of make power-windows-derive, which takes RUN, the halt and the output beats from a monitor bound
+# into the bench.
 POWER_WINDOWS := host between case setup stream frame
 
 # firmware load and the first case's set-up writes, core held
-POWER_WINDOW_host := workload 0 138900
+POWER_WINDOW_host := workload 0 130840.574
 
-# from the bilinear case's halt to the median case's RUN: status reads and set-up writes, core held (2,277 cycles)
-POWER_WINDOW_between := workload 160691.649 178206.333
+# from the bilinear case's halt to the median case's RUN: status reads and set-up writes, core held (2,379 cycles)
+POWER_WINDOW_between := workload 151079.526 168075.102
 
 # bilinear case while the core runs, from RUN to its halt (2,833 cycles)
-POWER_WINDOW_case := workload 138900.213 160691.649
+POWER_WINDOW_case := workload 130840.574 151079.526
 
 # bilinear case, the set-up of image line 1 (221 cycles without a beat)
-POWER_WINDOW_setup := workload 145592.253 147292.185
+POWER_WINDOW_setup := workload 137055.854 138634.678
 
 # bilinear case, image line 1 streaming its three planes (48 cycles)
-POWER_WINDOW_stream := workload 147292.185 147661.401
+POWER_WINDOW_stream := workload 138634.678 138977.590
 
 # rates run, full-width bilinear frame from its first output beat to its last (10,345 cycles)
-POWER_WINDOW_frame := rates 147769.089 227342.829
+POWER_WINDOW_frame := rates 139091.894 212996.574
+
+# WINDOW DERIVATION
+# The bench is built with the monitor of scripts/power_windows.py bound into it and runs at the first clock period of
+# design.json. The SRAMs take the kit's functional model and the clock gate cell the unit benches' behavioural one.
+POWER_DERIVE_DIR := $(BUILD)/power_windows
+POWER_DERIVE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+POWER_DERIVE_BENCH := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+POWER_DERIVE_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v tests/unit/compute/sg13g2_slgcp_1.sv
+POWER_FRAME_CYCLES := 10345
+
+.PHONY: power-windows-derive
+
+power-windows-derive:
+	mkdir -p $(POWER_DERIVE_DIR)
+	python3 scripts/power_windows.py probe $(POWER_DERIVE_DIR)/probe.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --assert -DFUNCTIONAL -j $(POWER_THREADS) \
+	  --top-module $(TOP)_tb --Mdir $(POWER_DERIVE_DIR)/bench -o bench $(POWER_DERIVE_MODELS) $(RTL) \
+	  $(POWER_DERIVE_BENCH) $(POWER_DERIVE_DIR)/probe.sv > $(POWER_DERIVE_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(POWER_DERIVE_DIR)/build.log; exit 1; }
+	for run in workload rates; do \
+	  $(POWER_DERIVE_DIR)/bench/bench +test=$$run +verilator+seed+1 +period_ns=$(POWER_DERIVE_PERIOD) \
+	    > $(POWER_DERIVE_DIR)/$$run.log 2>&1 || { tail -n 5 $(POWER_DERIVE_DIR)/$$run.log; exit 1; }; \
+	done
+	python3 scripts/power_windows.py windows --workload $(POWER_DERIVE_DIR)/workload.log \
+	  --rates $(POWER_DERIVE_DIR)/rates.log --period $(POWER_DERIVE_PERIOD) --frame-cycles $(POWER_FRAME_CYCLES) \
+	  | tee $(POWER_DERIVE_DIR)/windows.mk
 
 .PHONY: power power-windows $(addprefix power-,$(POWER_WINDOWS))
 
