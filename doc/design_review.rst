@@ -415,6 +415,78 @@ full-width bilinear frame over a window in ns that is the same on both
 layouts; and a stuck-on fault in a power-only enable changes no port, so
 such a survivor is answered by an own check on the RTL and listed.
 
+Release 1.5 review
+------------------
+
+Release 1.5 is the 140 MHz speed grade of release 1.4's function at the same
+abstract, with the limits at 7.143 ns and the bench locked. Its plan was read
+against the requirements, the sign-off's notes, the SRAM and cell timing
+models, the 1.4 constraints, scripts and records before any change, and the
+four cases below were fixed in the plan. The run record Speed grade (see
+Runs) holds the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - The limits bound the longest ``set_max_delay`` in any mode to one
+       compute period, now 7.143 ns, while both SDCs bounded the reset
+       inputs and both crossings at 7.692 ns, so the constraint check failed
+       in both modes at every early and full run.
+     - serious
+     - The three functional and two shift bounds are 7.143 ns, with the new
+       period and uncertainty, and nothing else in the SDCs changed.
+     - ``signoff run --early`` before the first layout; the constraint check
+       of the full sign-off in both modes
+   * - R29
+     - A skew figure that counts the clock-gate pins cannot meet 0.6 ns: the
+       tree clocks the gates about 0.7 ns ahead of their flops on purpose
+       (ECO 1's run E1 rose from 0.398 to 1.132 ns when flops hung on a
+       gate's leaf net).
+     - serious
+     - Skew is taken over the flops and the SRAM clock pins, as the
+       specification defines it (Clock tree); the gate arrivals are reported
+       apart with their enable slacks.
+     - own clock insertion and skew check at both corners
+   * - R30
+     - An SRAM clock lead sized from 6.4 to 6.7 ns of read delay fails: the
+       sign-off derates the macro by 5% (6.74 to 7.06 ns) and the capture
+       scan flop needs about 0.32 ns of setup, against 7.143 - 0.214 =
+       6.929 ns, so the lead must be about 0.15 to 0.45 ns plus the derate
+       on the divergent clock paths, close to the skew cap with the flops'
+       spread, and it comes out of the paths into the SRAM.
+     - serious
+     - The SRAM read budget counts the derated macro delay, the flop's
+       setup, the uncertainty and the clock derate (specification, Timing);
+       the lead and the flops' spread share the 0.6 ns skew cap; the paths
+       into the SRAM are budgeted with the lead.
+     - the sign-off's setup at slow on the capture registers and the SRAM
+       inputs; own skew and stall checks
+   * - R31
+     - The power windows were in ns of a 7.692 ns run. At 7.143 ns the frame
+       lasts 73.9 us instead of 79.6 us and starts earlier, so the 1.4
+       window averages about 795 cycles of set-up into the frame and divides
+       by the wrong time.
+     - serious
+     - The windows are derived again from a run at 7.143 ns with the
+       sign-off's seed by ``make power-windows-derive``, which checks that
+       the frame spans its 10,345 cycles.
+     - the streaming power run at 140 MHz and its cycle count
+
+Minor points taken into the plan: a fallback to a longer period cannot sign
+off under the locked limits and would relax the target, so on a miss the SDC
+stays at 7.143 ns and the negative slack is listed with its cause; the record
+of figures is renewed by a ``--record`` run at the new period before the
+clean-checkout run; and the flow's one extraction for both corners may not
+follow the sign-off's per-corner extractions, so the correlation is shown at
+each corner with any residual stated.
+
 Surviving mutants
 -----------------
 
