@@ -100,7 +100,7 @@ views: $(VIEWS_DIR)/views.sum
 
 $(VIEWS_DIR)/inputs.sum: FORCE | $(VIEWS_FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
-	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_FLOW_DIR)/final.def $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_SPEF) scripts/views.tcl \
+	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_FLOW_DIR)/final.def $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_SPEF) scripts/views.tcl flow/extract.tcl \
 	  scripts/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) "=$(LAYOUT_VERSION)"
 
 # One session for each corner, since a session with several corners loaded writes the slow figures into all.

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/extract.tcl
 
 # The routed database is timed on its own extraction, as the route stage left it, with both corners loaded.
 set ::clock_tree_built 1
@@ -7,7 +8,7 @@ load_stage 6_route {slow fast}
 set_propagated_clock [all_clocks]
 set_thread_count $place_threads
 foreach corner {slow fast} {
-  read_spef -corner $corner $results_dir/6_route.spef
+  read_spef -corner $corner $results_dir/6_route_$corner.spef
 }
 report_stage 6_eco_before
 
@@ -195,12 +196,12 @@ record_figure reset_taps $reset_taps
 # The kit's slew limits let a weak gate drive a long wire with a slow edge, which the sign-off's delay calculation
 # reads later than the flow's (layout L2: a nand4_1 into 91 fF with a 1.64 ns edge, 0.45 ns later on the window's
 # operand path, which missed by 0.073 ns). Every signal edge is held under data_slew_cap here.
-# The margins are wider than the route stage's. The sign-off extracts with the kit's rules and via resistances and
-# scales the wire capacitance by 1.12 at the slow corner, which read the bridge's read path 0.22 ns slower than this
-# stage's extraction (layout L3: -0.007 ns against +0.207); and the detailed route took up to 0.07 ns of hold from
-# the global router's estimate (L3: +0.110 before it, +0.036 ns after).
-set eco_setup_margin 0.3
-set eco_hold_margin 0.15
+# The margins come from the spread between this stage's timing and the sign-off's on layout L4's 100 worst setup and
+# 100 worst hold ends, with the extraction done as the sign-off does it. Setup: the routed timing read at most 0.057
+# ns more than the sign-off's (mean and three deviations), and a path repaired on global-route estimates up to 0.037
+# ns more. Hold: 0.015 ns routed, up to 0.090 ns on global-route estimates.
+set eco_setup_margin 0.10
+set eco_hold_margin 0.10
 global_route -start_incremental
 set_max_transition $data_slew_cap [current_design]
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
@@ -348,11 +349,7 @@ save_stage 6_eco
 
 # ROUTED TIMING
 set timing_read [expr {![catch {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/6_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results_dir/6_eco.spef
-  }
+  extract_for_corners 6_eco
   report_stage 6_eco
   slack_figures 1
   report_check_types -max_slew -violators > $reports_dir/6_eco_slew.rpt

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/extract.tcl
 
 # The port budgets follow the tree from here on.
 set ::clock_tree_built 1
@@ -48,9 +49,7 @@ save_stage 6_route
 # ROUTED TIMING
 # A fault from here on must not cost the routed database, so it fails the stage's figures instead.
 set timing_read [expr {![catch {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $results_dir/6_route.spef
-  read_spef $results_dir/6_route.spef
+  extract_for_corners 6_route
   report_stage 6_route
   slack_figures 1
   foreach clock {clk hclk} {

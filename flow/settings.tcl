@@ -17,8 +17,9 @@ set sdc_file [setting SDC_FILE $project_dir/constraints/pauillac_isp_func.sdc]
 file mkdir $results_dir $reports_dir
 
 # KIT
-# The kit's own views are the ones that sign-off reads, so the flow reads the same files. The platform folder gives
-# only the wire estimates.
+# The sign-off times the standard cells with the flow platform's Liberty files, which read faster than the kit's own
+# newer release on deep paths (up to 0.17 ns on layout L4), so the flow repairs against the same files. The SRAM's
+# views are the kit's. The platform folder gives nothing else.
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2]
 set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -26,11 +27,11 @@ set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set sram_lef $kit_ref/sg13g2_sram/lef/$sram_master.lef
 set slow_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_ref/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 # The SRAM has no view at -40 C. Its -55 C view is taken for the fast corner, by role.
 set fast_libs [list \
-  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_ref/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 
@@ -244,7 +245,7 @@ proc read_abstracts {} {
 
 proc read_timing_setup {} {
   read_sdc $::sdc_file
-  source $::platform_dir/setRC.tcl
+  source $::flow_dir/rc.tcl
   set_dont_use $::dont_use_cells
   foreach {layer adjustment} $::routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

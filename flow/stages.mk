@@ -4,7 +4,7 @@ endif
 
 # LAYOUT STAGES
 # Each stage is flow/STAGE.tcl, run from the project root. It loads the previous stage's database from FLOW_DIR and
-# saves its own there as N_STAGE.odb and .def. Its stamp holds the script, the flow files that it names, the
+# saves its own there as N_STAGE.odb and .def. Its stamp holds the script, the flow files that it or the settings name, the
 # constraints and the previous stage's database, so a stage is redone only when one of these changes, and the
 # stages behind it follow only if its database changed.
 FLOW_DIR ?= build/flow
@@ -33,7 +33,7 @@ $(1): $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).checked
 
 $(FLOW_DIR)/$(2).sum: FORCE | $(if $(3),$(FLOW_DIR)/$(3).odb,$(FLOW_NETLIST))
 	@test -f flow/$(1).tcl || { echo "$(1): flow/$(1).tcl is not written"; exit 1; }
-	@$(STAMP) $$@ $$(sort flow/$(1).tcl flow/settings.tcl $$(call flow_named,$(1))) $(FLOW_SDC) $(FLOW_SDC_SHIFT) \
+	@$(STAMP) $$@ $$(sort flow/$(1).tcl flow/settings.tcl $$(call flow_named,$(1)) $$(call flow_named,settings)) $(FLOW_SDC) $(FLOW_SDC_SHIFT) \
 	  $(FLOW_READS_$(1)) $(if $(3),$(FLOW_DIR)/$(3).odb,$(FLOW_NETLIST)) "=$(LAYOUT_VERSION)"
 
 $(FLOW_DIR)/$(2).odb: $(FLOW_DIR)/$(2).sum

@@ -125,8 +125,13 @@ proc read_constraints {sdc_files tree_built} {
 proc load_parasitics {} {
   global env
   if {[info exists env(CHECK_SPEF)] && $env(CHECK_SPEF) ne ""} {
-    read_spef $env(CHECK_SPEF)
-    return "parasitics from $env(CHECK_SPEF)"
+    # The flow writes a copy of its extraction for each corner, with the capacitance scaled as the sign-off scales it.
+    set spef $env(CHECK_SPEF)
+    if {[info exists env(CHECK_CORNER)] && [file exists [file rootname $spef]_$env(CHECK_CORNER).spef]} {
+      set spef [file rootname $spef]_$env(CHECK_CORNER).spef
+    }
+    read_spef $spef
+    return "parasitics from $spef"
   }
   if {$::design_kind eq ".v"} {
     return "no wire parasitics (netlist)"

@@ -5,6 +5,9 @@ set name [file rootname [file tail $database]]
 set top pauillac_isp
 file mkdir $out_dir
 
+set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow extract.tcl]
+
 # LIBRARIES
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner slow
@@ -41,15 +44,23 @@ switch $view {
     write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
     write_verilog -remove_cells $physical_cells $out_dir/$top.v
 
-    # The kit's extraction rules hold one nominal RC set, so one SPEF serves both corners.
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    # The kit's extraction rules hold one nominal RC set. The hand-off SPEF is that set, extracted as the sign-off
+    # does it, and the timing views scale its capacitance by corner.
+    foreach {layer ohms} [kit_cut_resistances] {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
     write_spef $out_dir/$top.spef
   }
   timing {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $out_dir/$top.spef
+    set corner_spef [file join $out_dir run ${top}_$corner.spef]
+    file mkdir [file dirname $corner_spef]
+    scale_spef $out_dir/$top.spef $corner_spef [dict get $spef_scales $corner]
+    read_spef $corner_spef
     write_timing_model -library_name ${top}_${corner} -cell_name $top $out_dir/${top}_${corner}.lib
   }
   default {
