@@ -582,15 +582,32 @@ ahead of their flops on purpose, so that the gate enables have time, and their
 arrivals are reported apart with the enable slacks.
 
 Since release 1.5 each SRAM clock pin is clocked ahead of its capture
-registers by a designed lead of 0.35 ns at the slow corner. The tree is built
-for the registers alone, with the SRAM clock pins off the net. Each pin then
-gets an ``sg13g2_buf_8`` of its own beside it, fed from the tree net whose
-arrival puts the pin 0.35 ns ahead of the mean arrival of the registers that
-capture its read data. The lead is needed because the read path does not fit
-in 7.143 ns with the pins balanced (Timing). It counts in the skew figure, so
-the lead and the spread of the flops share the 0.6 ns cap, and the tree keeps
-the flops within about 0.25 ns of each other. At the fast corner the lead
-shrinks with the buffer delays.
+registers by design. The tree is built for the registers alone, with the SRAM
+clock pins off the net. Each SRAM and its capture registers then get a branch
+of their own from one net of that tree (the tap): an ``sg13g2_buf_8`` just
+outside the halo in front of the clock pin, and one ``sg13g2_buf_16`` hub for
+each 64 capture registers, which feeds ``sg13g2_buf_8`` leaves of up to eight
+registers each. The registers are aimed at their former mean arrival or the
+mean arrival of all registers, whichever is later, and the SRAM pin 0.32 ns
+ahead of them at the slow corner. The tap is the latest net above the capture
+registers, with room for the new loads, from which the SRAM pin is not later
+than that, and buffers in front of the SRAM's buffer or of the hubs bring the
+pin and the registers within half a buffer of their aims.
+
+The branch is there because the sign-off derates clock paths by 5%, early on
+the capture side and late on the SRAM side, below the point that they share.
+With the SRAM fed from a net high in the tree (layouts L9 and L10), 2.2 to 2.5
+ns of separate path took about 0.15 ns of a 0.25 to 0.3 ns lead. On its own
+branch the SRAM and its registers part at the tap, about 0.1 ns apart from
+the registers in the tree.
+
+The lead counts in the skew figure. Aiming every group of capture registers
+no earlier than the mean of all registers keeps every SRAM pin within the lead
+of the middle of the tree, and no SRAM pin is clocked earlier than the latest
+register less 0.5 ns (derated, at the tree stage), which leaves the rest of
+the 0.6 ns cap to routing and repair. Tree buffers whose loads all moved to
+the new branches are removed. At the fast corner the lead shrinks with the
+buffer delays.
 
 Timing
 ------
@@ -634,8 +651,9 @@ The plan
   by clock slew and output load, and 6.74 to 7.06 ns with the late derate.
   With the capture flop's setup and the uncertainty it does not fit (budget
   below). The fix is the designed lead of the SRAM clock pins (Clock tree),
-  with the capture registers kept at the pins. Gain expected: 0.35 ns less
-  the lead that layout L4 had by chance (0.03 to 0.22 ns).
+  with the capture registers kept at the pins. Gain expected: the designed
+  lead less the lead that layout L4 had by chance (0.03 to 0.22 ns over the
+  mean of the capture registers).
 * Coefficient to lane and operand selects. The operand register takes a
   coefficient selected from 64 by the step's entry, and two taps. The flow's
   extraction read these long broadcast wires at about a third of the
@@ -650,7 +668,7 @@ The plan
   after the request, a cycle before the answer is taken, so each select gets
   a cycle. The host sees no change of latency. Gain expected: about 3 ns.
 * Enables. The stall's worst slack in L4 was +0.761 ns (+0.229 ns at 7.143
-  ns), and the lead takes 0.35 ns more from the stall's copies 1 and 2 where
+  ns), and the lead takes about 0.32 ns more from the stall's copies 1 and 2 where
   they reach the line-buffer enables (``A_REN`` +2.03 ns and ``A_MEN`` +2.30
   ns in L4, about +1.15 and +1.42 ns with the new period and the lead). No
   change.
@@ -682,9 +700,10 @@ The derate of the clock paths below the point that the SRAM and its capture
 registers share adds about 5% of their own length (0.05 to 0.1 ns). The
 capture registers are scan flops with reset (``sg13g2_sdfrbpq_1``, one load
 each on short wires at the pins), and the read delay is lowest with a sharp
-clock edge, so the SRAM clock buffer stands at the pin. A lead of 0.35 ns
-covers the pins with a light load and leaves the rest to the clock derate and
-the load. The lead comes out of the paths into the SRAM (address, data and
+clock edge, so the SRAM clock buffer stands at the pin. On the SRAM's
+own branch the registers of a group lie within a few picoseconds of each
+other and the clock derate takes little of the lead, so 0.32 ns covers the
+budget with a light load. The lead comes out of the paths into the SRAM (address, data and
 ``A_MEN``, whose setup at slow is 0.3 to 0.5 ns), which had at least 1.3 ns
 in L4, and it adds to their hold margin.
 

@@ -127,9 +127,8 @@ set_propagated_clock [all_clocks]
 # SRAM CLOCK LEAD
 # An SRAM's read data is valid 6.74 to 7.06 ns after its clock at the slow corner, late derate included, and its
 # capture registers need about 0.32 ns of setup and 0.214 ns of uncertainty out of 7.143 ns. Each SRAM clock pin is
-# therefore driven by its own buffer, placed at the pin, from the tree net whose arrival puts the pin
-# sram_clock_lead ahead of the mean arrival of its capture registers. The inputs of the SRAM pay the lead out of
-# their slack, and their hold gains it.
+# therefore driven by its own buffer from the tree net whose arrival puts the pin sram_clock_lead ahead of the
+# earliest of its capture registers. The inputs of the SRAM pay the lead out of their slack, and their hold gains it.
 proc capture_clock_pins {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -139,11 +138,57 @@ proc capture_clock_pins {inst} {
     foreach load [[$iterm getNet] getITerms] {
       set flop [$load getInst]
       if {[$load isInputSignal] && [is_flop $flop] && [[$load getMTerm] getName] eq "D"} {
-        lappend pins [get_pins [$flop getName]/CLK]
+        set pin [get_pins [$flop getName]/CLK]
+        set ::capture_flop([get_full_name $pin]) $flop
+        lappend pins $pin
       }
     }
   }
   return $pins
+}
+
+proc earliest_arrival {pins} {
+  set earliest 1e9
+  foreach pin $pins {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+  return $earliest
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# The tree nets above a register, from its leaf up to the clk pin, each with its driver. The SRAM's buffer joins one
+# of them, so that the SRAM and its capture registers share the tree down to that net and the derates apart from
+# each other only on the short paths below it.
+proc clock_ancestors {clock_pin_name} {
+  set iterm [$::capture_flop($clock_pin_name) findITerm CLK]
+  set ancestors {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    # A gated net is never joined, since the SRAM must see every edge. Above a clock gate the walk goes on from the
+    # gate's own clock input.
+    if {[is_clock_gate [$driver getInst]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
+    if {![is_repeater [$driver getInst]]} {
+      break
+    }
+    lappend ancestors [list $net $driver]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $ancestors
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
 proc mean_arrival {pins} {
@@ -154,90 +199,192 @@ proc mean_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
-proc manhattan {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+proc new_clock_buffer {name master input_net x y} {
+  set inst [odb::dbInst_create $::block $master clkbuf_$name]
+  set net [odb::dbNet_create $::block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  [$inst findITerm A] connect $input_net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
 }
 
-proc iterm_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
-}
-
-# Tree nets that a new load can join: on the way from the clk pin through buffers, short of the fanout limit.
-proc lead_candidates {} {
-  set candidates {}
-  foreach net [network_nets clk 0] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [load_count $net] >= $::tree_leaf_size || [string match *_clock_lead [$net getName]]} {
-      continue
-    }
-    lappend candidates [list $net $driver]
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
   }
-  return $candidates
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# A buffer in front of the given input pins, fed from their present net.
+proc pad_inputs {name inputs} {
+  set feed [[lindex $inputs 0] getNet]
+  lassign [centroid $inputs] x y
+  set pad [new_clock_buffer $name $::clock_buffer_master $feed $x $y]
+  set pad_net [[$pad findITerm X] getNet]
+  foreach input $inputs {
+    $input disconnect
+    $input connect $pad_net
+  }
+  return $pad
 }
 
 set lead_master [[ord::get_db] findMaster $sram_clock_buffer]
-set lead_delay_guess 0.15
-set lead_reach [expr {$sram_lead_reach * [$block getDbUnitsPerMicron]}]
+set hub_master [[ord::get_db] findMaster $tree_root_buffer]
+set clock_buffer_master [[ord::get_db] findMaster $clock_buffer]
+set pad_step 0.1                          ;# about one buffer and its short wire at the slow corner
+set sram_branch_delay 0.12                ;# the SRAM's own buffer and its wire, at the slow corner
 estimate_parasitics -placement
+
+# The lead and the spread of the registers share the skew cap, so no SRAM pin is clocked earlier than the latest
+# register less sram_skew_room. The rest of the cap is left to routing and repair.
+set latest_register 0.0
+set register_total 0.0
+set registers 0
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ni $clock_gate_cells} {
+    set arrival [get_property $pin arrival_max_rise]
+    set latest_register [expr {max($latest_register, $arrival)}]
+    set register_total [expr {$register_total + $arrival}]
+    incr registers
+  }
+}
+set register_mean [expr {$register_total / $registers}]
+record_figure clk_latest_register [format %.3f $latest_register]
+record_figure clk_register_mean [format %.3f $register_mean]
+
+# Each SRAM and its capture registers get a branch of their own from one tree net (the tap): a buffer at the SRAM
+# clock pin, and hubs that feed leaf buffers of up to eight capture registers each. The registers are aimed at
+# their former mean arrival or the mean of all registers, whichever is later, and the SRAM pin the lead ahead of
+# them, so that the pins of every SRAM stay within the skew cap of the latest register. The SRAM and its registers
+# part only at the tap, so that the derates take little of the lead.
+set emptied {}
 foreach inst $srams {
   set name [$inst getName]
+  set lead_name lead_[string map {. _} $name]
   set clock_pin [$inst findITerm A_CLK]
-  set pin_xy [iterm_xy $clock_pin]
   set captures [capture_clock_pins $inst]
-  set target [expr {[mean_arrival $captures] - $sram_clock_lead}]
-
-  set buffer [odb::dbInst_create $block $lead_master ${name}_clock_lead]
-  set lead_net [odb::dbNet_create $block ${name}_clock_lead]
-  $lead_net setSigType CLOCK
-  $clock_pin connect $lead_net
-  [$buffer findITerm X] connect $lead_net
-  set row_offset [expr {3 * [$lead_master getHeight]}]
-  if {[lindex $pin_xy 1] < [[$inst getBBox] yMax] - [[$inst getBBox] getDY] / 2} {
-    set row_offset [expr {-$row_offset - [$lead_master getHeight]}]
+  set capture_target [expr {max([mean_arrival $captures], $register_mean)}]
+  set sram_target [expr {max($capture_target - $sram_clock_lead, $latest_register - $sram_skew_room)}]
+  set capture_pins {}
+  foreach pin $captures {
+    lappend capture_pins [$::capture_flop([get_full_name $pin]) findITerm CLK]
   }
-  $buffer setLocation [lindex $pin_xy 0] [expr {[lindex $pin_xy 1] + $row_offset}]
-  $buffer setPlacementStatus PLACED
+  set leaf_groups [expr {int(ceil([llength $capture_pins] / double($tree_leaf_size)))}]
+  set hubs [expr {int(ceil($leaf_groups / double($tree_leaf_size)))}]
 
-  # The delay through the new buffer and its wire is guessed first and then measured, and the net is chosen again
-  # with the measured delay until the arrival lands within a tenth of the lead.
-  set delay $lead_delay_guess
-  set tried {}
-  for {set round 0} {$round < 4} {incr round} {
-    set best ""
-    set best_error 1e9
-    foreach candidate [lead_candidates] {
+  # TAP
+  # Of the nets above any of the capture registers that have room for the new loads, the latest from which the SRAM
+  # pin is not later than its target, so that the fewest buffers are needed to tune the lead.
+  set tap ""
+  set tap_arrival -1e9
+  set seen {}
+  foreach pin $captures {
+    foreach candidate [clock_ancestors [get_full_name $pin]] {
       lassign $candidate net driver
-      if {[$net getName] in $tried || [manhattan [iterm_xy $driver] $pin_xy] > $lead_reach} {
+      if {[$net getName] in $seen} {
         continue
       }
-      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-      set error [expr {abs($arrival + $delay - $target)}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-        set best_arrival $arrival
+      lappend seen [$net getName]
+      set arrival [pin_arrival $driver]
+      if {[load_count $net] + $hubs + 1 <= $tree_leaf_size && $arrival + $sram_branch_delay <= $sram_target \
+          && $arrival > $tap_arrival} {
+        set tap $net
+        set tap_arrival $arrival
       }
     }
-    if {$best eq ""} {
-      break
+  }
+  if {$tap eq ""} {
+    error "SRAM clock lead: no tree net above the capture registers of $name is early enough and has room"
+  }
+
+  # CAPTURE BRANCH
+  # Registers are grouped in eights along the SRAM's pin edge.
+  set ordered {}
+  foreach pin $capture_pins {
+    lassign [iterm_xy $pin] x y
+    lappend ordered [list $x $y $pin]
+  }
+  set ordered [lsort -real -index 0 $ordered]
+  set hub_inputs {}
+  for {set hub 0} {$hub < $hubs} {incr hub} {
+    set hub_pins {}
+    foreach entry [lrange $ordered [expr {$hub * $tree_leaf_size * $tree_leaf_size}] \
+        [expr {($hub + 1) * $tree_leaf_size * $tree_leaf_size - 1}]] {
+      lappend hub_pins [lindex $entry 2]
     }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $best
-    lappend tried [$best getName]
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
-    set delay [expr {$arrival - $best_arrival}]
-    if {abs($arrival - $target) <= 0.1 * $sram_clock_lead} {
-      break
+    lassign [centroid $hub_pins] x y
+    set hub_buffer [new_clock_buffer ${lead_name}_hub$hub $hub_master $tap $x $y]
+    lappend hub_inputs [$hub_buffer findITerm A]
+    set hub_net [[$hub_buffer findITerm X] getNet]
+    for {set group 0} {$group * $tree_leaf_size < [llength $hub_pins]} {incr group} {
+      set group_pins [lrange $hub_pins [expr {$group * $tree_leaf_size}] [expr {($group + 1) * $tree_leaf_size - 1}]]
+      lassign [centroid $group_pins] x y
+      set leaf [new_clock_buffer ${lead_name}_leaf${hub}_$group $clock_buffer_master $hub_net $x $y]
+      set leaf_net [[$leaf findITerm X] getNet]
+      foreach pin $group_pins {
+        lappend emptied [$pin getNet]
+        $pin disconnect
+        $pin connect $leaf_net
+      }
     }
   }
-  set lead [expr {[mean_arrival $captures] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
-  puts [format "SRAM clock lead %s: net %s, %d capture registers, lead %.3f ns" $name [[[$buffer findITerm A] getNet] getName] [llength $captures] $lead]
+
+  # SRAM BRANCH
+  # The buffer stands just outside the halo in front of the pin, so that the SRAM sees a sharp edge, which its read
+  # delay depends on, and the legalizer finds its row at hand.
+  lassign [iterm_xy $clock_pin] x y
+  set box [$inst getBBox]
+  set clearance [expr {int(($macro_halo + 2.0) * [$block getDbUnitsPerMicron])}]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - $clearance}]
+  } else {
+    set y [expr {[$box yMax] + $clearance}]
+  }
+  set buffer [new_clock_buffer $lead_name $lead_master $tap $x $y]
+  $clock_pin connect [[$buffer findITerm X] getNet]
+  set sram_inputs [list [$buffer findITerm A]]
+
+  # TUNING
+  # Buffers go in front of the SRAM's buffer while the pin is early by more than half a buffer, and in front of the
+  # hubs while the registers are, or while the lead is short by as much, since that needs the registers later.
+  set pads 0
+  for {set round 0} {$round < 10} {incr round} {
+    estimate_parasitics -placement
+    if {[get_property [get_pins $name/A_CLK] arrival_max_rise] < $sram_target - $pad_step / 2} {
+      set sram_inputs [list [[pad_inputs ${lead_name}_sram_pad$round $sram_inputs] findITerm A]]
+    } elseif {[mean_arrival $captures] < $capture_target - $pad_step / 2 || [earliest_arrival $captures] \
+        - [get_property [get_pins $name/A_CLK] arrival_max_rise] < $sram_clock_lead - $pad_step / 2} {
+      set hub_inputs [list [[pad_inputs ${lead_name}_capture_pad$round $hub_inputs] findITerm A]]
+    } else {
+      break
+    }
+    incr pads
+  }
+  estimate_parasitics -placement
+  set lead [expr {[earliest_arrival $captures] - [get_property [get_pins $name/A_CLK] arrival_max_rise]}]
+  puts [format "SRAM clock lead %s: tap %s, %d hubs, %d pads, %d capture registers, lead %.3f ns" $name \
+    [$tap getName] $hubs $pads [llength $captures] $lead]
   record_figure sram_lead_[string map {. _} [lindex [split $name .] end-1]] [format %.3f $lead]
+}
+
+# Tree buffers whose loads all moved to the new branches are removed, with their nets.
+foreach net [lsort -unique $emptied] {
+  if {[load_count $net] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [is_repeater [$driver getInst]]} {
+    set input_net [[[$driver getInst] findITerm A] getNet]
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    puts "removed the emptied tree buffer on [expr {$input_net ne "NULL" ? [$input_net getName] : "-"}]"
+  }
 }
 detailed_placement
 

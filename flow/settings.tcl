@@ -152,18 +152,18 @@ set scan_place_density 0.68
 # CLOCK TREE
 set clock_insertion_cap 3.0               ;# ns, at the slow and the fast corner
 set clock_skew_cap 0.6
-set tree_skew_aim 0.35                    ;# the rest of the cap is left to routing and repair
+set tree_skew_aim 0.25                    ;# the SRAM clock lead and routing share the rest of the cap (0.15 took insertion to 4.1 ns)
 set tree_leaf_size 8                      ;# the kit's fanout limit binds the tree too
 set tree_buffer_distance 300              ;# um between buffers on the way up from the pin
 set tree_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set tree_root_buffer sg13g2_buf_16
 set clock_gate_flops_max 6                ;# sg13g2_slgcp_1 is weak
 set clock_buffer sg13g2_buf_8
-set sram_clock_lead 0.35                  ;# ns at the slow corner, SRAM clock pin ahead of its capture registers
+set sram_clock_lead 0.32                  ;# ns at the slow corner, SRAM clock pin ahead of its capture registers
 set sram_clock_buffer sg13g2_buf_8
-set sram_lead_reach 600                   ;# um, from the SRAM clock pin to the tree net that feeds its buffer
+set sram_skew_room 0.50                   ;# ns, latest register to earliest SRAM clock pin at the tree stage, derated
 set hold_margin 0.1                       ;# hold into the SRAMs needs it at sign-off
-set setup_margin 0.2                      ;# the sign-off's extraction read a host read path 0.19 ns slower
+set setup_margin 0.1                      ;# global-route estimates read setup up to 0.04 ns more than the sign-off (layout L4)
 
 # ROUTING
 set signal_layers Metal1-TopMetal1

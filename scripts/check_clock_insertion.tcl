@@ -81,5 +81,54 @@ foreach clock {clk hclk} {
     "clock insertion $clock $corner: [ns $latest] ns at $latest_pin, mean [ns $mean] ns (limit $insertion_limit)"
   item [expr {$skew <= $skew_limit}] \
     "clock skew $clock $corner: [ns $skew] ns, earliest [ns $earliest] ns at $earliest_pin (limit $skew_limit)"
+  if {$clock ne "clk"} {
+    continue
+  }
+
+  # SRAM LEAD
+  # Each SRAM clock pin against the mean arrival of the registers that capture its read data. The lead is designed
+  # in, and the skew above already counts it.
+  foreach sram [get_cells * -filter "ref_name == $sram_master"] {
+    set name [get_full_name $sram]
+    set captures {}
+    foreach dout [get_pins $name/A_DOUT*] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $dout] -filter "direction == input"] {
+        if {[string match */D [get_full_name $load]]} {
+          lappend captures [get_pins [get_full_name [get_cells -of_objects $load]]/CLK]
+        }
+      }
+    }
+    if {[llength $captures] == 0} {
+      item 0 "SRAM lead $corner: no capture register on the read data of $name"
+      continue
+    }
+    set total 0.0
+    set earliest 1e9
+    foreach pin $captures {
+      set arrival [get_property $pin arrival_max_rise]
+      set total [expr {$total + $arrival}]
+      set earliest [expr {min($earliest, $arrival)}]
+    }
+    set clock_arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set lead [expr {$earliest - $clock_arrival}]
+    set mean_lead [expr {$total / [llength $captures] - $clock_arrival}]
+    set short [lindex [split $name .] end-1]
+    puts "NOTE  SRAM lead $corner: $name [ns $lead] ns ahead of the earliest of its [llength $captures] capture registers,\
+      [ns $mean_lead] ns ahead of their mean"
+    puts "FIGURE sram_lead_${short}_${corner}_ns [ns $lead]"
+  }
+
+  # CLOCK GATES
+  # The gates are clocked ahead of their flops on purpose and are not sinks; their enables are judged by the stall check.
+  set gate_arrivals {}
+  foreach gate [get_cells * -filter "ref_name == sg13g2_slgcp_1"] {
+    lappend gate_arrivals [get_property [get_pins [get_full_name $gate]/CLK] arrival_max_rise]
+  }
+  if {[llength $gate_arrivals] > 0} {
+    set gate_arrivals [lsort -real $gate_arrivals]
+    puts "NOTE  clock gates $corner: [llength $gate_arrivals] on clk, clocked from [ns [lindex $gate_arrivals 0]] to [ns [lindex $gate_arrivals end]] ns"
+    puts "FIGURE clock_gate_earliest_${corner}_ns [ns [lindex $gate_arrivals 0]]"
+    puts "FIGURE clock_gate_latest_${corner}_ns [ns [lindex $gate_arrivals end]]"
+  }
 }
 finish
