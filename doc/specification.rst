@@ -544,9 +544,21 @@ flop spares, mostly under straight Metal2 wires of other nets, and without
 them the nearest ``a21o`` lies up to 432 um from a cell, the nearest ``and4``
 393 um and the nearest ``buf_1`` 361 um. The bound above still counts every
 spare. A held wire is a fact of the routed layout, not of the plan, so the
-report lists these spares for the next change instead of failing on them; a
-routing blockage over each spare's pins until the end of routing would keep
-them reachable, and was not tried.
+report lists these spares for the next change instead of failing on them.
+
+The covered pins are the narrow ones (``and4`` B and C, ``a21o`` A1 and B1,
+``mux2`` A1, ``inv_1``, ``buf_1``, ``nor2`` B), whose every via place lies
+under one vertical Metal2 track, since the tracks follow the cells' grid; a
+wire of another net on that track takes the whole pin. Padding or turning a
+spare does not move its pins off the track. Since release 1.5 the place stage
+therefore puts a Metal2 guard, an obstruction one wire wide on one track and
+owned by the spare, over each such pin and each open output: over the whole
+cell height for an output, and from the cell edge to 0.3 um short of the pin
+for a tied input, so that the tie net still reaches it from the other side.
+A metal-only change removes the guards of every cell that it takes before it
+routes (``eco/route.tcl``). On release 1.4's placement the guards left 6
+covered spares of 1,245, and 4 of 1,313 on the 1.5 netlist (layouts of the
+spare trial, see the speed-grade record).
 
 
 Power grid

@@ -40,6 +40,25 @@ dict for {name net} $changed {
   }
 }
 
+# SPARE GUARDS
+# The flow keeps a Metal2 guard over the pins of each spare until a change takes it. The guards of every cell that a
+# changed net reaches go, so that the router can land on its pins.
+set taken {}
+dict for {name net} $changed {
+  foreach iterm [$net getITerms] {
+    lappend taken [[$iterm getInst] getName]
+  }
+}
+set guards_removed 0
+foreach obstruction [$block getObstructions] {
+  set owner [$obstruction getInstance]
+  if {$owner ne "NULL" && [$owner getName] in $taken} {
+    odb::dbObstruction_destroy $obstruction
+    incr guards_removed
+  }
+}
+puts "spare guards removed: $guards_removed"
+
 proc instance_list {block} {
   set items {}
   foreach inst [$block getInsts] {

@@ -143,6 +143,9 @@ set spare_grid_gates {
   sg13g2_buf_4   1
 }
 set tie_fanout_max 8                      ;# the kit's fanout limit
+set spare_guard_layer Metal2
+set spare_guard_pad {0.21 0.29}           ;# um, the Via1 landing on Metal1
+set spare_guard_gap 0.3                   ;# um between a guard and the nearest pin on its track
 set reset_tap_buffer sg13g2_buf_2         ;# splits a full reset net beside a spare flop group
 
 # PLACEMENT

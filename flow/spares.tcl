@@ -419,4 +419,137 @@ proc spare_gates {} {
   }
   global_connect
   puts "spares: $gates spare gates in [dict size $centres] groups"
+  spare_guards
+}
+
+# PIN GUARDS
+# A Metal2 wire of another net that runs over every via place of a spare's pin leaves that spare out of reach of a
+# metal-only change, as for 99 spares of layout L4. Guards are Metal2 obstructions inside a spare, owned by it:
+# - an open output gets one over the whole height of the cell on the free track with the longest stretch of its pin,
+#   and a change that takes the spare removes that spare's guards first;
+# - a tied pin whose via places all lie under one track, so that one wire can take them all, gets one on that track
+#   from the cell edge to the first tied pin on it, on the side with more room, so that no wire passes there while
+#   the tie net keeps the other side.
+proc spare_guard_pins {inst} {
+  if {[[$inst getMaster] getName] eq $::spare_flop} {
+    return [list [$inst findITerm D] [$inst findITerm RESET_B]]
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Placed pin shapes as {x0 y0 x1 y1}, all of them or only those that a via lands on.
+proc spare_pin_shapes {iterm {landing 0}} {
+  lassign [lmap size $::spare_guard_pad {spare_dbu $size}] narrow wide
+  set shapes {}
+  foreach geometry [$iterm getGeometries] {
+    lassign $geometry layer rect
+    set dx [$rect dx]
+    set dy [$rect dy]
+    if {!$landing || (min($dx, $dy) >= $narrow && max($dx, $dy) >= $wide)} {
+      lappend shapes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $shapes
+}
+
+# The lowest and highest edge of the shapes under the track at x, or {} where none lies under it.
+proc spare_track_span {shapes x half} {
+  set span {}
+  foreach shape $shapes {
+    lassign $shape x0 y0 x1 y1
+    if {$x + $half > $x0 && $x - $half < $x1} {
+      if {$span eq {}} {
+        set span [list $y0 $y1]
+      } else {
+        set span [list [expr {min([lindex $span 0], $y0)}] [expr {max([lindex $span 1], $y1)}]]
+      }
+    }
+  }
+  return $span
+}
+
+proc spare_guards {} {
+  set layer [[$::spare_block getTech] findLayer $::spare_guard_layer]
+  set tracks [[$::spare_block findTrackGrid $layer] getGridX]
+  set first [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $first}]
+  set half [expr {[$layer getWidth] / 2}]
+  set reach [expr {$half + [spare_dbu [lindex $::spare_guard_pad 0]] / 2}]
+  set gap [spare_dbu $::spare_guard_gap]
+  set guards 0
+  foreach inst [$::spare_block getInsts] {
+    if {![regexp {^spare_[a-z]+[0-9]*_[0-9]+$} [$inst getName]]
+        || [regexp {^sg13g2_tie} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set tied {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend tied {*}[spare_pin_shapes $iterm]
+      }
+    }
+
+    # Tracks inside the cell and over the via places
+    set spans {}
+    foreach iterm [spare_guard_pins $inst] {
+      set shapes [spare_pin_shapes $iterm 1]
+      if {![llength $shapes]} {
+        continue
+      }
+      set x0 [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 0}]]
+      set x1 [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 2}]]
+      set over {}
+      for {set x [expr {$first + max(0, ($x0 - $half - $first) / $pitch) * $pitch}]} {$x - $half < $x1} \
+          {incr x $pitch} {
+        if {$x - $half >= [$cell xMin] && $x + $half <= [$cell xMax]} {
+          set span [spare_track_span $shapes $x $half]
+          if {$span ne {}} {
+            dict set over $x [expr {[lindex $span 1] - [lindex $span 0]}]
+          }
+        }
+      }
+
+      # Open output
+      if {[$iterm getNet] eq "NULL"} {
+        set best {}
+        dict for {x length} $over {
+          if {[spare_track_span $tied $x $half] eq {} && ($best eq {} || $length > [dict get $over $best])} {
+            set best $x
+          }
+        }
+        if {$best ne {}} {
+          dict set spans $best [list [$cell yMin] [$cell yMax]]
+          continue
+        }
+      }
+
+      # Pin under one track
+      foreach x [dict keys $over] {
+        if {$x - $reach <= $x0 && $x1 <= $x + $reach && ![dict exists $spans $x]} {
+          lassign [spare_track_span $tied $x $half] low high
+          if {$low - [$cell yMin] >= [$cell yMax] - $high} {
+            dict set spans $x [list [$cell yMin] [expr {$low - $gap}]]
+          } else {
+            dict set spans $x [list [expr {$high + $gap}] [$cell yMax]]
+          }
+        }
+      }
+    }
+
+    dict for {x span} $spans {
+      lassign $span y0 y1
+      if {$y1 > $y0} {
+        odb::dbObstruction_create $::spare_block $layer [expr {$x - $half}] $y0 [expr {$x + $half}] $y1 $inst
+        incr guards
+      }
+    }
+  }
+  puts "spares: $guards $::spare_guard_layer guards"
 }
