@@ -5,7 +5,7 @@ import sys
 
 CLASSES = [
     ("reset", ["*RESET_B", "*SET_B"], []),
-    ("reset", ["m_axis_tvalid", "s_axis_tready"], ["u_rst_clk.*", "u_rst_hclk.*"]),
+    ("reset", ["*"], ["u_rst_clk.*", "u_rst_hclk.*"]),
     ("sram_read", ["*capture*"], ["*u_sram/*"]),
     ("coef_lane", ["u_window.opnd*"], ["*coef_w*", "u_coef.*"]),
     ("window_opnd", ["u_window.opnd*", "u_window.g_lane*"], []),

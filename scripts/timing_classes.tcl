@@ -23,7 +23,7 @@ if {![regexp {^[1-4]_} $stage]} {
 # The first pattern that matches the endpoint (and the start, where one is given) wins.
 set classes {
   reset       {*RESET_B *SET_B}                      {}
-  reset       {m_axis_tvalid s_axis_tready}          {u_rst_clk.* u_rst_hclk.*}
+  reset       {*}                                    {u_rst_clk.* u_rst_hclk.*}
   sram_read   {*capture*}                            {*u_sram/*}
   coef_lane   {u_window.opnd*}                       {*coef_w* u_coef.*}
   window_opnd {u_window.opnd* u_window.g_lane*}      {}
