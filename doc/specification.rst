@@ -606,6 +606,12 @@ registers, with room for the new loads, from which the SRAM pin is not later
 than that, and buffers in front of the SRAM's buffer or of the hubs bring the
 pin and the registers within half a buffer of their aims.
 
+The tree stage tunes the lead on placement estimates. The ECO stage, on the
+routed extraction, adds one buffer in front of the hubs of any SRAM whose read
+has less than 0.06 ns of setup slack at its capture registers (the routed
+timing's spread against the sign-off), which moves the registers a buffer
+later and lengthens the lead by as much.
+
 The branch is there because the sign-off derates clock paths by 5%, early on
 the capture side and late on the SRAM side, below the point that they share.
 With the SRAM fed from a net high in the tree (layouts L9 and L10), 2.2 to 2.5

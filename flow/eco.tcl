@@ -191,6 +191,49 @@ dict for {key points} $spare_groups {
 global_connect
 record_figure reset_taps $reset_taps
 
+# SRAM READ TRIM
+# The tree stage tunes each SRAM's lead on placement estimates. An SRAM whose read has less setup slack at its
+# capture registers than the routed timing's spread against the sign-off (0.057 ns on layout L4) gets one buffer more
+# in front of the hubs of its capture branch, which moves the registers a buffer later and lengthens the lead by as
+# much. The registers' own paths onward have several tenths of a nanosecond to spare (layout L13: 0.75 ns at least).
+set sram_read_margin 0.06
+set read_trims 0
+set trimmed_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set name [$inst getName]
+  set worst 1e9
+  foreach dout [get_pins $name/A_DOUT*] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $dout] -filter "direction == input"] {
+      if {[string match */D [get_full_name $load]]} {
+        set worst [expr {min($worst, [get_property $load slack_max])}]
+      }
+    }
+  }
+  if {$worst >= $sram_read_margin} {
+    continue
+  }
+  set hub_pins {}
+  foreach hub [$block getInsts] {
+    if {[string match "clkbuf_lead_[string map {. _} $name]_hub*" [$hub getName]]} {
+      lappend hub_pins [get_full_name [get_pins [$hub getName]/A]]
+    }
+  }
+  if {![llength $hub_pins]} {
+    error "eco: no capture branch hub for $name"
+  }
+  set feed [[[$block findInst [lindex [split [lindex $hub_pins 0] /] 0]] findITerm A] getNet]
+  set pad_name clkbuf_lead_[string map {. _} $name]_trim
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $hub_pins] -buffer_name $pad_name \
+    -net_name clknet_lead_[string map {. _} $name]_trim
+  lappend trimmed_nets $feed [[[$block findInst [lindex [split [lindex $hub_pins 0] /] 0]] findITerm A] getNet]
+  puts [format "eco: %s read at %.3f ns, a buffer in front of its %d capture hubs" $name $worst [llength $hub_pins]]
+  incr read_trims
+}
+record_figure sram_read_trims $read_trims
+
 # REPAIR
 # Slew, load and fanout first, then setup and hold.
 # The kit's slew limits let a weak gate drive a long wire with a slow edge, which the sign-off's delay calculation
@@ -318,6 +361,8 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
+# The clock nets of the read trims are rerouted too.
+lappend touched {*}$trimmed_nets
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
