@@ -599,12 +599,19 @@ clock pins off the net. Each SRAM and its capture registers then get a branch
 of their own from one net of that tree (the tap): an ``sg13g2_buf_8`` just
 outside the halo in front of the clock pin, and one ``sg13g2_buf_16`` hub for
 each 64 capture registers, which feeds ``sg13g2_buf_8`` leaves of up to eight
-registers each. The registers are aimed at their former mean arrival or the
-mean arrival of all registers, whichever is later, and the SRAM pin 0.32 ns
-ahead of them at the slow corner. The tap is the latest net above the capture
-registers, with room for the new loads, from which the SRAM pin is not later
-than that, and buffers in front of the SRAM's buffer or of the hubs bring the
-pin and the registers within half a buffer of their aims.
+registers each. Where capture registers sit behind one of the RTL's clock
+gates (the instruction and data captures of the core and of the host side,
+whose gates are their load enables), the leaves drive the gate's clock pin
+instead, so that the gate keeps its enable, and the tap never lies below a
+gate, since the SRAM must see every edge. The registers are aimed at their
+former mean arrival or the mean arrival of all registers, whichever is later,
+and the SRAM pin 0.32 ns ahead of them at the slow corner. The tap is the
+latest net above the capture registers, with room for the new loads, from
+which the SRAM pin is not later than that. Where the registers then come more
+than half a buffer later than their aim, as behind a gate, the branch moves to
+the next earlier tap. Buffers in front of the SRAM's buffer then bring the
+pin within half a buffer of its aim, and buffers in front of the hubs do the
+same for the registers, or lengthen a lead that is short by as much.
 
 The tree stage tunes the lead on placement estimates. The ECO stage, on the
 routed extraction, adds one buffer in front of the hubs of any SRAM whose read

@@ -127,8 +127,8 @@ set_propagated_clock [all_clocks]
 # SRAM CLOCK LEAD
 # An SRAM's read data is valid 6.74 to 7.06 ns after its clock at the slow corner, late derate included, and its
 # capture registers need about 0.32 ns of setup and 0.214 ns of uncertainty out of 7.143 ns. Each SRAM clock pin is
-# therefore driven by its own buffer from the tree net whose arrival puts the pin sram_clock_lead ahead of the
-# earliest of its capture registers. The inputs of the SRAM pay the lead out of their slack, and their hold gains it.
+# therefore clocked sram_clock_lead ahead of its capture registers, on a branch that it shares with them (below).
+# The inputs of the SRAM pay the lead out of their slack, and their hold gains it.
 proc capture_clock_pins {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -145,6 +145,27 @@ proc capture_clock_pins {inst} {
     }
   }
   return $pins
+}
+
+# The clock pin that a capture register's branch drives: the register's own, or where the register sits behind a
+# clock gate, the gate's, so that the gate keeps its enable over the registers.
+proc branch_sink {clock_pin} {
+  set net [$clock_pin getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[is_clock_gate $inst]} {
+      return [$inst findITerm CLK]
+    }
+    if {![is_repeater $inst]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $clock_pin
 }
 
 proc earliest_arrival {pins} {
@@ -172,9 +193,10 @@ proc clock_ancestors {clock_pin_name} {
     if {$driver eq "NULL"} {
       break
     }
-    # A gated net is never joined, since the SRAM must see every edge. Above a clock gate the walk goes on from the
-    # gate's own clock input.
+    # A gated net is never joined, since the SRAM must see every edge: the nets below a clock gate are dropped and
+    # the walk goes on from the gate's own clock input.
     if {[is_clock_gate [$driver getInst]]} {
+      set ancestors {}
       set net [[[$driver getInst] findITerm CLK] getNet]
       continue
     }
@@ -273,7 +295,10 @@ foreach inst $srams {
   set sram_target [expr {max($capture_target - $sram_clock_lead, $latest_register - $sram_skew_room)}]
   set capture_pins {}
   foreach pin $captures {
-    lappend capture_pins [$::capture_flop([get_full_name $pin]) findITerm CLK]
+    set sink [branch_sink [$::capture_flop([get_full_name $pin]) findITerm CLK]]
+    if {$sink ni $capture_pins} {
+      lappend capture_pins $sink
+    }
   }
   set leaf_groups [expr {int(ceil([llength $capture_pins] / double($tree_leaf_size)))}]
   set hubs [expr {int(ceil($leaf_groups / double($tree_leaf_size)))}]
@@ -281,8 +306,7 @@ foreach inst $srams {
   # TAP
   # Of the nets above any of the capture registers that have room for the new loads, the latest from which the SRAM
   # pin is not later than its target, so that the fewest buffers are needed to tune the lead.
-  set tap ""
-  set tap_arrival -1e9
+  set taps {}
   set seen {}
   foreach pin $captures {
     foreach candidate [clock_ancestors [get_full_name $pin]] {
@@ -292,16 +316,16 @@ foreach inst $srams {
       }
       lappend seen [$net getName]
       set arrival [pin_arrival $driver]
-      if {[load_count $net] + $hubs + 1 <= $tree_leaf_size && $arrival + $sram_branch_delay <= $sram_target \
-          && $arrival > $tap_arrival} {
-        set tap $net
-        set tap_arrival $arrival
+      if {[load_count $net] + $hubs + 1 <= $tree_leaf_size && $arrival + $sram_branch_delay <= $sram_target} {
+        lappend taps [list $arrival $net]
       }
     }
   }
-  if {$tap eq ""} {
+  if {![llength $taps]} {
     error "SRAM clock lead: no tree net above the capture registers of $name is early enough and has room"
   }
+  set taps [lsort -real -decreasing -index 0 $taps]
+  set tap [lindex $taps 0 1]
 
   # CAPTURE BRANCH
   # Registers are grouped in eights along the SRAM's pin edge.
@@ -349,6 +373,20 @@ foreach inst $srams {
   set buffer [new_clock_buffer $lead_name $lead_master $tap $x $y]
   $clock_pin connect [[$buffer findITerm X] getNet]
   set sram_inputs [list [$buffer findITerm A]]
+
+  # Behind a clock gate the registers sit deeper than a hub and a leaf, so while they come later than their aim by
+  # more than half a buffer, the branch moves to the next earlier tap.
+  estimate_parasitics -placement
+  set tap_index 0
+  while {[mean_arrival $captures] > $capture_target + $pad_step / 2 && $tap_index < [llength $taps] - 1} {
+    incr tap_index
+    set tap [lindex $taps $tap_index 1]
+    foreach input [concat $hub_inputs $sram_inputs] {
+      $input disconnect
+      $input connect $tap
+    }
+    estimate_parasitics -placement
+  }
 
   # TUNING
   # Buffers go in front of the SRAM's buffer while the pin is early by more than half a buffer, and in front of the
