@@ -11,19 +11,19 @@ pauillac_isp,bench_line_setup_cycles,962
 pauillac_isp,bench_median_frame_pixels_per_cycle,2.957
 pauillac_isp,bench_median_line_setup_cycles,218
 pauillac_isp,bench_median_pixels_per_cycle,4
-pauillac_isp,cell_area_um2,2.13207e+06
+pauillac_isp,cell_area_um2,2.13555e+06
 pauillac_isp,core_area_um2,4.42412e+06
 pauillac_isp,die_area_um2,4.608e+06
 pauillac_isp,excepted_endpoints,358
 pauillac_isp,exceptions,14
-pauillac_isp,hold_slack_ns,0.071628
-pauillac_isp,max_delays_ns,7.692
-pauillac_isp,period_ns,7.692
-pauillac_isp,power_mw,35.2251
-pauillac_isp,setup_slack_ns,0.054778
-pauillac_isp,synth_cells,118921
-pauillac_isp,timed_endpoints,66052
-pauillac_isp,wire_length_um,8.77783e+06
+pauillac_isp,hold_slack_ns,0.068471
+pauillac_isp,max_delays_ns,7.143
+pauillac_isp,period_ns,7.143
+pauillac_isp,power_mw,40.4559
+pauillac_isp,setup_slack_ns,0.082808
+pauillac_isp,synth_cells,118310
+pauillac_isp,timed_endpoints,66110
+pauillac_isp,wire_length_um,9.45691e+06
 pauillac_isp_eco2,bench_bilinear_frame_pixels_per_cycle,3.563
 pauillac_isp_eco2,bench_bilinear_line_setup_cycles,227
 pauillac_isp_eco2,bench_bilinear_pixels_per_cycle,4
