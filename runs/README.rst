@@ -27,6 +27,8 @@ K       4d18542dac4a 12    118,193      14,041       step issue of review case S
 L       57bf6992edea 12    118,244      14,043       ECO 1 merged into the RTL (release 1.2), the same netlist as 1.1's patched RTL
 M       a659108f6c96 12    119,383      14,044       ECO 2's patched RTL (CTRL bit 3), the sign-off's reference for layout M3, which is L on spares
 N       8ab94a1c42be 12    118,921      14,044       register-group clock gates (release 1.4); M is also the folded RTL of release 1.4's reference L1
+O       01d7cf2a63b4 12    118,201      14,044       N's RTL synthesized at 7.143 ns (release 1.5's trial)
+P       de35559126e4 12    118,310      14,060       coefficient read word registered, stream handshakes without the reset AND (release 1.5), at 7.143 ns
 ======= ============ ===== ============ ============ ====================================================
 
 R10 on netlist I also gates each scan output in the flow.
@@ -177,6 +179,35 @@ S31 L4      make signoff        not run      not run      not run      12       
 S32 L4      make signoff        +0.055       not recorded +0.106       12                0            2.132        SIGNOFF PASS, 31 passed with the record, the same clone with its flow and views kept, own checks, views read-back and LEF check passed, 41 min
 S33 L4      sign-off, --release +0.055       not recorded +0.106       not judged        0            2.132        SIGNOFF PASS, 31 passed with the release bars, clean clone of 21836bb (tag v1.4) rebuilt L4 exactly, the release run, 52 min with its build
 C8  21836bb CI                  not recorded not recorded not recorded 12                not recorded not recorded 14 passed, 0 failed (the route stage's overflow miss listed), clean clone of the release commit (tag v1.4), rebuilt L4 exactly, 16 min beside S33
+Release 1.5 at 7.143 ns
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+L5  O       ECO, filled         -0.365       not recorded +0.077       39                0            3.617        trial: release 1.4's flow at 7.143 ns
+T3  O       placed              -0.179       -125.9       not judged   not run           no route     not recorded trial: the correlated flow, placement only; only the SRAM reads fail
+L6  P       ECO, filled         -0.391       not recorded +0.126       49                0            not recorded first SRAM clock lead, release 1.4's extraction
+L7  P       routing             not recorded not recorded not recorded not recorded      not run      not recorded the correlated flow, stopped when the cell views changed
+L8  P       ECO, filled         -0.090       not recorded +0.128       16                0            not recorded correlated flow with the sign-off's cell views and measured margins, second lead
+L9  P       ECO, filled         -0.081       not recorded +0.103       15                0            not recorded third lead, against the earliest capture register, skew floor
+L10 P       ECO, filled         -0.090       not recorded +0.118       17                0            not recorded fourth lead, tap on the capture registers' own path
+L11 P       ECO, filled         +0.006       not recorded +0.077       83                0            not recorded fifth lead, a branch of its own for each SRAM and its capture registers
+L12 P       routed              -0.130       not recorded +0.041       180               not recorded not recorded L11 with the SRAM's buffer outside the halo, judged no further
+L13 P       ECO, filled         -0.023       not recorded +0.113       16                0            not recorded sixth lead, registers aimed at the mean of all registers; spare pin guards
+L14 P       ECO, filled         -4.470       not recorded not recorded 177               not recorded not recorded L13 with the lead tuned first, dropped
+L15 P       ECO, filled         +0.063       0.000        +0.109       16                0            3.649        L13 with the ECO stage's read trim
+L16 P       ECO, filled         +0.074       0.000        +0.107       6                 0            3.651        the branch kept behind the RTL's clock gates
+L17 P       ECO, filled         +0.086       0.000        +0.085       73                0            3.637        L16 with an earlier tap where the registers come late, the layout of release 1.5
+Q3  L6      sign-off, --only    -0.573       not recorded not recorded not judged        not run      not run      a synchronous reset path through 13 slew buffers and 24 SRAM reads fail; lead nets unannotated
+Q4  L8      sign-off, --only    +0.004       not recorded +0.131       not judged        not run      not run      slack passed; lead nets unannotated; own skew 0.639 ns
+Q5  L9      sign-off, --only    -0.079       not recorded +0.107       not judged        not run      not run      67 SRAM reads fail; own skew 0.711 ns
+Q6  L10     sign-off, --only    -0.093       not recorded not recorded not judged        not run      not run      138 SRAM reads fail; own skew 0.588 ns
+Q7  L11     sign-off, --only    +0.006       not recorded not recorded not judged        not run      not run      slack met; the report was lost when the disk filled; own skew 0.631 ns
+Q8  L13     sign-off, --only    -0.024       not recorded not recorded not judged        not run      not run      76 reads of the data memory fail; own skew 0.540 ns
+Q9  L15     sign-off, --only    +0.062       not recorded +0.111       not judged        not run      not run      slack passed; own skew 0.540 ns
+Q10 L17     sign-off, --only    +0.083       not recorded +0.079       not judged        not run      not run      slack and equivalence passed; own skew 0.591 ns
+S34 L15     sign-off            not recorded not recorded not recorded not judged        not run      not run      stopped after equivalence failed: 256 gated capture registers loaded every cycle
+S35 L15     sign-off, --only    not run      not run      not run      not judged        not run      not run      DRC with the kit's extra rules, stopped with S34
+S36 L17     sign-off, --record  +0.083       not recorded +0.079       not judged        0            2.136        SIGNOFF FAIL on the power goal alone (40.456 mW against 39.8), 29 passed, wrote runs/signoff.csv, development checkout
+S37 L17     make signoff        +0.083       not recorded +0.079       73                0            2.136        SIGNOFF OPEN, 30 passed with the record, the power goal listed; clean clone of 922cd5f rebuilt L17 exactly; own checks, views read-back and LEF check passed
+W14 L17     power, --only       not run      not run      not run      not judged        not run      not run      108.2 mW over the rates run's full-width bilinear frame (10,345 cycles at 7.144 ns), 217 pJ a pixel
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -243,3 +274,4 @@ Records
 * `Release 1.2: the 1.1 function laid out again with spare cells <release_1_2.rst>`_ (N1 to N7, S20 to S23, C6)
 * `ECO 2: CTRL bit 3 (HOLD_ON_ERROR) in metal only <eco2.rst>`_ (M1 to M4, S24 to S28, C7)
 * `Release 1.4: power recovery <power.rst>`_ (L1 to L4, Q1, Q2, W1 to W13, S29 to S32, C8)
+* `Release 1.5: the 140 MHz speed grade <speed_grade.rst>`_ (L5 to L17, T3, Q3 to Q10, W14 to W17, S34 to S38, C9)
