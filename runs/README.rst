@@ -208,6 +208,10 @@ S35 L15     sign-off, --only    not run      not run      not run      not judge
 S36 L17     sign-off, --record  +0.083       not recorded +0.079       not judged        0            2.136        SIGNOFF FAIL on the power goal alone (40.456 mW against 39.8), 29 passed, wrote runs/signoff.csv, development checkout
 S37 L17     make signoff        +0.083       not recorded +0.079       73                0            2.136        SIGNOFF OPEN, 30 passed with the record, the power goal listed; clean clone of 922cd5f rebuilt L17 exactly; own checks, views read-back and LEF check passed
 W14 L17     power, --only       not run      not run      not run      not judged        not run      not run      108.2 mW over the rates run's full-width bilinear frame (10,345 cycles at 7.144 ns), 217 pJ a pixel
+S38 L17     sign-off, --release +0.083       not recorded +0.079       not judged        0            2.136        SIGNOFF FAIL, 30 passed, the power goal failed under the release bars; clean clone of 4b6d65f (tag v1.5) rebuilt L17 exactly, the release run
+C9  4b6d65f CI                  not recorded not recorded not recorded 73                not recorded not recorded 11 passed, 3 failed (the flow's place, tree and ECO stage figures, then listed), clean clone of the release commit, 18 min beside S38 and S39
+C10 cdac93f CI                  not recorded not recorded not recorded 73                not recorded not recorded 14 passed, 0 failed (the place, tree, route and ECO stage figures listed in signoff/pending), clean clone with an empty home, 16 min
+S39 L17     sign-off, --only    not run      not run      not run      not judged        not run      not run      DRC alone with the kit's extra rules on; not finished after 90 min when the session ended, no verdict
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
