@@ -18,7 +18,7 @@ Ports
 =================== ===== ====== ======================================================
 port                dir   clock  function
 =================== ===== ====== ======================================================
-``clk``             in           compute clock, 130 MHz
+``clk``             in           compute clock, 140 MHz
 ``rst_n``           in           compute reset, active low, asynchronous assertion
 ``hclk``            in           fabric clock, 75 MHz, asynchronous to ``clk``
 ``hresetn``         in           fabric reset, active low, asynchronous assertion
@@ -158,7 +158,9 @@ address   name           access fields
 0x3008    IRQ_STATUS     rw1c   bit 0 DONE (core halted), bit 1 ERROR (any ERROR bit
                                 set), bit 2 SOFT (PIRQ executed).
 0x300C    IRQ_ENABLE     rw     one enable for each IRQ_STATUS bit.
-0x3010    PC             ro     program counter of the instruction in the execute stage.
+0x3010    PC             ro     program counter of the instruction in the execute stage;
+                                after a halt, the address of the EBREAK, ECALL or
+                                illegal instruction.
 0x3014    ERROR          rw1c   bit 0 illegal instruction, bit 1 line-buffer port
                                 conflict, bit 2 window read of an incomplete result
                                 line, bit 3 input line longer than 2,048 pixels,
@@ -170,6 +172,8 @@ address   name           access fields
 0x303C    HOST_STATUS    ro     ``hclk`` domain. bit 0: the compute domain is in reset,
                                 as the host side sees it. Never gets ERROR.
 ========= ============== ====== ========================================================
+
+Unlisted addresses and bits read 0, and writes to them are ignored.
 
 ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, seen
 through a two-flop synchronizer, so it follows a change with a latency of two
@@ -241,7 +245,7 @@ ERROR bit the bit reads 1 from                         instructions after it
 
 The other errors are raised by the pixel side, and for them the first rule
 above gives the count. Bit 1 is raised there when the input writer and the
-result writer meet. Bit 3 reads 1 from the second cycle after the input
+result writer meet. Bit 3 reads 1 from the third cycle after the input
 accepts a beat beyond 2,048 pixels of its line, and bit 5 from the cycle after
 the input accepts its one-beat line.
 
@@ -261,8 +265,9 @@ host and core on ``imem`` or ``dmem`` The core has the port. The host access wai
                                       a host write at an unspecified instruction.
 host and core write one coefficient   Both land, the core's first, so the host's value
 in the same cycle                     stands.
-host reads a coefficient that the     The order is free: the read returns the value
-core writes (PCOEF)                   before or after the write.
+host reads a coefficient that the     The read returns the value before a PCOEF done in
+core writes (PCOEF)                   the cycle of the read or the cycle before, and the
+                                      value after an earlier one.
 host writes a coefficient that a      The order is free: steps issued before or after
 pixel step in flight reads            the write may use either value. Write coefficients
                                       while the pixel pipeline is idle.
@@ -273,6 +278,9 @@ cycle                                 the result writer, then the window load. T
 configuration write (PCFG) that the   The write takes effect for every later step. It
 pixel side reads                      raises core hold for one cycle so that the stall
                                       conditions are recomputed from the new value.
+                                      Steps issued before a PCFG of K0 to K3, THRESH or
+                                      RESULT may use the new value; a PSYNC before the
+                                      PCFG keeps the old one for them.
 PTAB or PCOEF while steps are in      The core first waits until the pixel pipeline is
 flight                                empty, so earlier steps use the old entries.
 host writes 1 to an ERROR bit in the  The new event wins over the clear, so the bit
@@ -339,11 +347,12 @@ held on an error                      A releasing write caught by the reset may 
 
 The compute side performs each host access in one ``clk`` cycle, and that is
 the cycle meant in the table above. A register write takes effect at the end
-of it, and a read returns the registers as they stand after it. A host read
-and a host write whose address phases start at the same phase of ``hclk``
-against ``clk``, each with the bridge idle, are performed the same number of
-``clk`` cycles after the address phase, because both take the same request
-path through the bridge.
+of it, and a read returns the registers as they stand after it, except that a
+coefficient read returns the coefficient as it stood after the cycle before. A
+host read and a host write whose address phases start at the same phase of
+``hclk`` against ``clk``, each with the bridge idle, are performed the same
+number of ``clk`` cycles after the address phase, because both take the same
+request path through the bridge.
 
 Core
 ----
@@ -358,14 +367,16 @@ encodings are illegal. FENCE and FENCE.I are executed as no-ops.
   STATUS.halted and IRQ_STATUS.DONE are set. An illegal instruction halts the
   core at once and sets ERROR bit 0 and IRQ_STATUS.ERROR.
 * A halted core restarts from PC 0 with CTRL.RESTART, then CTRL.RUN.
-  RESTART also clears both loop counts.
+  RESTART also clears both loop counts. RESTART and both resets leave x1 to
+  x31 as they are.
 * The program counter is 12 bits wide. PC reads it zero-extended, and AUIPC
-  and the link of JAL and JALR use it.
+  and the link of JAL and JALR use it, so the link of a jump at 0xFFC is
+  0x1000.
 * An instruction that uses a load result waits two cycles if it directly
   follows the load, one cycle if it is the second instruction after the load,
   and not at all after that. A branch, JALR or LP.SETUP waits one cycle more:
   three, two and one cycles as the first, second and third instruction after
-  the load.
+  the load. Every other result is forwarded, so no other instruction waits.
 * A taken branch or jump takes four cycles (three bubbles).
 * Instructions are fetched from ``imem`` at byte addresses 0x000 to 0xFFF
   (address bits above 11 are ignored). Loads and stores go to ``dmem``, and use
@@ -490,6 +501,8 @@ It advances once for each load that uses it (or each result write, for the
 result generator): ``x`` counts from 0 to ``WIDTH - 1``, then returns to 0 and
 ``y`` advances; ``y`` counts to ``HEIGHT - 1`` and returns to 0. A load with the
 mirror-right mode reads no memory and does not advance its generator.
+Result writes advance their generator in the result stage, so loads must not
+use that generator while a result write is in flight.
 
 Stall
 ~~~~~
@@ -502,7 +515,8 @@ condition            raised when
 ==================== ===============================================================
 input empty          the next load reads a slot that is filling
 output full          the step about to reach the result stage pushes to the output
-                     and the output buffer (8 beats) has no free place
+                     and the output buffer (8 beats, the one on ``m_axis_tdata``
+                     included) has no free place
 window not ready     the next load reads a free slot of the input ring, whose line
                      the writer has not started
 core hold            CTRL.RUN is 0, CTRL bit 3 is 1 while an ERROR bit is set, a PCFG
@@ -512,10 +526,11 @@ core hold            CTRL.RUN is 0, CTRL bit 3 is 1 while an ERROR bit is set, a
 The input writer, the output drain and the host port keep running during a
 stall, so every condition clears by itself once the stream partners move.
 
-A load that reads a result slot is held in the core, which issues bubbles
-until every result write in flight has been done. If the slot is still not
-full then, the load goes ahead, and ERROR bit 2 is set. A load that reads a
-free slot outside the input ring goes ahead and sets ERROR bit 2.
+A load that reads the RESULT slot before it is full, while a result write is
+in flight, is held in the core, which issues bubbles until every result write
+in flight has been done. If the slot is still not full then, the load goes
+ahead, and ERROR bit 2 is set. A load that reads a free slot outside the input
+ring goes ahead and sets ERROR bit 2.
 
 Pixel steps (custom-0, opcode 0x0B)
 -----------------------------------
@@ -602,8 +617,6 @@ generator is then at word 0 again.
 
 Load-left sets the pass count to 0, and ``rst_n`` clears it. A program that
 never sets WRAP keeps pass 0, so its steps take their entries as written.
-Result writes advance their generator too, so the loads of a WRAP loop
-must use a generator that does not serve as RESULT's.
 
 Lane step
 ~~~~~~~~~
@@ -653,8 +666,8 @@ Statistics
 A pushed beat with the statistics destination adds each result pixel ``j`` to
 accumulator STAT ``j`` (32 bits, wrapping). The value added is the 16-bit
 result, zero-extended after unsigned saturation and sign-extended after signed
-saturation. PRD of STATC ``j`` reads and clears it. The firmware adds these into
-zone sums in ``dmem``.
+saturation. PMED and PDPC results are added zero-extended. PRD of STATC ``j``
+reads and clears it. The firmware adds these into zone sums in ``dmem``.
 
 Resets
 ------
@@ -668,8 +681,8 @@ reset               effect
 =================== =====================================================================
 ``rst_n`` alone     A write caught by the reset may or may not have been done; a read
                     has no effect. The core is held at PC 0, the pixel pipeline, slots (all free),
-                    stream ports, coefficients, step tables and CTRL/STATUS/IRQ/ERROR are
-                    cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Beats in
+                    stream ports, coefficients, step tables, both loop counts and
+                    CTRL/STATUS/IRQ/ERROR are cleared. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Beats in
                     the output buffer are lost. The host side answers ERROR to every
                     access that needs the compute domain, from the cycle it sees the reset
                     until the bridge has re-armed after the release.
@@ -700,8 +713,8 @@ Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
 Both resets must stay asserted for at least four ``hclk`` cycles (53.3 ns), with
-both clocks running. This covers, in ``clk`` cycles of 7.7 ns, the two-flop
-reset synchronizer and the synchronous assertion stage (three cycles, 23 ns),
+both clocks running. This covers, in ``clk`` cycles of 7.143 ns, the two-flop
+reset synchronizer and the synchronous assertion stage (three cycles, 21.4 ns),
 and in ``hclk`` cycles the two-flop view of the other domain's reset plus one
 cycle (three cycles, 40 ns). The host side leaves reset two ``hclk`` edges
 after ``hresetn`` rises, so the first transfer may start in the third ``hclk``
