@@ -4,7 +4,7 @@ CASES ?= ../tests/cases
 CC ?= gcc
 CFLAGS ?= -std=c99 -O2 -Wall -Wextra
 MODEL = isp_model.c isp_model.h hexio.c hexio.h
-NAMES = bilinear bilinear_w128 bilinear_w2048 median median_w128 median_w2048 kernel kernel_w128 dpc blcwb chue chue_w2048 stats selftest
+NAMES = bilinear bilinear_w128 bilinear_w2048 median median_w128 median_w2048 kernel kernel_w128 dpc blcwb chue chue_w2048 stats stats_w16 selftest
 
 all: $(BUILD)/gencases $(BUILD)/iss
 

@@ -41,6 +41,7 @@ static const case_spec cases[] = {
     { "bilinear_w2048", PROG_BILINEAR, 2048, 6, 13 },
     { "chue_w2048", PROG_CHUE, 2048, 6, 62 },
     { "median_w2048", PROG_MEDIAN, 2048, 6, 23 },
+    { "stats_w16", PROG_STATS, 16, 4, 72 },
 };
 
 static uint32_t random_state;
