@@ -70,7 +70,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=host",
+      "+test=host,stats_w16",
       "+test=backpressure",
       "+test=chue",
       "+test=rates",

@@ -792,6 +792,19 @@ module pauillac_isp_tb;
                    4.0 * u_scaler.received / real'(u_scaler.last_cycle - u_sensor.first_cycle + 1)));
   endtask
 
+  // STATISTICS AT W = 16
+  // Program 6 at its smallest frame, 16 x 4, where each zone is four pixels of one line. A beat that
+  // leaves after the sink has its 16 would otherwise pass unseen once the run ends, so the count is
+  // read again after the pipeline has had time to drain.
+  task automatic test_stats_w16();
+    read_firmware();
+    load_firmware();
+    run_case("stats_w16", 100, 0, SENSOR_DELAY);
+    repeat (200) @(posedge clk);
+    if (u_scaler.received != case_out_beats)
+      fail($sformatf("case %s: %0d output beats, expected %0d", case_name, u_scaler.received, case_out_beats));
+  endtask
+
   // RATES OVER FULL-WIDTH LINES
   // One frame of 2,048-pixel lines for each program, checked against the model like every case.
   // The frame rate counts every output pixel from the frame's first output beat to its last, so
@@ -3259,6 +3272,7 @@ module pauillac_isp_tb;
       "reset_sweep":   return 12;
       "short_lines":   return 13;
       "hold_on_error": return 14;
+      "stats_w16":     return 15;
       default: return 0;
     endcase
   endfunction
@@ -3372,6 +3386,13 @@ module pauillac_isp_tb;
     test_hold_on_error();
     test_ended = 14;
     wait (test_running != 14);
+  end
+
+  initial forever begin
+    wait (test_running == 15);
+    test_stats_w16();
+    test_ended = 15;
+    wait (test_running != 15);
   end
 
   // MAIN
