@@ -596,10 +596,12 @@ line_stats:
     li a2, 2
     jal t5, zone_add
 
+    # Skip the loop at W = 16, since LP.SETUP takes a count of 0 as 1.
     addi a0, s8, -1
+    beqz a0, 3f
     lp_setup 0, a0, 1
     pstep ld=LD_LOAD, push=1, dst=TO_OUT | TO_STAT
-    pstep ld=LD_RIGHT, push=1, dst=TO_OUT | TO_STAT, eol=1
+3:  pstep ld=LD_RIGHT, push=1, dst=TO_OUT | TO_STAT, eol=1
     li a2, 3
     jal t5, zone_add
 
