@@ -20,22 +20,22 @@ power_table = python3 scripts/power_table.py $(1)/power/instances.tsv --netlist 
 POWER_WINDOWS := host between case setup stream frame
 
 # firmware load and the first case's set-up writes, core held
-POWER_WINDOW_host := workload 0 130840.574
+POWER_WINDOW_host := workload 0 130962.022
 
-# from the bilinear case's halt to the median case's RUN: status reads and set-up writes, core held (2,379 cycles)
-POWER_WINDOW_between := workload 151079.526 168075.102
+# from the bilinear case's halt to the median case's RUN: status reads and set-up writes, core held (2,378 cycles)
+POWER_WINDOW_between := workload 151200.974 168189.406
 
 # bilinear case while the core runs, from RUN to its halt (2,833 cycles)
-POWER_WINDOW_case := workload 130840.574 151079.526
+POWER_WINDOW_case := workload 130962.022 151200.974
 
 # bilinear case, the set-up of image line 1 (221 cycles without a beat)
-POWER_WINDOW_setup := workload 137055.854 138634.678
+POWER_WINDOW_setup := workload 137177.302 138756.126
 
 # bilinear case, image line 1 streaming its three planes (48 cycles)
-POWER_WINDOW_stream := workload 138634.678 138977.590
+POWER_WINDOW_stream := workload 138756.126 139099.038
 
 # rates run, full-width bilinear frame from its first output beat to its last (10,345 cycles)
-POWER_WINDOW_frame := rates 139091.894 212996.574
+POWER_WINDOW_frame := rates 139206.198 213110.878
 
 # WINDOW DERIVATION
 # The bench is built with the monitor of scripts/power_windows.py bound into it and runs at the first clock period of
