@@ -212,6 +212,12 @@ S38 L17     sign-off, --release +0.083       not recorded +0.079       not judge
 C9  4b6d65f CI                  not recorded not recorded not recorded 73                not recorded not recorded 11 passed, 3 failed (the flow's place, tree and ECO stage figures, then listed), clean clone of the release commit, 18 min beside S38 and S39
 C10 cdac93f CI                  not recorded not recorded not recorded 73                not recorded not recorded 14 passed, 0 failed (the place, tree, route and ECO stage figures listed in signoff/pending), clean clone with an empty home, 16 min
 S39 L17     sign-off, --only    not run      not run      not run      not judged        not run      not run      DRC alone with the kit's extra rules on; not finished after 90 min when the session ended, no verdict
+Release 1.7: program 6 at W = 16
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+S40 L17     sign-off, --only    not run      not run      not run      not judged        not run      not run      lock, design and bench on 88a6327 (the new case, the old firmware image): bench 15 of 16 items, test=host,stats_w16 failed with a fifth beat a line and 14 statistics words wrong
+S41 L17     sign-off, --only    not run      not run      not run      not judged        not run      not run      make signoff-function on 8dc4139 (the mended image): lock, design, bench 16 of 16, coverage 100% / 96.7%, mutants 100% / 90%
+W18 L17     power, --only       not run      not run      not run      not judged        not run      not run      40.462 mW over the whole workload with release 1.7's image (40.456 mW in S36)
+W19 L17     power, --only       not run      not run      not run      not judged        not run      not run      108.2 mW over the rates run's full-width bilinear frame in the windows derived for the new image, 217 pJ a pixel
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -279,3 +285,4 @@ Records
 * `ECO 2: CTRL bit 3 (HOLD_ON_ERROR) in metal only <eco2.rst>`_ (M1 to M4, S24 to S28, C7)
 * `Release 1.4: power recovery <power.rst>`_ (L1 to L4, Q1, Q2, W1 to W13, S29 to S32, C8)
 * `Release 1.5: the 140 MHz speed grade <speed_grade.rst>`_ (L5 to L17, T3, Q3 to Q10, W14 to W17, S34 to S38, C9)
+* `Release 1.7: program 6 at W = 16 <firmware_w16.rst>`_ (S40, S41, W18, W19)
