@@ -57,12 +57,15 @@ $(EQ_DIR)/synth.pass: $(EQ_DIR)/synth.sum
 	$(EQUIV_CMD) $(EQ_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(LANES_WORD) $(RTL)
 	cp $< $@
 
-# The netlist of the last layout stage that was built, proved with scan held off.
+# The netlist of the last layout stage that was built, or of the stage that EQ_FLOW_STAGE names, proved with scan
+# held off.
+EQ_FLOW_STAGE ?= $(lastword $(foreach stage,$(FLOW_FILES),$(if $(wildcard $(FLOW_DIR)/$(stage).odb),$(stage))))
 eq-flow:
-	@last=""; for stage in $(FLOW_FILES); do if [ -f $(FLOW_DIR)/$$stage.odb ]; then last=$$stage; fi; done; \
-	if [ -z "$$last" ]; then echo "eq-flow: no layout stage has been built"; exit 1; fi; \
+	@last=$(EQ_FLOW_STAGE); \
+	if [ ! -f "$(FLOW_DIR)/$$last.odb" ]; then echo "eq-flow: no layout stage has been built"; exit 1; fi; \
 	echo "eq-flow: the netlist of $$last"; \
-	VIEW=netlist VIEW_DB=$(FLOW_DIR)/$$last.odb VIEW_DIR=$(FLOW_DIR) $(LAYOUT_CMD) -log $(FLOW_DIR)/$${last}_netlist.log scripts/views.tcl > /dev/null; \
+	VIEW=netlist VIEW_DB=$(FLOW_DIR)/$$last.odb VIEW_DIR=$(FLOW_DIR) $(LAYOUT_CMD) -log $(FLOW_DIR)/$${last}_netlist.log scripts/views.tcl > /dev/null \
+	  || { echo "eq-flow: the netlist of $$last was not written"; exit 1; }; \
 	$(EQUIV_CMD) $(EQ_DIR)/flow $(FLOW_DIR)/$$last.v - SCAN=1 $(LANES_WORD) $(RTL)
 
 # LAYOUT

@@ -26,7 +26,8 @@ print-flow-stages:
 	@echo $(join $(addsuffix :,$(FLOW_STAGES)),$(FLOW_FILES))
 
 # A stage that saved its database but missed its own figures (slack, overflow, router violations) fails on its
-# check file alone, so the database stays for the next stage and for the reports.
+# check file alone, so the database stays for the next stage and for the reports. A script that fails loses the
+# database that it wrote (.DELETE_ON_ERROR), so a database newer than its stamp comes from a script that ran to its end.
 define flow_stage
 FLOW_FILES += $(2)
 $(1): $(FLOW_DIR)/$(2).odb $(FLOW_DIR)/$(2).checked

@@ -6,7 +6,8 @@ failed=0
 failures=()
 pending=signoff/pending
 
-# A project's own open item is a row of signoff/pending whose key is the step's name.
+# A project's own open item is a row of signoff/pending whose key is the step's name, or for a flow stage
+# flow/STAGE/FIGURE, one row for each figure that the stage misses.
 listed() {
   [ -f $pending ] && grep -Eq "^$1([[:space:]]|$)" $pending
 }
@@ -19,7 +20,7 @@ step() {
   if "$@"; then
     echo "ci: $name passed"
     passed=$((passed + 1))
-  elif listed "$name"; then
+  elif [[ $name != flow/* ]] && listed "$name"; then
     echo "ci: $name failed, and is listed in $pending"
     passed=$((passed + 1))
   else
@@ -53,23 +54,110 @@ collect() {
 
 background signoff-function make --no-print-directory signoff-function SIGNOFF_THREADS=3
 
-# LAYOUT FLOW, AS FAR AS IT GOES
+# LAYOUT FLOW
+# A stage that fails still passes when its script ran to its end and every figure that it missed is listed. Its
+# database must be newer than its stamp (make deletes the database of a script that fails, and one older than the
+# stamp is an earlier run's), its figures file must be read to the last line, and each missed figure needs its own
+# row. The rest of the stage's target is then made without the figure check. Each stage after one that wrote no
+# database fails as not reached.
+reached=""
+stopped=""
+
+rows() {
+  [ -f $pending ] && awk -v stage=$1 '$1 == stage || index($1, stage "/") == 1 { print $1 }' $pending
+}
+
+flow_stage() {
+  local stage=$1
+  local file=$2
+  local database=build/flow/$file.odb
+  local figures=build/flow/reports/$file.figures
+  if [ -n "$stopped" ]; then
+    echo "ci: flow/$stage is not reached, since $stopped"
+    return 1
+  fi
+  if [ ! -f flow/$stage.tcl ]; then
+    echo "ci: flow/$stage.tcl is not written"
+    stopped="flow/$stage.tcl is not written"
+    return 1
+  fi
+
+  local made=yes
+  make --no-print-directory $stage || made=no
+  if [ ! -f $database ] || [ build/flow/$file.sum -nt $database ]; then
+    echo "ci: flow/$stage wrote no database $database"
+    stopped="flow/$stage wrote no database"
+    return 1
+  fi
+  reached=$file
+
+  local missed=()
+  if [ $made = no ]; then
+    if [ ! -f $figures ]; then
+      echo "ci: flow/$stage wrote no figures file $figures"
+      return 1
+    fi
+    local table
+    local status
+    table=$(awk -f flow/figures.awk $figures)
+    status=$?
+    if [ $status = 0 ]; then
+      echo "ci: flow/$stage failed with every figure met"
+      return 1
+    elif [ $status != 1 ]; then
+      echo "ci: flow/$stage left lines of $figures unread"
+      return 1
+    fi
+    missed=($(awk 'NF == 5 && $5 == "MISSED" { print $1 }' <<< "$table"))
+  fi
+
+  local verdict=0
+  local name
+  for name in "${missed[@]}"; do
+    if listed flow/$stage/$name; then
+      echo "ci: flow/$stage missed $name, listed in $pending as flow/$stage/$name"
+    else
+      echo "ci: flow/$stage missed $name, which $pending does not list"
+      verdict=1
+    fi
+  done
+
+  # A row under which nothing fails must leave the list.
+  local key
+  for key in $(rows flow/$stage); do
+    name=${key#flow/$stage/}
+    if [ "$key" = flow/$stage ]; then
+      echo "ci: $key is listed in $pending as a whole stage, which excuses nothing"
+      verdict=1
+    elif [[ " ${missed[*]} " != *" $name "* ]]; then
+      echo "ci: $key is listed in $pending, but flow/$stage does not miss $name"
+      verdict=1
+    fi
+  done
+
+  if [ $made = no ] && [ $verdict = 0 ]; then
+    if ! make --no-print-directory -o build/flow/$file.checked $stage; then
+      echo "ci: flow/$stage failed beside its figures"
+      return 1
+    fi
+    echo "ci: flow/$stage ran to its end, and each figure that it missed is listed"
+  fi
+  return $verdict
+}
+
 step synth make --no-print-directory synth
 for entry in $(make --no-print-directory -s print-flow-stages); do
-  stage=${entry%%:*}
-  if [ ! -f flow/$stage.tcl ]; then
-    echo
-    echo "ci: flow/$stage.tcl is not written, so the flow ends before $stage"
-    step flow/$stage false
-    break
-  fi
-  step flow/$stage make --no-print-directory $stage
-  if [ ! -f build/flow/${entry#*:}.odb ]; then break; fi
+  step flow/${entry%%:*} flow_stage ${entry%%:*} ${entry#*:}
 done
 
 # EQUIVALENCE OF THE LAST NETLIST
-if ls build/flow/*.odb > /dev/null 2>&1; then
-  step eq-flow make --no-print-directory eq-flow
+# A flow that stopped early has failed on its unreached stages, and eq-flow proves the netlist of its last database.
+if [ -n "$reached" ]; then
+  if [ -n "$stopped" ]; then
+    echo
+    echo "ci: the flow stopped ($stopped), so eq-flow proves the netlist of $reached"
+  fi
+  step eq-flow make --no-print-directory eq-flow EQ_FLOW_STAGE=$reached
 else
   step eq make --no-print-directory eq
 fi
