@@ -218,6 +218,9 @@ S40 L17     sign-off, --only    not run      not run      not run      not judge
 S41 L17     sign-off, --only    not run      not run      not run      not judged        not run      not run      make signoff-function on 8dc4139 (the mended image): lock, design, bench 16 of 16, coverage 100% / 96.7%, mutants 100% / 90%
 W18 L17     power, --only       not run      not run      not run      not judged        not run      not run      40.462 mW over the whole workload with release 1.7's image (40.456 mW in S36)
 W19 L17     power, --only       not run      not run      not run      not judged        not run      not run      108.2 mW over the rates run's full-width bilinear frame in the windows derived for the new image, 217 pJ a pixel
+Release 1.8: CI's stage figures and the hand-off on the sign-off's parasitics and cells
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+C11 a4cf21f CI, stage loop      +0.086       0.000        +0.085       73                0            3.637        11 passed, 0 failed on a copy of a baseline build with L17's figures, one pending row a missed stage figure; planted misses, rows and script failures failed as its record shows; no layout stage, synthesis or proof ran
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
