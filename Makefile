@@ -78,10 +78,12 @@ include flow/stages.mk
 
 # HAND-OFF VIEWS
 # The views are taken from the final layout (final.odb, final.def, final.gds) and the extraction of the ECO stage,
-# which fill does not change.
+# which fill does not change. The SDCs read the ECO stage's copy of its SPEF for their corner, whose capacitance is
+# scaled as the sign-off and the timing views scale it.
 VIEWS_FLOW_DIR ?= $(FLOW_DIR)
 VIEWS_DB = $(VIEWS_FLOW_DIR)/final.odb
 VIEWS_SPEF ?= $(VIEWS_FLOW_DIR)/6_eco.spef
+views_corner_spef = $(basename $(VIEWS_SPEF))_$(1).spef
 VIEWS_DIR := $(BUILD)/views
 VIEWS_RUN := $(VIEWS_DIR)/run
 VIEW_CORNERS := slow fast
@@ -89,7 +91,8 @@ VIEW_MODES := func shift
 VIEW_SOURCE_func := $(SDC_FUNC)
 VIEW_SOURCE_shift := $(SDC_SHIFT)
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
-VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(VIEW_SDCS) $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib)
+VIEW_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).spef $(VIEW_SDCS) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 # The timing models are written without the port drivers, which would otherwise be counted into every arc.
 VIEW_SDC := $(VIEWS_RUN)/$(TOP)_func_no_drivers.sdc
 # The standalone SDC takes its clock arrivals in the sign-off's own timer. The layout tool's timer puts the mean clock
@@ -97,16 +100,20 @@ VIEW_SDC := $(VIEWS_RUN)/$(TOP)_func_no_drivers.sdc
 VIEW_SDC_TIMER := openroad -no_init -no_splash -exit
 READBACK_LAYOUT := openroad -no_init -no_splash -exit
 READBACK_TIMER := sta -no_init -no_splash -exit
+# Sessions at once, each with the whole netlist and SPEF loaded (a few GB)
+READBACK_JOBS ?= 4
 
 .PHONY: views-check views-check-case views-check-sdc-case pin-map power-sources
 views: $(VIEWS_DIR)/views.sum
 
 $(VIEWS_DIR)/inputs.sum: FORCE | $(VIEWS_FLOW_DIR)/final.gds
 	@mkdir -p $(VIEWS_DIR)
-	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_FLOW_DIR)/final.def $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_SPEF) scripts/views.tcl flow/extract.tcl \
-	  scripts/views_sdc.tcl $(SDC_FUNC) $(SDC_SHIFT) "=$(LAYOUT_VERSION)"
+	@$(STAMP) $@ $(VIEWS_DB) $(VIEWS_FLOW_DIR)/final.def $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_SPEF) \
+	  $(foreach corner,$(VIEW_CORNERS),$(call views_corner_spef,$(corner))) scripts/views.tcl flow/extract.tcl \
+	  scripts/views_sdc.tcl scripts/corner_libraries.tcl $(SDC_FUNC) $(SDC_SHIFT) "=$(LAYOUT_VERSION)"
 
-# One session for each corner, since a session with several corners loaded writes the slow figures into all.
+# One session for each corner, since a session with several corners loaded writes the slow figures into all. Each
+# writes the hand-off SPEF's copy for its corner, which its model is timed on.
 $(VIEWS_DIR)/views.sum: $(VIEWS_DIR)/inputs.sum $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS))
 	mkdir -p $(VIEWS_RUN)
 	cp $(VIEWS_FLOW_DIR)/final.gds $(VIEWS_DIR)/$(TOP).gds
@@ -119,21 +126,22 @@ $(VIEWS_DIR)/views.sum: $(VIEWS_DIR)/inputs.sum $(addprefix $(VIEWS_DIR)/,$(VIEW
 	$(STAMP) $@ $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # The SDC of each mode and corner, standing alone: the source with every port delay resolved against the clock
-# arrivals of this layout at that corner.
+# arrivals of this layout at that corner, on that corner's parasitics.
 $(addprefix $(VIEWS_DIR)/,$(VIEW_SDCS)): $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/inputs.sum
 	@mkdir -p $(VIEWS_RUN)
 	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) \
 	  VIEW_SOURCE_SDC=$(VIEW_SOURCE_$(firstword $(subst _, ,$*))) VIEW_DEF=$(VIEWS_FLOW_DIR)/final.def \
-	  VIEW_SPEF=$(VIEWS_SPEF) VIEW_DIR=$(VIEWS_DIR) $(VIEW_SDC_TIMER) scripts/views_sdc.tcl > $(VIEWS_RUN)/sdc_$*.log 2>&1 \
+	  VIEW_SPEF=$(call views_corner_spef,$(lastword $(subst _, ,$*))) VIEW_DIR=$(VIEWS_DIR) \
+	  $(VIEW_SDC_TIMER) scripts/views_sdc.tcl > $(VIEWS_RUN)/sdc_$*.log 2>&1 \
 	  || { tail -n 5 $(VIEWS_RUN)/sdc_$*.log; exit 1; }
 	@grep '^ARRIVAL' $(VIEWS_RUN)/sdc_$*.log
 
 # The views read back with the open tools, as the chip reads them: the abstract and each timing model around a
-# wrapper of kit flops, and the netlist with its SPEF under each standalone SDC, whose port paths must time as under
-# the source SDC.
+# wrapper of kit flops, and the netlist with the SPEF of each corner under that corner's standalone SDC, whose port
+# paths must time as under the source SDC on the same SPEF.
 views-check: $(VIEWS_DIR)/views.sum
 	python3 scripts/views_check.py --views $(VIEWS_DIR) --log $(VIEWS_DIR)/readback.log \
-	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs 4 \
+	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs $(READBACK_JOBS) \
 	  $(foreach mode,$(VIEW_MODES),--source $(mode)=$(VIEW_SOURCE_$(mode)))
 
 # A copy of the abstract with a pin moved to the wrong edge, a signal pin on TopMetal2 and Metal2 left open must
@@ -157,7 +165,7 @@ views-check-sdc-case: $(VIEWS_DIR)/views.sum
 	rm -rf $(VIEWS_DIR)/sdc_case && mkdir -p $(VIEWS_DIR)/sdc_case
 	python3 scripts/views_check.py --plant-sdc $(VIEWS_DIR) $(VIEWS_DIR)/sdc_case
 	if python3 scripts/views_check.py --sdc-only --views $(VIEWS_DIR)/sdc_case --log $(VIEWS_DIR)/sdc_case/readback.log \
-	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs 4 \
+	  --openroad "$(READBACK_LAYOUT)" --timer "$(READBACK_TIMER)" --jobs $(READBACK_JOBS) \
 	  $(foreach mode,$(VIEW_MODES),--source $(mode)=$(VIEW_SOURCE_$(mode))) > /dev/null; then \
 	  echo "views-check-sdc-case: the planted SDC passed"; exit 1; fi
 	sed -n 's/^FAIL  \([^:]*\):.*/\1/p' $(VIEWS_DIR)/sdc_case/readback.log | sort | tr '\n' ' ' \

@@ -1,16 +1,9 @@
 # KIT
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+source [file join [file dirname [file normalize [info script]]] corner_libraries.tcl]
 
 # DESIGN
 set top [expr {[info exists ::env(CHECK_TOP)] ? $::env(CHECK_TOP) : "pauillac_isp"}]
-
-# The SRAM has no view at -40 C, so its -55 C view stands for the fast corner.
-set corner_views {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
-  typ  {sg13g2_stdcell_typ_1p20V_25C   RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
-}
 
 # RESULTS
 set passed 0
@@ -47,12 +40,12 @@ proc load_design {design corner} {
   if {![file exists $design]} {
     give_up "design: $design does not exist"
   }
-  if {![dict exists $::corner_views $corner]} {
+  if {![dict exists $::corner_libraries $corner]} {
     give_up "corner: unknown corner '$corner'"
   }
-  lassign [dict get $::corner_views $corner] cell_view sram_view
-  read_liberty $::kit_ref/sg13g2_stdcell/lib/$cell_view.lib
-  read_liberty $::kit_ref/sg13g2_sram/lib/$sram_view.lib
+  foreach library [dict get $::corner_libraries $corner] {
+    read_liberty $library
+  }
 
   switch [file extension $design] {
     .odb {
@@ -126,9 +119,13 @@ proc load_parasitics {} {
   global env
   if {[info exists env(CHECK_SPEF)] && $env(CHECK_SPEF) ne ""} {
     # The flow writes a copy of its extraction for each corner, with the capacitance scaled as the sign-off scales it.
+    # Without that copy the check fails, since the given file holds the typical scale.
     set spef $env(CHECK_SPEF)
-    if {[info exists env(CHECK_CORNER)] && [file exists [file rootname $spef]_$env(CHECK_CORNER).spef]} {
+    if {[info exists env(CHECK_CORNER)]} {
       set spef [file rootname $spef]_$env(CHECK_CORNER).spef
+      if {![file exists $spef]} {
+        give_up "parasitics: no $env(CHECK_CORNER) copy of $env(CHECK_SPEF) ($spef)"
+      }
     }
     read_spef $spef
     return "parasitics from $spef"

@@ -85,16 +85,26 @@ expect_failure = if $(1) > $(CHECK_DIR)/cases/$(2).out; then cat $(CHECK_DIR)/ca
   grep -v '^\#' $(CASES)/$(2)/expected_failures.txt | sort | diff - $(CHECK_DIR)/cases/$(2).failed; \
   echo "check-cases: $(2) fails on its $$(wc -l < $(CHECK_DIR)/cases/$(2).failed) planted faults"
 
-check-cases:
+# The timing cases are netlists without wires, so they never read the layout's SPEF.
+.PHONY: check-case-clock-insertion check-case-stall-slack
+check-cases: check-case-clock-insertion check-case-stall-slack
+
+check-case-clock-insertion:
 	mkdir -p $(CHECK_DIR)/cases
 	@$(call expect_failure,$(CHECK_RUN) --name clock_insertion_bad --log-dir $(CHECK_DIR)/cases \
 	  $(foreach corner,$(CHECK_TIMING_CORNERS),--run "CHECK_CORNER=$(corner)") -- \
-	  env CHECK_TOP=clock_insertion_bad CHECK_DESIGN=$(CASES)/clock_insertion_bad/netlist.v \
+	  env CHECK_TOP=clock_insertion_bad CHECK_DESIGN=$(CASES)/clock_insertion_bad/netlist.v CHECK_SPEF= \
 	  CHECK_SDC=$(CASES)/clock_insertion_bad/constraints.sdc $(LAYOUT_CMD) scripts/check_clock_insertion.tcl,clock_insertion_bad)
+
+check-case-stall-slack:
+	mkdir -p $(CHECK_DIR)/cases
 	@$(call expect_failure,$(CHECK_RUN) --name stall_slack_bad --log-dir $(CHECK_DIR)/cases \
 	  $(foreach corner,$(CHECK_TIMING_CORNERS),--run "CHECK_CORNER=$(corner)") -- \
-	  env CHECK_TOP=stall_slack_bad CHECK_DESIGN=$(CASES)/stall_slack_bad/netlist.v \
+	  env CHECK_TOP=stall_slack_bad CHECK_DESIGN=$(CASES)/stall_slack_bad/netlist.v CHECK_SPEF= \
 	  CHECK_SDC=$(CASES)/stall_slack_bad/constraints.sdc $(LAYOUT_CMD) scripts/check_stall_slack.tcl,stall_slack_bad)
+
+check-cases:
+	mkdir -p $(CHECK_DIR)/cases
 	@$(call write_file_list,$(CHECK_DIR)/cases/scan_shift_bad.f,$(CASES)/scan_shift_bad/netlist.v \
 	  scripts/check_scan_shift_tb.sv +chains=$(CASES)/scan_shift_bad/scan_chains.txt)
 	@$(call expect_failure,$(CHECK_RUN) --name scan_shift_bad --log-dir $(CHECK_DIR)/cases -- \

@@ -9,17 +9,12 @@ set tech_lef $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow extract.tcl]
 
 # LIBRARIES
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+source [file join [file dirname [file normalize [info script]]] corner_libraries.tcl]
 set corner slow
 if {[info exists ::env(VIEW_CORNER)]} { set corner $::env(VIEW_CORNER) }
-# The SRAM has no view at -40 C, so its fast view at -55 C stands for the fast corner.
-set corner_libs {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+foreach library [dict get $corner_libraries $corner] {
+  read_liberty $library
 }
-lassign [dict get $corner_libs $corner] stdcell_lib sram_lib
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
-read_liberty $kit/sg13g2_sram/lib/$sram_lib.lib
 read_db $database
 
 # Fill and decap cells carry no logic, so netlists leave them out.
@@ -45,7 +40,7 @@ switch $view {
     write_verilog -remove_cells $physical_cells $out_dir/$top.v
 
     # The kit's extraction rules hold one nominal RC set. The hand-off SPEF is that set, extracted as the sign-off
-    # does it, and the timing views scale its capacitance by corner.
+    # does it, and each timing view writes a copy of it for its corner.
     foreach {layer ohms} [kit_cut_resistances] {
       [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
@@ -57,8 +52,7 @@ switch $view {
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
     set_propagated_clock [all_clocks]
-    set corner_spef [file join $out_dir run ${top}_$corner.spef]
-    file mkdir [file dirname $corner_spef]
+    set corner_spef $out_dir/${top}_$corner.spef
     scale_spef $out_dir/$top.spef $corner_spef [dict get $spef_scales $corner]
     read_spef $corner_spef
     write_timing_model -library_name ${top}_${corner} -cell_name $top $out_dir/${top}_${corner}.lib

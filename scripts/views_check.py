@@ -462,7 +462,7 @@ def plant_faults(source, copy):
 # on a port that does not exist (shift, slow) and the output delays of hclk dropped (shift, fast).
 def plant_sdc_faults(views, copy):
     os.makedirs(copy, exist_ok=True)
-    for name in (f"{TOP}.v", f"{TOP}.spef"):
+    for name in [f"{TOP}.v"] + [f"{TOP}_{corner}.spef" for corner in CORNERS]:
         os.symlink(os.path.abspath(os.path.join(views, name)), os.path.join(copy, name))
 
     def planted(mode, corner, change):

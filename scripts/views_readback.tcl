@@ -3,15 +3,11 @@ set corner $::env(READBACK_CORNER)
 set views $::env(READBACK_VIEWS)
 set top pauillac_isp
 
-# KIT LIBRARIES
+# LIBRARIES
+source [file join [file dirname [file normalize [info script]]] corner_libraries.tcl]
+lassign [dict get $corner_libraries $corner] stdcell_lib sram_lib
+read_liberty $stdcell_lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-# The SRAM has no view at -40 C, so its fast view at -55 C stands for the fast corner.
-set corner_libs {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
-}
-lassign [dict get $corner_libs $corner] stdcell_lib sram_lib
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
 
 proc result {name value} {
   puts "READBACK $::check $::corner $name $value"
@@ -49,20 +45,21 @@ switch $check {
     worst_slacks unbalanced
   }
   netlist - reference {
-    # The routed netlist with its SPEF under a mode's standalone SDC, as the chip's flat timing reads it. The reference
-    # is the same netlist under the source SDC, read as the sign-off reads it: the tree is flagged as built, so the
-    # source takes its clock arrivals from it, and the LEFs are loaded, so the SRAMs are known as macros.
+    # The routed netlist with the SPEF of its corner under a mode's standalone SDC, as the chip's flat timing reads
+    # it. The reference is the same netlist and SPEF under the source SDC, read as the sign-off reads it: the tree is
+    # flagged as built, so the source takes its clock arrivals from it, and the LEFs are loaded, so the SRAMs are
+    # known as macros.
     set mode $::env(READBACK_MODE)
     set session $check
-    read_liberty $kit/sg13g2_sram/lib/$sram_lib.lib
+    read_liberty $sram_lib
     if {$session eq "reference"} {
       read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
       read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-      read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+      read_lef $kit/sg13g2_sram/lef/$sram_master.lef
     }
     read_verilog $views/$top.v
     link_design $top
-    read_spef $views/$top.spef
+    read_spef $views/${top}_$corner.spef
     report_parasitic_annotation
     set ::check "$check $mode"
     if {$session eq "reference"} {

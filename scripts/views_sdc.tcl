@@ -8,16 +8,11 @@ set top pauillac_isp
 file mkdir $out_dir
 
 # LIBRARIES
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-# The SRAM has no view at -40 C, so its fast view at -55 C stands for the fast corner.
-set corner_libs {
-  slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C}
-  fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C}
+source [file join [file dirname [file normalize [info script]]] corner_libraries.tcl]
+foreach library [dict get $corner_libraries $corner] {
+  read_liberty $library
 }
-lassign [dict get $corner_libs $corner] stdcell_lib sram_lib
-read_liberty $kit/sg13g2_stdcell/lib/$stdcell_lib.lib
-read_liberty $kit/sg13g2_sram/lib/$sram_lib.lib
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram_master.lef
