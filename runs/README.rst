@@ -221,6 +221,7 @@ W19 L17     power, --only       not run      not run      not run      not judge
 Release 1.8: CI's stage figures and the hand-off on the sign-off's parasitics and cells
 -------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
 C11 a4cf21f CI, stage loop      +0.086       0.000        +0.085       73                0            3.637        11 passed, 0 failed on a copy of a baseline build with L17's figures, one pending row a missed stage figure; planted misses, rows and script failures failed as its record shows; no layout stage, synthesis or proof ran
+V1  L17     views, own checks   +0.086       not recorded +0.085       not judged        not run      not run      views and own clock and stall checks on the sign-off's cell views and each corner's SPEF: read-back 38 passed, 0 failed (its netlist rows give setup and hold), clock insertion 10 and stall slack 16 passed
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -267,6 +268,10 @@ cuts each build of the bench from over seven minutes to about one, and 992c7a5 s
 are the function groups alone in the development checkout; S18 and S19 are ``make signoff`` in a clean clone of
 992c7a5, and C5 is CI in another.
 
+V1 makes the hand-off views and the own clock and stall checks of L17 again, on the sign-off's cell views and each
+corner's parasitics. Its WNS and hold are the views read-back's netlist rows (the open timer on the hand-off SPEF of
+each corner), not the sign-off's.
+
 Records
 -------
 
@@ -289,3 +294,4 @@ Records
 * `Release 1.4: power recovery <power.rst>`_ (L1 to L4, Q1, Q2, W1 to W13, S29 to S32, C8)
 * `Release 1.5: the 140 MHz speed grade <speed_grade.rst>`_ (L5 to L17, T3, Q3 to Q10, W14 to W17, S34 to S38, C9)
 * `Release 1.7: program 6 at W = 16 <firmware_w16.rst>`_ (S40, S41, W18, W19)
+* `Release 1.8: CI's stage figures and the hand-off by corner and cell release <handoff_corners.rst>`_ (C11, V1)

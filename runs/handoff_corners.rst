@@ -1,0 +1,233 @@
+Hand-off views by corner and cell release
+=========================================
+
+Run V1 makes the hand-off views of layout L17, the layout of release 1.5, and
+the own clock and stall checks on it again, after two faults were found in
+how they were made. Neither fault touched the layout, the RTL, the
+constraints or the sign-off: both concern the files that the views and the
+own checks read. The runs are listed at the end.
+
+L17 was rebuilt from the committed flow of commit ed6c400 in a folder of its
+own (setup +0.086 ns at slow, hold +0.085 ns at fast, 145,545 cells, as in
+the runs table). The own checks as they stood before the change (commit
+ed6c400's scripts) gave S37's figures on it to the picosecond (``clk``
+insertion 2.974 ns, skew 0.591 ns, stall +0.642 ns at slow), and its SDC
+step gave S37's arrivals (2.619 ns at slow, 1.157 ns at fast), so every
+difference below comes from the change alone.
+
+Nominal parasitics at both corners
+----------------------------------
+
+The standalone SDC of each mode and corner writes the arrival of the clock at
+the register nearest the mean into every port delay. The Makefile gave
+``scripts/views_sdc.tcl`` the ECO stage's ``6_eco.spef``, which holds the
+nominal capacitance, at both corners. The Liberty models and the sign-off time
+the slow corner with the capacitance scaled by 1.12 and the fast corner with
+it scaled by 0.88. So the tree's wires were priced light at the slow corner
+and heavy at the fast one: the ``clk`` reference came out at 2.619 ns at slow,
+below the own check's mean of 2.735 ns on the scaled parasitics, and at 1.157
+ns at fast, above its 1.137 ns, and ``hclk`` showed the same. The read-back
+timed the standalone SDC and the source SDC on the same unscaled hand-off
+SPEF, so their agreement (38 of 38 items in S37) held by construction.
+
+Another cell release
+--------------------
+
+The flow reads the standard cells from the flow platform's Liberty files,
+revision 0.1.3 (``flow/settings.tcl``), and so does the sign-off. Its kit
+table for IHP, in the installed command, names
+``$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_{corner}.lib``, and it
+takes a kit macro's Liberty from the first of the platform folder and the
+kit's SRAM folder that holds it, which is the platform folder. The views
+(``scripts/views.tcl``, ``views_sdc.tcl``, ``views_readback.tcl``) and the own
+checks through ``scripts/check_design.tcl`` read the kit's own release, 0.1.4,
+from ``$PDK_ROOT/ihp-sg13g2/libs.ref``.
+
+Both releases hold the same 84 cells with the same pins and functions (0.1.3
+writes a flop's clear as ``RESET_B'``, 0.1.4 as ``!RESET_B``); the timing
+tables differ. The platform's SRAM files are the kit's, except that the
+``max_capacitance`` of ``A_DOUT`` is written as ``"6.4e-14"`` instead of
+``0.064``, so the flow (kit copy) and the sign-off (platform copy) time the
+SRAM alike.
+
+Failing read-back lines
+-----------------------
+
+Both one-off runs used the new views of V1 and ``scripts/views_check.py
+--sdc-only`` with two sessions at a time, in folders of their own.
+
+Nominal SPEF on both sides. The corner SPEFs of a copy of the views were
+links to the nominal ``pauillac_isp.spef``, so the standalone SDCs, resolved
+on the scaled parasitics, were read back against the source SDC on the
+unscaled SPEF: 16 passed, 4 failed.
+
+::
+
+    FAIL  sdc/ports/func/slow: port/test/input/setup 2.4703 against 2.5648 ns; port/sensor/output/setup 2.7272
+          against 2.6327 ns; port/sensor/input/setup 1.0517 against 1.1462 ns; port/pixel/input/setup 0.4698 against
+          0.5643 ns
+          func/slow: late/early clock arrival clk 2.8449/2.5740, hclk 0.4470/0.4044 ns in the SDC, clk 2.7504/2.4884,
+          hclk 0.4393/0.3974 ns under the source
+    FAIL  sdc/ports/func/fast: port/pixel/output/setup 2.5675 against 2.6072 ns; port/pixel/input/setup 2.0935
+          against 2.0538 ns; port/sensor/output/setup 3.2801 against 3.3198 ns; port/sensor/input/setup 2.6757 against
+          2.6360 ns
+    FAIL  sdc/ports/shift/slow: port/test/output/setup 27.8970 against 27.8025 ns; ...
+    FAIL  sdc/ports/shift/fast: port/pixel/input/setup 27.7645 against 27.7248 ns; ...
+    16 passed, 4 failed
+
+The other release on the reference side. A copy of
+``scripts/views_readback.tcl`` read the kit's 0.1.4 files in the reference
+session alone, on the corner SPEFs: 16 passed, 4 failed.
+
+::
+
+    FAIL  sdc/ports/func/slow: port/pixel/input/setup 0.5169 against 0.3794 ns; port/sensor/input/setup 1.0438
+          against 0.9160 ns; port/pixel/input/hold 0.6361 against 0.5659 ns; port/sensor/input/hold 0.7140 against
+          0.6481 ns
+          func/slow: late/early clock arrival clk 2.8449/2.5740, hclk 0.4470/0.4044 ns in the SDC, clk 2.8737/2.5429,
+          hclk 0.4536/0.3972 ns under the source
+    FAIL  sdc/ports/func/fast: port/pixel/input/setup 2.0727 against 1.9924 ns; port/sensor/input/setup 2.6900
+          against 2.6102 ns; port/sensor/input/hold 0.2822 against 0.2417 ns; port/pixel/input/hold 0.2293 against
+          0.1892 ns
+    FAIL  sdc/ports/shift/slow: port/compute_reset/input/setup 21.7610 against 21.5126 ns; ...
+    FAIL  sdc/ports/shift/fast: port/compute_reset/input/setup 26.0339 against 25.8711 ns; ...
+    16 passed, 4 failed
+
+On the nominal SPEF the port slacks move by the change of the reference
+arrival alone, 0.095 ns at slow and 0.040 ns at fast. On the other release
+they move by 0.04 to 0.25 ns, the clock and the data paths together. The text,
+read and unconstrained items passed in both runs, as they must.
+
+The fix
+-------
+
+* ``scripts/corner_libraries.tcl`` names the sign-off's Liberty files of each
+  corner, the platform's standard cells and SRAM. The views and the own
+  checks source it and name no Liberty file of their own.
+* The SDC of each corner is resolved on the ECO stage's SPEF copy of that
+  corner (``6_eco_slow.spef``, ``6_eco_fast.spef``), which the flow scales
+  as the sign-off does. Each timing view writes its corner's copy of the
+  hand-off SPEF (``pauillac_isp_slow.spef``, ``pauillac_isp_fast.spef``),
+  which are now handed off, and the read-back times both sides of its
+  comparison on that copy. The ECO stage's copy and the hand-off copy hold
+  the same parasitics: the same 145,209 nets, every total capacitance equal
+  within 1e-6 pF.
+* The own checks fail when the corner copy of the given SPEF is missing,
+  instead of timing that corner on the nominal file.
+* The planted clock and stall cases have targets of their own and no longer
+  read the layout's SPEF, which they had read whenever ``FLOW_DIR`` held a
+  routed layout. Tried once on the clock case, that gave about 1,000
+  warnings a session and the same result.
+
+Synthesis and the equivalence check still read the kit's 0.1.4 files. Changing
+synthesis would make a new layout. The equivalence check takes only the cells'
+functions from them, and those equal 0.1.3's, so its proof is unaffected and
+it was not run again.
+
+Before and after
+----------------
+
+Own checks on L17 (nominal delay, the corner's SPEF copy); before is S37 on
+the kit's 0.1.4, after is V1 on the platform's 0.1.3:
+
+============================================ =============== =============== =============== ===============
+figure                                       slow, before    slow, V1        fast, before    fast, V1
+============================================ =============== =============== =============== ===============
+``clk`` insertion, latest sink               2.974 ns        2.947 ns        1.244 ns        1.227 ns
+``clk`` mean arrival                         2.735 ns        2.709 ns        1.137 ns        1.120 ns
+``clk`` earliest sink (an SRAM clock pin)    2.383 ns        2.365 ns        0.993 ns        0.982 ns
+``clk`` skew                                 0.591 ns        0.582 ns        0.251 ns        0.245 ns
+SRAM lead over the earliest capture register 0.302 to 0.460  0.298 to 0.449  0.126 to 0.176  0.124 to 0.170
+clock gates, earliest to latest arrival      1.016 to 2.292  1.010 to 2.274  0.405 to 0.938  0.401 to 0.926
+``hclk`` insertion / mean / skew             0.436 / 0.432   0.429 / 0.426   0.189 / 0.186   0.186 / 0.183
+                                             / 0.008         / 0.007         / 0.006         / 0.005
+stall, worst slack                           +0.642 ns       +0.930 ns       +4.380 ns       +4.541 ns
+stall, farthest enable                       +0.923 ns       +1.191 ns       +4.466 ns       +4.636 ns
+stall, worst clock-gate enable               +0.904 ns       +1.016 ns       +4.732 ns       +4.808 ns
+============================================ =============== =============== =============== ===============
+
+The farthest enable is the stall's step table (``u_stall.stage_step[118]``),
+2,215 um from the register that starts its path (2,219 um at fast). The
+flow's own ECO stage, which times on the platform's files, gives the same
+earliest sink (2.365 and 0.982 ns) and skew (0.582 and 0.245 ns). The stall's
+worst end at slow moves from the south copy's reduction statistics
+(``u_reduce.g_stat[1].value[31]``, 880 um from its register) to the east
+copy's line-buffer hold register (``u_linebuf.g_hold[6].word[5]``, 1,058 um),
+which had +0.800 ns before. The check reports no clock slew; the sign-off's
+clock-pin slew (66 ps at typical) was not measured again.
+
+SDC arrivals (the same in both modes), in ns, as mean / late / early at the
+register nearest the mean; the middle column is the new cell views on the
+nominal SPEF, a one-off run of the SDC step:
+
+====== ====== ==================== ==================== ==================== ========================================
+clock  corner before               0.1.3, nominal SPEF  V1                   register in V1 (before)
+====== ====== ==================== ==================== ==================== ========================================
+clk    slow   2.619 / 2.781 /      2.619 / 2.750 /      2.710 / 2.845 /      ``u_window.g_row[3].row_reg[5][15]``
+              2.456                2.488                2.574                (``u_median.o_rows[0][3][8]``)
+clk    fast   1.157 / 1.233 /      1.158 / 1.216 /      1.121 / 1.177 /      ``u_window.g_row[0].row_reg[11][7]``
+              1.082                1.100                1.065                (``u_ctrl.c_done``)
+hclk   slow   0.418 / 0.446 /      0.418 / 0.439 /      0.426 / 0.447 /      ``u_ahb.rdata_q[4]``
+              0.390                0.397                0.404                (``u_ahb.rdata_q[29]``)
+hclk   fast   0.185 / 0.199 /      0.186 / 0.195 /      0.183 / 0.192 /      ``u_bridge.host_wdata[9]``
+              0.172                0.176                0.174                (the same)
+====== ====== ==================== ==================== ==================== ========================================
+
+The corner's parasitics move the ``clk`` reference by +0.09 ns at slow and
+-0.04 ns at fast. With the cell release the mean stays, and the early and late
+arrivals lie closer together (0.26 against 0.33 ns apart at slow). Together,
+the input delays of the old SDCs were 0.064 ns short for setup at slow and
+0.018 ns long for hold at fast, both optimistic, and the output delays were
+pessimistic by the same amounts. The SDC's mean now lies within 1 ps of the
+own check's mean at both corners, against 0.116 ns below it at slow and 0.020
+ns above it at fast before.
+
+Read-back rows (worst slack, ns, setup / hold):
+
+================================ ================= =================
+read-back                        before (S37)      V1
+================================ ================= =================
+wrapper, slow                    +3.031 / +0.550   +3.065 / +0.561
+wrapper, fast                    +5.500 / +0.183   +5.521 / +0.189
+wrapper, slow, no chip tree      +2.901 / -1.792   +2.927 / -1.767
+wrapper, fast, no chip tree      +5.282 / -0.788   +5.300 / -0.773
+netlist and SPEF, func, slow     +0.074 / +0.212   +0.086 / +0.317
+netlist and SPEF, func, fast     +1.974 / +0.083   +2.073 / +0.085
+netlist and SPEF, shift, slow    +5.250 / +0.184   +5.238 / +0.232
+netlist and SPEF, shift, fast    +6.371 / +0.033   +6.405 / +0.069
+================================ ================= =================
+
+The netlist rows now stand closer to the sign-off's own figures (run S36:
+setup +0.083 ns at slow and hold +0.079 ns at fast in the functional mode,
+hold +0.102 ns at fast in the shift mode).
+
+What was run
+------------
+
+With ``B`` a build folder of this run's own and ``L`` the folder of the
+rebuilt layout, which no step wrote into:
+
+* ``make views views-check views-check-case views-check-sdc-case BUILD=$B
+  VIEWS_FLOW_DIR=$L READBACK_JOBS=2``: views in 16 minutes, read-back 38
+  passed, 0 failed; the planted abstract failed on its three items; the
+  planted SDCs gave 14 passed, 6 failed, on the same six items as before.
+  ``FLOW_DIR`` was left at its default here, since with ``FLOW_DIR=$L``
+  ``make -n`` showed synthesis and every flow stage of that folder being
+  stamped and rebuilt (its stamps name the paths of the build that made it).
+* ``make check-clock-insertion check-stall-slack check-case-clock-insertion
+  check-case-stall-slack BUILD=$B FLOW_DIR=$L``: clock insertion 10 passed, 0
+  failed; stall slack 16 passed, 0 failed; ``clock_insertion_bad`` 7 passed,
+  3 failed and ``stall_slack_bad`` 6 passed, 2 failed, exactly the listed
+  items.
+* The previous clock and stall checks (commit ed6c400's scripts) on the same
+  layout: 10 and 16 passed, with S37's figures.
+* The SDC step of commit ed6c400 (``func``, both corners) and the new one on
+  the nominal SPEF, for the table above.
+* The two read-backs that must fail, above.
+
+Not run: the whole sign-off, which reads neither the views nor the own
+checks; the equivalence check; scan shift, reset unknowns and the clock-gate
+checks, which read no Liberty timing. The pending list's rows on the flow's
+stage figures, and the README's item on them, still quote the own check's
+old ``clk`` insertion of 2.974 ns at nominal delay (now 2.947 ns). No chip-level run has read
+the corner SPEFs or the new SDCs.
