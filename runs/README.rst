@@ -220,7 +220,7 @@ W18 L17     power, --only       not run      not run      not run      not judge
 W19 L17     power, --only       not run      not run      not run      not judged        not run      not run      108.2 mW over the rates run's full-width bilinear frame in the windows derived for the new image, 217 pJ a pixel
 Release 1.8: CI's stage figures and the hand-off on the sign-off's parasitics and cells
 -------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
-C11 a4cf21f CI, stage loop      +0.086       0.000        +0.085       73                0            3.637        11 passed, 0 failed on a copy of a baseline build with L17's figures, one pending row a missed stage figure; planted misses, rows and script failures failed as its record shows; no layout stage, synthesis or proof ran
+C11 e7d335b CI, stage loop      +0.086       0.000        +0.085       73                0            3.637        11 passed, 0 failed on a copy of a baseline build with L17's figures, one pending row a missed stage figure; planted misses, rows and script failures failed as its record shows; no layout stage, synthesis or proof ran
 V1  L17     views, own checks   +0.086       not recorded +0.085       not judged        not run      not run      views and own clock and stall checks on the sign-off's cell views and each corner's SPEF: read-back 38 passed, 0 failed (its netlist rows give setup and hold), clock insertion 10 and stall slack 16 passed
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
@@ -294,4 +294,4 @@ Records
 * `Release 1.4: power recovery <power.rst>`_ (L1 to L4, Q1, Q2, W1 to W13, S29 to S32, C8)
 * `Release 1.5: the 140 MHz speed grade <speed_grade.rst>`_ (L5 to L17, T3, Q3 to Q10, W14 to W17, S34 to S38, C9)
 * `Release 1.7: program 6 at W = 16 <firmware_w16.rst>`_ (S40, S41, W18, W19)
-* `Release 1.8: CI's stage figures and the hand-off by corner and cell release <handoff_corners.rst>`_ (C11, V1)
+* `Release 1.8: CI's stage figures and the hand-off by corner and cell release <release_1_8.rst>`_ (C11, V1)

@@ -46,7 +46,6 @@ S39          the DRC check alone on L17's GDS with the kit's extra rules on
 W14          the sign-off's power check alone on L17 over the ``rates`` run's full-width bilinear frame
 C9           CI in a clean clone of the release commit
 C10          CI in a clean clone of cdac93f, which lists the flow's stage figures
-C11          CI's stage loop of commit a4cf21f on a copy of a baseline build, with planted faults
 ============ ========================================================================================================
 
 Every layout run is the whole flow to GDS on 8 threads, 10 to 20 minutes.
@@ -527,129 +526,3 @@ The kit's extra DRC rules on L17's GDS (S39, ``--only drc`` with the extra
 rules on, beside S38 and the CI runs): the run had not finished after 90
 minutes (release 1.4's took 61) when the session had to end, so it gives no
 verdict, and the extra rules stand unchecked on release 1.5's GDS.
-
-CI's judgement of the stage figures
------------------------------------
-
-Up to C10, CI counted a layout stage whose make step failed as passed
-whenever signoff/pending held a row under the stage's name. The rows
-``flow/place``, ``flow/cts``, ``flow/route`` and ``flow/eco`` each stated one
-or two figures, but each excused all that its stage judges: setup and hold at
-both corners, the router's violations, whether the routed timing was read,
-the skew cap, and a crash of the stage's script. With the committed list, an
-ECO stage whose script failed, or whose figures held -0.412 ns of setup at
-the slow corner and 37 router violations, printed "flow/eco failed, and is
-listed in signoff/pending" and counted as passed. A stage that wrote no
-database ended the stage loop, so the stages after it were neither run nor
-counted, and the equivalence step proved the last database present as if the
-flow had finished.
-
-Commit a4cf21f mends this:
-
-* The figure check ends a missed figure's line in MISSED with its name first,
-  and exits 1 on misses alone and 2 on an unread line or an empty file.
-* A stage that fails passes only when its database is newer than its stamp
-  (make deletes a database that a failing script wrote), its figures file is
-  read to the last line, and every missed figure has a row of its own,
-  ``flow/STAGE/FIGURE``. The rest of the stage's target is then made without
-  the figure check, which builds the finish stage's GDS and picture.
-* A whole-stage row, or a row of a figure that the stage meets, fails the
-  stage.
-* Each stage after one that wrote no database fails as not reached, and the
-  equivalence step proves the netlist of the last database written and names
-  it.
-
-The four rows became six, with the same figures and causes:
-
-=============================== ======== =======
-row                             figure   limit
-=============================== ======== =======
-flow/place/setup_wns_default    -0.181   >= 0
-flow/cts/clk_insertion_slow     3.103    <= 3.0
-flow/route/overflow_tracks      73       <= 0
-flow/route/clk_insertion_slow   3.060    <= 3.0
-flow/eco/slew_violations        10       <= 0
-flow/eco/clk_insertion_slow     3.095    <= 3.0
-=============================== ======== =======
-
-C11 ran ``scripts/ci.sh`` of commit a4cf21f in a throwaway copy of the
-checkout, whose build folder was a copy of a baseline build of the same
-design (synthesis and every stage to GDS, with L17's figures). Every stage
-stamp matched, so no stage was rebuilt, and the synthesis, layout, GDS,
-picture and equivalence commands were set to ``false`` as make command-line
-variables so that none could run. The function sign-off, the early sign-off
-and the spare report were left out, and eq-flow was printed with ``make -n``,
-not proved. Each case was planted in the copy and undone before the next, and
-the cases that show the change were also run with the script and list of
-commit ed6c400. For the two script failures a comment was added to the
-stage's script in the copy, so that its stamp changed and make ran it again:
-the route stage then ran ``false``, and the ECO stage a stand-in that touched
-its database, wrote its figures and exited 1.
-
-========================================= ================================ ================================
-case                                      ed6c400                          a4cf21f
-========================================= ================================ ================================
-baseline, six listed misses               11 passed, 0 failed              11 passed, 0 failed
-row flow/eco/slew_violations removed      not run                          10 passed, 1 failed (flow/eco)
-ECO setup -0.412 ns, 37 router violations 11 passed, 0 failed, flow/eco    10 passed, 1 failed, flow/eco
-                                          listed                           on the two unlisted misses
-ECO router_violations unread              11 passed, 0 failed, flow/eco    10 passed, 1 failed, flow/eco
-                                          listed                           with a line unread
-route script fails, old database kept     10 passed, 1 failed (finish),    8 passed, 3 failed: route, then
-                                          route and ECO listed             ECO and finish not reached,
-                                                                           eq-flow on 5_cts
-ECO script writes its database, fails     10 passed, 0 failed, ECO         9 passed, 2 failed: ECO, then
-                                          listed, finish not counted       finish not reached, eq-flow on
-                                                                           6_route
-whole-stage row, row of a met figure      not run                          9 passed, 2 failed (flow/eco,
-                                                                           flow/finish)
-finish miss listed, GDS missing           not run                          10 passed, 1 failed (flow/finish)
-========================================= ================================ ================================
-
-The baseline with the new rows:
-
-::
-
-    ci: flow/route missed overflow_tracks, listed in signoff/pending as flow/route/overflow_tracks
-    ci: flow/route missed clk_insertion_slow, listed in signoff/pending as flow/route/clk_insertion_slow
-    ci: flow/route ran to its end, and each figure that it missed is listed
-    ci: flow/route passed
-    ci: flow/eco missed slew_violations, listed in signoff/pending as flow/eco/slew_violations
-    ci: flow/eco missed clk_insertion_slow, listed in signoff/pending as flow/eco/clk_insertion_slow
-    ci: flow/eco ran to its end, and each figure that it missed is listed
-    ci: flow/eco passed
-
-The planted ECO figures:
-
-::
-
-    ci: flow/eco missed setup_wns_slow, which signoff/pending does not list
-    ci: flow/eco missed slew_violations, listed in signoff/pending as flow/eco/slew_violations
-    ci: flow/eco missed clk_insertion_slow, listed in signoff/pending as flow/eco/clk_insertion_slow
-    ci: flow/eco missed router_violations, which signoff/pending does not list
-    ci: flow/eco FAILED
-
-The ECO script that rewrites its database and fails:
-
-::
-
-    make: *** [flow/stages.mk:61: build/flow/6_eco.odb] Error 1
-    make: *** Deleting file 'build/flow/6_eco.odb'
-    ci: flow/eco wrote no database build/flow/6_eco.odb
-    ci: flow/eco FAILED
-    ci: flow/finish is not reached, since flow/eco wrote no database
-    ci: flow/finish FAILED
-    ci: the flow stopped (flow/eco wrote no database), so eq-flow proves the netlist of 6_route
-
-With ed6c400 the same case printed "flow/eco failed, and is listed in
-signoff/pending" and counted the finish stage nowhere, and its eq-flow would
-have proved the finish database left from the baseline build. With the route
-script failing, ed6c400 went on past the route stage because its earlier
-database was still there, counted the ECO stage as listed when make failed
-on the route stage again, and failed only on the unlisted finish stage.
-
-Not run: a whole CI run in a clean clone with the new script, the
-equivalence proof of an early netlist, and any layout stage. CI tells a
-database left from an earlier run by its date against the stage's stamp, as
-make does, so a database touched by hand after a failed run would pass as
-new.

@@ -1,5 +1,139 @@
-Hand-off views by corner and cell release
-=========================================
+Release 1.8: CI's stage figures and the hand-off by corner and cell release
+===========================================================================
+
+Release 1.8 mends three faults in CI and the hand-off, with no change of RTL
+or of layout L17. CI judges each layout stage's missed figures one by one
+(run C11), and the hand-off views and the own clock and stall checks are made
+on the sign-off's cell views and each corner's parasitics (run V1).
+
+CI's judgement of the stage figures (C11)
+-----------------------------------------
+
+Up to C10, CI counted a layout stage whose make step failed as passed
+whenever signoff/pending held a row under the stage's name. The rows
+``flow/place``, ``flow/cts``, ``flow/route`` and ``flow/eco`` each stated one
+or two figures, but each excused all that its stage judges: setup and hold at
+both corners, the router's violations, whether the routed timing was read,
+the skew cap, and a crash of the stage's script. With the committed list, an
+ECO stage whose script failed, or whose figures held -0.412 ns of setup at
+the slow corner and 37 router violations, printed "flow/eco failed, and is
+listed in signoff/pending" and counted as passed. A stage that wrote no
+database ended the stage loop, so the stages after it were neither run nor
+counted, and the equivalence step proved the last database present as if the
+flow had finished.
+
+Commit e7d335b mends this:
+
+* The figure check ends a missed figure's line in MISSED with its name first,
+  and exits 1 on misses alone and 2 on an unread line or an empty file.
+* A stage that fails passes only when its database is newer than its stamp
+  (make deletes a database that a failing script wrote), its figures file is
+  read to the last line, and every missed figure has a row of its own,
+  ``flow/STAGE/FIGURE``. The rest of the stage's target is then made without
+  the figure check, which builds the finish stage's GDS and picture.
+* A whole-stage row, or a row of a figure that the stage meets, fails the
+  stage.
+* Each stage after one that wrote no database fails as not reached, and the
+  equivalence step proves the netlist of the last database written and names
+  it.
+
+The four rows became six, with the same figures and causes:
+
+=============================== ======== =======
+row                             figure   limit
+=============================== ======== =======
+flow/place/setup_wns_default    -0.181   >= 0
+flow/cts/clk_insertion_slow     3.103    <= 3.0
+flow/route/overflow_tracks      73       <= 0
+flow/route/clk_insertion_slow   3.060    <= 3.0
+flow/eco/slew_violations        10       <= 0
+flow/eco/clk_insertion_slow     3.095    <= 3.0
+=============================== ======== =======
+
+C11 ran ``scripts/ci.sh`` of commit e7d335b in a throwaway copy of the
+checkout, whose build folder was a copy of a baseline build of the same
+design (synthesis and every stage to GDS, with L17's figures). Every stage
+stamp matched, so no stage was rebuilt, and the synthesis, layout, GDS,
+picture and equivalence commands were set to ``false`` as make command-line
+variables so that none could run. The function sign-off, the early sign-off
+and the spare report were left out, and eq-flow was printed with ``make -n``,
+not proved. Each case was planted in the copy and undone before the next, and
+the cases that show the change were also run with the script and list of
+commit ed6c400. For the two script failures a comment was added to the
+stage's script in the copy, so that its stamp changed and make ran it again:
+the route stage then ran ``false``, and the ECO stage a stand-in that touched
+its database, wrote its figures and exited 1.
+
+========================================= ================================ ================================
+case                                      ed6c400                          e7d335b
+========================================= ================================ ================================
+baseline, six listed misses               11 passed, 0 failed              11 passed, 0 failed
+row flow/eco/slew_violations removed      not run                          10 passed, 1 failed (flow/eco)
+ECO setup -0.412 ns, 37 router violations 11 passed, 0 failed, flow/eco    10 passed, 1 failed, flow/eco
+                                          listed                           on the two unlisted misses
+ECO router_violations unread              11 passed, 0 failed, flow/eco    10 passed, 1 failed, flow/eco
+                                          listed                           with a line unread
+route script fails, old database kept     10 passed, 1 failed (finish),    8 passed, 3 failed: route, then
+                                          route and ECO listed             ECO and finish not reached,
+                                                                           eq-flow on 5_cts
+ECO script writes its database, fails     10 passed, 0 failed, ECO         9 passed, 2 failed: ECO, then
+                                          listed, finish not counted       finish not reached, eq-flow on
+                                                                           6_route
+whole-stage row, row of a met figure      not run                          9 passed, 2 failed (flow/eco,
+                                                                           flow/finish)
+finish miss listed, GDS missing           not run                          10 passed, 1 failed (flow/finish)
+========================================= ================================ ================================
+
+The baseline with the new rows:
+
+::
+
+    ci: flow/route missed overflow_tracks, listed in signoff/pending as flow/route/overflow_tracks
+    ci: flow/route missed clk_insertion_slow, listed in signoff/pending as flow/route/clk_insertion_slow
+    ci: flow/route ran to its end, and each figure that it missed is listed
+    ci: flow/route passed
+    ci: flow/eco missed slew_violations, listed in signoff/pending as flow/eco/slew_violations
+    ci: flow/eco missed clk_insertion_slow, listed in signoff/pending as flow/eco/clk_insertion_slow
+    ci: flow/eco ran to its end, and each figure that it missed is listed
+    ci: flow/eco passed
+
+The planted ECO figures:
+
+::
+
+    ci: flow/eco missed setup_wns_slow, which signoff/pending does not list
+    ci: flow/eco missed slew_violations, listed in signoff/pending as flow/eco/slew_violations
+    ci: flow/eco missed clk_insertion_slow, listed in signoff/pending as flow/eco/clk_insertion_slow
+    ci: flow/eco missed router_violations, which signoff/pending does not list
+    ci: flow/eco FAILED
+
+The ECO script that rewrites its database and fails:
+
+::
+
+    make: *** [flow/stages.mk:61: build/flow/6_eco.odb] Error 1
+    make: *** Deleting file 'build/flow/6_eco.odb'
+    ci: flow/eco wrote no database build/flow/6_eco.odb
+    ci: flow/eco FAILED
+    ci: flow/finish is not reached, since flow/eco wrote no database
+    ci: flow/finish FAILED
+    ci: the flow stopped (flow/eco wrote no database), so eq-flow proves the netlist of 6_route
+
+With ed6c400 the same case printed "flow/eco failed, and is listed in
+signoff/pending" and counted the finish stage nowhere, and its eq-flow would
+have proved the finish database left from the baseline build. With the route
+script failing, ed6c400 went on past the route stage because its earlier
+database was still there, counted the ECO stage as listed when make failed
+on the route stage again, and failed only on the unlisted finish stage.
+
+Not run: a whole CI run in a clean clone with the new script, the
+equivalence proof of an early netlist, and any layout stage. CI tells a
+database left from an earlier run by its date against the stage's stamp, as
+make does, so a database touched by hand after a failed run would pass as
+new.
+
+Views and own checks (V1)
+-------------------------
 
 Run V1 makes the hand-off views of layout L17, the layout of release 1.5, and
 the own clock and stall checks on it again, after two faults were found in
@@ -16,7 +150,7 @@ step gave S37's arrivals (2.619 ns at slow, 1.157 ns at fast), so every
 difference below comes from the change alone.
 
 Nominal parasitics at both corners
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The standalone SDC of each mode and corner writes the arrival of the clock at
 the register nearest the mean into every port delay. The Makefile gave
@@ -31,7 +165,7 @@ timed the standalone SDC and the source SDC on the same unscaled hand-off
 SPEF, so their agreement (38 of 38 items in S37) held by construction.
 
 Another cell release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The flow reads the standard cells from the flow platform's Liberty files,
 revision 0.1.3 (``flow/settings.tcl``), and so does the sign-off. Its kit
@@ -51,7 +185,7 @@ tables differ. The platform's SRAM files are the kit's, except that the
 SRAM alike.
 
 Failing read-back lines
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Both one-off runs used the new views of V1 and ``scripts/views_check.py
 --sdc-only`` with two sessions at a time, in folders of their own.
@@ -99,7 +233,7 @@ they move by 0.04 to 0.25 ns, the clock and the data paths together. The text,
 read and unconstrained items passed in both runs, as they must.
 
 The fix
--------
+~~~~~~~
 
 * ``scripts/corner_libraries.tcl`` names the sign-off's Liberty files of each
   corner, the platform's standard cells and SRAM. The views and the own
@@ -125,7 +259,7 @@ functions from them, and those equal 0.1.3's, so its proof is unaffected and
 it was not run again.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 Own checks on L17 (nominal delay, the corner's SPEF copy); before is S37 on
 the kit's 0.1.4, after is V1 on the platform's 0.1.3:
@@ -202,7 +336,7 @@ setup +0.083 ns at slow and hold +0.079 ns at fast in the functional mode,
 hold +0.102 ns at fast in the shift mode).
 
 What was run
-------------
+~~~~~~~~~~~~
 
 With ``B`` a build folder of this run's own and ``L`` the folder of the
 rebuilt layout, which no step wrote into:
