@@ -333,7 +333,9 @@ netlist and SPEF, shift, fast    +6.371 / +0.033   +6.405 / +0.069
 
 The netlist rows now stand closer to the sign-off's own figures (run S36:
 setup +0.083 ns at slow and hold +0.079 ns at fast in the functional mode,
-hold +0.102 ns at fast in the shift mode).
+removal +0.068 ns and hold +0.102 ns at fast in the shift mode). The shift
+row's hold at fast is the removal check of the ``hresetn`` synchronizer, and
+its worst data hold is +0.10 ns.
 
 What was run
 ~~~~~~~~~~~~
@@ -365,3 +367,56 @@ checks, which read no Liberty timing. The pending list's rows on the flow's
 stage figures, and the README's item on them, still quote the own check's
 old ``clk`` insertion of 2.974 ns at nominal delay (now 2.947 ns). No chip-level run has read
 the corner SPEFs or the new SDCs.
+
+Sign-off and CI (S42, C12)
+--------------------------
+
+S42 is ``make signoff`` in a clean clone of commit 95c44db, which holds the
+scripts, pending list and records of this release. The flow rebuilt L17, its
+final DEF byte for byte equal to the baseline build's, and the views, the
+whole sign-off and the own checks ran on it. The whole run took 100 minutes
+(the sign-off command 56 of them), the first 28 beside C12.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 765 s
+   PASS  sdc          23 of 23 items passed, 1260 s
+   PASS  power        4 of 4 items passed, 2048 s
+   PASS  gatesim      24 of 24 items passed, 2052 s
+   PASS  drc          3 of 3 items passed, 3351 s
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail power_mw: 40.462 (at most 39.8) [open: ...]
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF OPEN pauillac_isp (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+
+The sign-off's figures are S36's, but for the power (40.462 mW against
+40.456 mW, from release 1.7's firmware image). The own checks in the same run
+gave V1's figures to the picosecond (clock insertion 10 of 10, stall slack 16
+of 16), and scan shift (18), reset unknowns (10 and 10), the lane clock gates
+(27), the register-group gates (127), the views read-back (38), the LEF check
+and the spare report (24) passed. Its read-back lines agree with V1's.
+
+In the shift mode the sign-off's worst hold figure at the fast corner,
++0.068 ns, is the removal check of the ``hresetn`` synchronizer. Its data hold
+there is +0.102 ns, the figure that the README's table gives with the
+removal beside it.
+
+C12 is ``.ci/run`` in another clean clone of 95c44db with an empty home. It
+passed 14 steps with 0 failed in 28 minutes beside S42. Each stage that missed
+a figure printed it with its row and passed:
+
+.. code-block:: text
+
+   ci: flow/eco missed slew_violations, listed in signoff/pending as flow/eco/slew_violations
+   ci: flow/eco missed clk_insertion_slow, listed in signoff/pending as flow/eco/clk_insertion_slow
+   ci: flow/eco ran to its end, and each figure that it missed is listed
+   ci: flow/eco passed
+   ci: flow/finish passed
+   eq-flow: the netlist of 7_finish
+   ci: eq-flow passed
+   ci: 14 passed, 0 failed
+
+Not run for this release: the kit's extra DRC rules (unchecked since release
+1.5, run S39), a chip-level run that reads the corner SPEFs and the new SDCs,
+and the equivalence check with the platform's cell files (both releases hold
+the same cell functions).
