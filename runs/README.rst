@@ -224,6 +224,8 @@ C11 e7d335b CI, stage loop      +0.086       0.000        +0.085       73       
 V1  L17     views, own checks   +0.086       not recorded +0.085       not judged        not run      not run      views and own clock and stall checks on the sign-off's cell views and each corner's SPEF: read-back 38 passed, 0 failed (its netlist rows give setup and hold), clock insertion 10 and stall slack 16 passed
 S42 L17     make signoff        +0.083       not recorded +0.079       73                0            2.136        SIGNOFF OPEN, 30 passed with the record, the power goal listed (40.462 mW); clean clone of 95c44db rebuilt L17 exactly; own checks, views read-back 38 of 38, LEF check and spare report passed
 C12 95c44db CI                  not recorded not recorded not recorded 73                not recorded not recorded 14 passed, 0 failed, each missed stage figure on its own row; clean clone with an empty home, 28 min beside S42
+S43 L17     sign-off, --release +0.083       not recorded +0.079       not judged        0            2.136        SIGNOFF FAIL, 30 passed, the power goal failed under the release bars; clean clone of 319fde8 (tag v1.8) rebuilt L17 exactly, the release run, 69 min with its build
+C13 319fde8 CI                  not recorded not recorded not recorded 73                not recorded not recorded 14 passed, 0 failed, clean clone of the release commit (tag v1.8) with an empty home, 18 min beside S43
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
@@ -296,4 +298,4 @@ Records
 * `Release 1.4: power recovery <power.rst>`_ (L1 to L4, Q1, Q2, W1 to W13, S29 to S32, C8)
 * `Release 1.5: the 140 MHz speed grade <speed_grade.rst>`_ (L5 to L17, T3, Q3 to Q10, W14 to W17, S34 to S38, C9)
 * `Release 1.7: program 6 at W = 16 <firmware_w16.rst>`_ (S40, S41, W18, W19)
-* `Release 1.8: CI's stage figures and the hand-off by corner and cell release <release_1_8.rst>`_ (C11, V1, S42, C12)
+* `Release 1.8: CI's stage figures and the hand-off by corner and cell release <release_1_8.rst>`_ (C11, V1, S42, C12, S43, C13)

@@ -368,8 +368,8 @@ stage figures, and the README's item on them, still quote the own check's
 old ``clk`` insertion of 2.974 ns at nominal delay (now 2.947 ns). No chip-level run has read
 the corner SPEFs or the new SDCs.
 
-Sign-off and CI (S42, C12)
---------------------------
+Sign-off and CI (S42, C12, S43, C13)
+------------------------------------
 
 S42 is ``make signoff`` in a clean clone of commit 95c44db, which holds the
 scripts, pending list and records of this release. The flow rebuilt L17, its
@@ -415,6 +415,21 @@ a figure printed it with its row and passed:
    eq-flow: the netlist of 7_finish
    ci: eq-flow passed
    ci: 14 passed, 0 failed
+
+S43 is the release run, ``signoff run signoff/pauillac_isp.toml --release``,
+in a clean clone of the release commit 319fde8 (tag ``v1.8``), after its flow,
+views and feed points were built there. The flow rebuilt L17 exactly again.
+The release bars allow no open item, so the power goal fails:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail power_mw: 40.462 (at most 39.8) [open: ...]
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF FAIL pauillac_isp (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+
+C13 is ``.ci/run`` in another clean clone of 319fde8 with an empty home: 14
+passed, 0 failed in 18 minutes beside S43.
 
 Not run for this release: the kit's extra DRC rules (unchecked since release
 1.5, run S39), a chip-level run that reads the corner SPEFs and the new SDCs,
