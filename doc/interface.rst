@@ -348,7 +348,7 @@ held on an error                      A releasing write caught by the reset may 
 The compute side performs each host access in one ``clk`` cycle, and that is
 the cycle meant in the table above. A register write takes effect at the end
 of it, and a read returns the registers as they stand after it, except that a
-coefficient read returns the coefficient as it stood after the cycle before. A
+coefficient read misses a PCOEF of its own cycle and of the cycle before. A
 host read and a host write whose address phases start at the same phase of
 ``hclk`` against ``clk``, each with the bridge idle, are performed the same
 number of ``clk`` cycles after the address phase, because both take the same

@@ -691,9 +691,9 @@ The plan
   answer select in one cycle, through weak fanout buffers (6.5 ns of logic).
   The fix is in the RTL: the selected coefficient is registered in the cycle
   after the request, a cycle before the answer is taken, so each select gets
-  a cycle. The host sees no change of latency, but a coefficient read returns
-  the coefficient as it stood after the cycle before its own, so it misses a
-  PCOEF of that cycle. Gain expected: about 3 ns.
+  a cycle. The host sees no change of latency, but a coefficient read misses
+  a PCOEF of the cycle before its own as well as one of its own. Gain
+  expected: about 3 ns.
 * Enables. The stall's worst slack in L4 was +0.761 ns (+0.229 ns at 7.143
   ns), and the lead takes about 0.32 ns more from the stall's copies 1 and 2 where
   they reach the line-buffer enables (``A_REN`` +2.03 ns and ``A_MEN`` +2.30
