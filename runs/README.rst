@@ -226,6 +226,9 @@ S42 L17     make signoff        +0.083       not recorded +0.079       73       
 C12 95c44db CI                  not recorded not recorded not recorded 73                not recorded not recorded 14 passed, 0 failed, each missed stage figure on its own row; clean clone with an empty home, 28 min beside S42
 S43 L17     sign-off, --release +0.083       not recorded +0.079       not judged        0            2.136        SIGNOFF FAIL, 30 passed, the power goal failed under the release bars; clean clone of 319fde8 (tag v1.8) rebuilt L17 exactly, the release run, 69 min with its build
 C13 319fde8 CI                  not recorded not recorded not recorded 73                not recorded not recorded 14 passed, 0 failed, clean clone of the release commit (tag v1.8) with an empty home, 18 min beside S43
+Release 1.9: coefficient reads in the interface and specification
+-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------
+S44 L17     sign-off, --only    not run      not run      not run      not judged        not run      not run      lock and design on the release commit 924c797 (tag v1.9, documents only) in a clean clone: 3 and 14 items passed
 === ======= =================== ============ ============ ============ ================= ============ ============ ========================================================================================================================
 
 (a) In the first rounds of a global route that was stopped.
